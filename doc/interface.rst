@@ -1,0 +1,672 @@
+Shannon-GBX interface
+=====================
+
+Shannon-GBX connects one 64-DQ HBM3 channel of the PHY to the memory controller.
+It serves two pseudo-channels, PC0 and PC1, which are identical and independent
+apart from the clocks, the resets and the register bus. This note gives what is
+seen at every port and register, fully enough to build a checking model from it.
+Where two requests can meet on one address or resource, it gives the outcome or
+says that the order is free.
+
+In the tables and timelines, ``<p>`` stands for the pseudo-channel number 0 or 1.
+
+
+Clocks and cycle numbering
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - clk_phy
+     - port ``clk_phy``
+     - 1.000 ns
+     - PHY ports, serializer, replay buffer, burst assembly, alignment FIFO writes
+   * - clk_d2
+     - divide by 2 of clk_phy, inside the block
+     - 2.000 ns
+     - one burst per cycle: encoder, decoder, event counters
+   * - clk_d4
+     - divide by 4 of clk_phy, inside the block
+     - 4.000 ns
+     - DFI registers
+   * - dfi_clk
+     - output port ``dfi_clk``, clk_d4 forwarded
+     - 4.000 ns
+     - the controller's DFI clock; every DFI port is timed to it
+   * - aclk
+     - port ``aclk``
+     - 2.000 ns
+     - AXI4-Lite, asynchronous to all others
+   * - scan_clk
+     - port ``scan_clk``
+     - 10.000 ns
+     - scan shift only
+
+We number the rising edges of clk_phy so that clk_d2 rises at every even edge
+and clk_d4 (and so dfi_clk) at every edge ``n`` with ``n mod 4 = 0``. The
+dividers restart in this phase after every reset (section Resets). A value is
+*captured at edge n* when a register samples it at that edge, and an output
+*is launched at edge n* when it changes just after that edge.
+
+
+Ports
+-----
+
+PHY side (south edge, clk_phy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``phy<p>_wr_dq``
+     - out
+     - 128
+     - write beat, bit ``32*u + d`` is UI ``u`` (0 to 3) of DQ ``d``
+   * - ``phy<p>_wr_ecc``
+     - out
+     - 16
+     - ECC pins, bit ``4*u + k`` is ECC pin ``k`` in UI ``u``
+   * - ``phy<p>_wr_par``
+     - out
+     - 8
+     - data-bus parity, bit ``2*u + j`` is parity pin ``j`` in UI ``u``
+   * - ``phy<p>_wr_valid``
+     - out
+     - 1
+     - the beat is valid; high for exactly two cycles per burst
+   * - ``phy<p>_rd_dq``
+     - in
+     - 128
+     - read beat, ordered as ``phy<p>_wr_dq``
+   * - ``phy<p>_rd_ecc``
+     - in
+     - 16
+     - ordered as ``phy<p>_wr_ecc``
+   * - ``phy<p>_rd_par``
+     - in
+     - 8
+     - ordered as ``phy<p>_wr_par``
+   * - ``phy<p>_rd_sev``
+     - in
+     - 8
+     - device severity lines, bit ``2*u + s`` is line ``s`` in UI ``u``
+   * - ``phy<p>_rd_valid``
+     - in
+     - 1
+     - the read beat is valid
+   * - ``phy<p>_derr``
+     - in
+     - 1
+     - write parity error reported by the device, one cycle per error
+   * - ``clk_phy``
+     - in
+     - 1
+     - main clock
+   * - ``rst_phy_n``
+     - in
+     - 1
+     - asynchronous reset from the PHY, active low
+
+DFI side (north edge, dfi_clk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``dfi<p>_wrdata``
+     - in
+     - 512
+     - write data, bit ``32*t + d`` is UI ``t`` (0 to 15) of DQ ``d``
+   * - ``dfi<p>_wrdata_en``
+     - in
+     - 4
+     - one bit per DFI phase (four UI each)
+   * - ``dfi<p>_wrdata_replay``
+     - in
+     - 2
+     - one bit per burst slot: the slot is a reissued write
+   * - ``dfi<p>_rddata_en``
+     - in
+     - 4
+     - one bit per DFI phase
+   * - ``dfi<p>_rddata``
+     - out
+     - 512
+     - read data, ordered as ``dfi<p>_wrdata``
+   * - ``dfi<p>_rddata_valid``
+     - out
+     - 4
+     - one bit per DFI phase
+   * - ``dfi<p>_rddata_poison``
+     - out
+     - 2
+     - one bit per burst slot: the burst must not be used
+   * - ``dfi<p>_rpl_valid``
+     - out
+     - 2
+     - replay index lanes 0 and 1 are valid
+   * - ``dfi<p>_rpl_index``
+     - out
+     - 16
+     - lane 0 in ``[7:0]``, lane 1 in ``[15:8]``
+   * - ``dfi<p>_rpl_ready``
+     - in
+     - 1
+     - the controller takes every valid lane at this edge
+   * - ``dfi_clk``
+     - out
+     - 1
+     - clk_d4 forwarded to the controller
+   * - ``dfi_rst_n``
+     - in
+     - 1
+     - transaction reset, synchronous to dfi_clk, active low
+   * - ``dfi_init_complete``
+     - out
+     - 1
+     - the block is configured and accepts transfers
+
+AXI4-Lite and test (north edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``aclk``, ``axi_rst_n``
+     - in
+     - 1 each
+     - bus clock and its synchronous reset, active low
+   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - write address channel
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - write data channel
+   * - ``axi_bresp``, ``axi_bvalid``, ``axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - write response channel
+   * - ``axi_araddr``, ``axi_arvalid``, ``axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - read address channel
+   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - read data channel
+   * - ``axi_irq``
+     - out
+     - 1
+     - interrupt, level, synchronous to aclk
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 selects scan_clk for every flop and bypasses the dividers
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan chains 0 to 15
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is
+driven by the chains that are stitched during layout, and is 0 in the RTL.
+
+
+Burst format and codes
+----------------------
+
+A burst is eight UI of 32 DQ (256 bits). On DFI it occupies two phases, and it
+starts on phase 0 or phase 2 only, so a dfi_clk cycle carries two burst slots.
+Slot ``s`` holds UI ``8*s`` to ``8*s + 7`` of the DFI word, and UI ``u`` of the
+burst is UI ``8*s + u`` of the word. At the PHY a burst is two beats: beat 0
+holds UI 0 to 3, beat 1 holds UI 4 to 7.
+
+ECC codeword ``k`` (0 to 3) is byte lane ``k``. Its data bit ``i = 8*u + b``
+is UI ``u`` of DQ ``8*k + b``. Its check bit ``c[u]`` is sent on ECC pin ``k``
+in UI ``u``. The code is a Hsiao (72,64) code. Data bit ``i`` has the 8-bit
+column ``h[i]``, and check bit ``c[j]`` is the XOR of every data bit ``i`` with
+bit ``j`` of ``h[i]`` set. The columns are:
+
+* ``h[0]`` to ``h[55]``: the 56 byte values with exactly three bits set, in
+  increasing numeric order (``0x07, 0x0B, 0x0D, 0x0E, 0x13, ...``, ``0xE0``).
+* ``h[56]`` to ``h[63]``: ``0x1F`` rotated left by ``i - 56``, that is
+  ``0x1F, 0x3E, 0x7C, 0xF8, 0xF1, 0xE3, 0xC7, 0x8F``.
+
+Check bit ``j`` itself has the column ``1 << j``. Every row of the matrix then
+has 26 data bits. The full table is in the specification, section Hsiao
+(72,64) code.
+
+The decoder computes the syndrome as the received check bits XOR the check bits
+of the received data:
+
+* zero: no error;
+* equal to ``h[i]``: data bit ``i`` is inverted, and the codeword is corrected;
+* equal to ``1 << j``: check bit ``j`` is in error, the data is right, and the
+  codeword counts as corrected;
+* any other value: uncorrectable.
+
+Parity pin ``j`` (0 or 1) carries even parity over DQ ``16*j`` to
+``16*j + 15`` and ECC pins ``2*j`` and ``2*j + 1`` of the same UI: the XOR of
+those 18 bits. On writes the block generates it after the check bits are final.
+On reads the *raw mismatch* of UI ``u``, group ``j`` is the XOR of the 18 bits
+and the received parity bit.
+
+Severity. Line ``s`` of UI ``u`` is ``sev[u][s]``. The device's 2-bit severity
+code for codeword ``k`` is ``sev[2*k] | sev[2*k + 1]`` (bitwise OR of the two
+2-bit values, bit 1 from line 1). The codes are 00 no error, 01 a single-bit
+error corrected in the device, 10 a multi-bit error corrected in the device,
+and 11 an uncorrectable error.
+
+Poison pattern. A burst that the block must poison on its way to the device is
+sent with every check bit of all four codewords inverted (syndrome ``0xFF``,
+which is uncorrectable), and parity is generated over those inverted bits, so
+the device takes the burst without a parity error and reads it back as
+uncorrectable.
+
+
+Write path
+----------
+
+Write slot ``s`` is valid when ``dfi<p>_wrdata_en[2*s]`` is 1, sampled at a
+dfi_clk edge ``E``. ``dfi<p>_wrdata_en[2*s + 1]`` must equal it, and the block
+reads only bit ``2*s``. Data comes in the same cycle as the enable.
+
+A valid slot is sent to the PHY as one burst. Its beat 0 is launched at edge
+``F = E + 5 + 2*s`` and beat 1 at ``F + 1``, with ``phy<p>_wr_valid`` high
+after both edges. Both slots of every cycle can be valid, so the PHY sees one
+burst every two clk_phy cycles at full rate (128 Gb/s per pseudo-channel).
+
+Each burst sent to the PHY, including reissued and poisoned ones, is given the
+next burst index (8 bits, modulo 256), in the order sent. The first burst after
+a reset has index 0. The data of burst ``n`` is kept in the replay buffer at
+address ``n mod 256`` with a poison bit, and is overwritten by burst ``n + 256``.
+
+A slot is ignored when the pseudo-channel's ``ENABLE`` bit is 0, while
+``dfi_rst_n`` is sampled low, and while ``dfi_init_complete`` is low. An
+ignored slot takes no index.
+
+
+DERR and replay
+---------------
+
+``phy<p>_derr`` is captured at edge ``X``. With the DERR latency ``D`` (register
+``DERR_LATENCY``), it reports the burst whose beat 0 was launched at edge
+``X - D``. If no burst was launched there (an idle cycle, or the second beat of
+a burst), the DERR is an orphan: it is counted (``ORPHAN_DERR``) and dropped.
+Each captured DERR is counted in ``DERR``.
+
+The block keeps a queue of up to eight reported indices per pseudo-channel, in
+the order reported. An entry enters the queue two edges after capture (it is
+visible from edge ``X + 2``). A DERR that finds eight entries is dropped and
+counted (``QUEUE_FULL``), even if an entry leaves at the same edge. With
+``REPLAY_EN`` at 0, DERRs are counted but no entry is queued.
+
+**Sideband.** The queue is offered on two lanes. Lane 0 shows the oldest entry
+not yet accepted, lane 1 the next one, and ``dfi<p>_rpl_valid[1]`` is never 1
+without ``[0]``. At a dfi_clk edge with ``dfi<p>_rpl_ready`` high, every lane
+that is valid is accepted, and the offer moves on from the next edge. An
+accepted entry is never offered again. An entry reported at ``X`` with no older
+entry waiting is offered from a dfi_clk edge ``Q0`` with
+``X + 3 <= Q0 <= X + 6``. The offer is valid in the cycle after ``Q0``, so a
+controller with ``dfi<p>_rpl_ready`` high accepts it at ``Q0 + 4``.
+
+**Reissue.** The controller reissues the failing bursts in the order offered,
+each in a slot marked with ``dfi<p>_wrdata_replay[s]`` (and
+``dfi<p>_wrdata_en[2*s]``). A marked slot is served from the head of the queue,
+whether or not the head has been offered or accepted, and the entry leaves the
+queue. The slot's own DFI data is then not used. The block reads the head's
+burst from the buffer and sends it through the normal encoder, with a new index.
+If the buffer's poison bit for that address is set, the reissued burst is
+poisoned again. Each served slot counts ``REPLAY``.
+
+An entry that a marked slot consumes before the controller has accepted it is
+withdrawn: it is not offered after the next dfi_clk edge, and an acceptance of
+it at that edge has no further effect.
+
+**Replay loop budget.** A marked slot whose beat 0 is launched at ``F`` with
+``F >= X + 12`` is served with the entry reported at ``X`` if that entry is at
+the head of the queue. The round trip that this budget allows for is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``X``
+     - DERR captured
+   * - ``X + 2``
+     - entry in the queue
+   * - ``Q0``, at most ``X + 6``
+     - offer launched on the sideband
+   * - ``Q0 + 4``
+     - index accepted, earliest controller reaction in the same cycle
+   * - ``E >= X + 7``
+     - marked slot 0 sampled
+   * - ``F = E + 5 >= X + 12``
+     - reissued burst's beat 0 launched
+
+The block can serve earlier marked slots from the head, and does; the budget is
+the point from which it must.
+
+**Invalid entries.** An entry for index ``i`` becomes invalid when another burst
+is given an index equal to ``i`` modulo 256. A marked slot takes its head entry
+before its own burst is given an index. So the reissue must be at most the
+256th burst sent after the failing burst: as the 256th it still carries the
+failing burst's data, as the 257th it finds the entry invalid. This is the
+controller's reissue deadline.
+
+A marked slot that finds the queue empty, or its head entry invalid, is counted
+(``REPLAY_MISS``), sets the sticky flag and so may raise the interrupt, and is
+sent with its own DFI data and the poison pattern. It is written to the buffer
+with its poison bit set. An invalid head entry leaves the queue.
+
+When both slots of a cycle are marked, slot 0 takes the head and slot 1 the
+next entry. A DERR reported at edge ``X`` and a marked slot that reads the
+buffer at the same edge: the slot sees the queue without the new entry.
+
+
+Read path
+---------
+
+Read slot ``s`` is requested when ``dfi<p>_rddata_en[2*s]`` is 1, sampled at a
+dfi_clk edge ``E`` (``[2*s + 1]`` must equal it). Its reference edge is
+``R = E + 2*s``, and with the trained read latency ``RL`` (register
+``RD_LATENCY``) its data is on time when the PHY's beat 0 is captured at edge
+``R + RL`` or earlier. Read requests are ignored under the same conditions as
+write slots.
+
+The PHY marks each beat with ``phy<p>_rd_valid``. Beats are paired in order into
+bursts: the first valid beat after a reset is beat 0, the next is beat 1, and a
+burst may start at any edge. A burst *arrives* when its beat 1 is captured.
+
+Reads and arriving bursts are matched in order, by count:
+
+* A read *expires* at edge ``R + RL``. The block then releases the oldest burst
+  held in the alignment FIFO to this read. If the FIFO holds none and a dropped
+  read is pending (see below), the read returns poison and the dropped read is
+  settled. If the FIFO holds none and no dropped read is pending, the read is
+  late: it returns poison, is counted (``FIFO_LATE``), and one burst is owed.
+* An arriving burst is discarded while a burst is owed, which settles it.
+  Otherwise, if every unexpired read already has its burst in the FIFO or is a
+  pending dropped read, the burst is unsolicited: it is discarded and counted
+  (``FIFO_UNSOLICITED``). Otherwise, if the FIFO is full or a dropped read is
+  pending, the burst is dropped, counted (``FIFO_OVERFLOW``), and its read
+  becomes a pending dropped read. Otherwise the burst is written to the FIFO.
+
+A burst whose beat 1 is captured by ``R + RL + 1`` is in time for a read that
+expires at ``R + RL``. Data that comes early waits in the FIFO, up to
+``ALIGN_DEPTH`` bursts. A read that expires at the same edge as a burst arrives
+sees the FIFO without that burst.
+
+A released burst is checked and corrected, and leaves on DFI in a burst slot
+with ``dfi<p>_rddata_valid[2*s]`` and ``[2*s + 1]`` both high for that cycle.
+It is poisoned (``dfi<p>_rddata_poison[s]``) when any of these hold:
+
+* a codeword is uncorrectable;
+* for some UI ``u`` and group ``j``, the raw parity mismatch differs from the
+  number of bits corrected in codewords ``2*j`` and ``2*j + 1`` at UI ``u``,
+  modulo 2 (a corrected single-bit error explains exactly its own mismatch);
+* a codeword's severity code is 11;
+* it is a late or dropped read.
+
+A corrected burst is delivered with the corrected data and no poison. The data
+of a poisoned burst is the data as received, corrected where a codeword could
+be corrected, and zero for a late or dropped read.
+
+The read path adds a fixed latency: the burst of a read that expires at edge
+``N = R + RL`` is launched on DFI at a dfi_clk edge ``Q`` with
+``N < Q <= N + 18``. ``Q - N`` depends only on ``N mod 4``. Reads return in the
+order requested, at one burst per clk_d2 cycle at full rate.
+
+Counted per released burst, at most once each: ``CORRECTED`` (any codeword
+corrected), ``UNCORRECTABLE`` (any codeword uncorrectable), ``RD_PARITY`` (any
+raw parity mismatch), ``SEV_SINGLE``, ``SEV_MULTI`` and ``SEV_UNCORRECTED`` (any
+codeword with severity 01, 10 or 11). Late and dropped reads count only as
+``FIFO_LATE`` and ``FIFO_OVERFLOW``.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_phy_n``
+     - 16 clk_phy cycles with clk_phy running
+     - dividers, all clk_phy, clk_d2 and clk_d4 logic, counters and sticky
+       flags, the datapath's copy of the configuration
+   * - ``dfi_rst_n``
+     - 40 dfi_clk cycles
+     - transaction state in every domain: write and read pipelines, burst
+       index, replay queue, buffer poison bits, release timers, alignment FIFO
+       and its accounting
+   * - ``axi_rst_n``
+     - 16 aclk cycles
+     - AXI4-Lite slave and register file, which then returns to its reset
+       values and sends them to the datapath
+
+**rst_phy_n.** Assertion is asynchronous. At once ``dfi_init_complete``,
+``dfi<p>_rddata_valid``, ``dfi<p>_rpl_valid`` and ``phy<p>_wr_valid`` are
+forced low, and stay low while the clocks are stopped. clk_d2, clk_d4 and
+``dfi_clk`` stop low within 8 clk_phy cycles, each after completing its high
+phase, so the controller sees no short pulse on ``dfi_clk``. On release the
+dividers restart first, with clk_d2 and clk_d4 rising together on one clk_phy
+edge. The logic of all three clocks is held in reset for at least two clk_d4
+cycles with the clocks running, and released together at an edge where clk_d4
+rises. The register file then sends the configuration again, and
+``dfi_init_complete`` rises when it has arrived, within 100 ns of the release
+with aclk running. AXI accesses that need the datapath (counters and sticky
+flags) are answered with SLVERR at once while the aclk copy of ``rst_phy_n`` is
+low. Configuration registers keep their values.
+
+**dfi_rst_n.** It is sampled at dfi_clk edges and used in the clk_d4 logic
+directly, so a transfer in the first dfi_clk cycle after the reset ends is
+accepted. While it is low, every DFI input is ignored, ``dfi<p>_rddata_valid``
+and ``dfi<p>_rpl_valid`` are low, PHY read beats and DERR pulses are discarded
+without counting, and the next burst index is 0. Transfers accepted before the
+reset was sampled may be lost; those that reach the PHY are complete bursts and
+in order. The minimum length covers the longest read latency (127) plus eight
+cycles of lateness, counted from the last read accepted, so that no read data
+of an earlier read reaches the FIFO after the reset. Counters, sticky flags and
+the configuration are kept.
+
+**axi_rst_n.** It resets the AXI4-Lite slave and the register file. An access
+in the first aclk cycle after it ends is accepted. The register file sends its
+reset configuration to the datapath, under the rules below for a configuration
+change. Counters and sticky flags are kept. ``axi_irq`` is low while
+``IRQ_MASK`` is 0.
+
+At power-up all three resets are asserted together. Every control output
+(``dfi_init_complete``, the valids, ``axi_bvalid``, ``axi_rvalid``,
+``axi_irq``) is known and inactive during and after reset.
+
+
+Registers
+---------
+
+The register file has a 12-bit byte address and 32-bit data. Address bits
+``[1:0]`` are ignored. An address that is not listed answers SLVERR, with read
+data 0. Reset values are given in hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 47425801
+     - block identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - bit 0 INIT_COMPLETE, bit 1 PHY_RESET (aclk copies)
+   * - 0x008
+     - PARAM
+     - RO
+     - ALIGN_DEPTH
+     - ``[3:0]`` alignment FIFO depth
+   * - 0x100 + 0x100 * p
+     - CTRL
+     - RW
+     - 3
+     - bit 0 ENABLE, bit 1 REPLAY_EN
+   * - 0x104 + 0x100 * p
+     - RD_LATENCY
+     - RW
+     - 20
+     - ``[6:0]`` RL in clk_phy cycles, 12 to 127
+   * - 0x108 + 0x100 * p
+     - DERR_LATENCY
+     - RW
+     - 8
+     - ``[4:0]`` D in clk_phy cycles, 4 to 31
+   * - 0x10C + 0x100 * p
+     - IRQ_MASK
+     - RW
+     - 0
+     - ``[13:0]``, 1 lets the sticky flag raise ``axi_irq``
+   * - 0x110 + 0x100 * p
+     - STICKY
+     - RW1C
+     - 0
+     - ``[13:0]``, set with each counted event
+   * - 0x140 + 0x100 * p + 4 * i
+     - COUNT_i (i = 0 to 13)
+     - RO, write clears
+     - 0
+     - ``[15:0]`` saturating event counter
+
+Event numbers ``i``, used for counters, sticky flags and mask bits alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - name
+     - counted when
+   * - 0
+     - CORRECTED
+     - a released burst had a corrected codeword
+   * - 1
+     - UNCORRECTABLE
+     - a released burst had an uncorrectable codeword
+   * - 2
+     - RD_PARITY
+     - a released burst had a raw parity mismatch
+   * - 3
+     - DERR
+     - a DERR was captured
+   * - 4
+     - REPLAY
+     - a marked slot was served from a valid entry
+   * - 5
+     - REPLAY_MISS
+     - a marked slot found the queue empty or its entry invalid
+   * - 6
+     - ORPHAN_DERR
+     - a DERR matched no burst
+   * - 7
+     - QUEUE_FULL
+     - a DERR was dropped with the queue full
+   * - 8
+     - FIFO_LATE
+     - a read expired with no burst for it
+   * - 9
+     - FIFO_OVERFLOW
+     - an arriving burst was dropped
+   * - 10
+     - FIFO_UNSOLICITED
+     - an arriving burst had no read
+   * - 11
+     - SEV_SINGLE
+     - a released burst had a codeword with severity 01
+   * - 12
+     - SEV_MULTI
+     - a released burst had a codeword with severity 10
+   * - 13
+     - SEV_UNCORRECTED
+     - a released burst had a codeword with severity 11
+
+Bus behaviour:
+
+* The slave takes one access at a time. A write needs both its address and its
+  data; they may come in either order. When a read and a write are both
+  waiting at one aclk edge, the read is served first and returns the value
+  before the write.
+* ``axi_wstrb`` selects the bytes written in RW and RW1C registers. A write to
+  a counter clears it whatever the strobes.
+* A write of RD_LATENCY below 12 or DERR_LATENCY below 4 answers SLVERR and
+  leaves the register unchanged. A write to a RO register answers SLVERR.
+* Reads of ID, STATUS, PARAM, CTRL, the latencies and IRQ_MASK are answered
+  from aclk registers within 4 aclk cycles. Counter and sticky accesses take a
+  handshake with clk_d2 and are answered within 24 aclk cycles, or with SLVERR
+  within 4 aclk cycles while the aclk copy of ``rst_phy_n`` is low.
+* A counter saturates at 0xFFFF. A clear and an increment at one clk_d2 edge
+  leave 0. A sticky flag set and its clear at one edge leave it set.
+* ``axi_irq`` is the OR over both pseudo-channels of ``STICKY & IRQ_MASK``. It
+  follows a change of either within 8 aclk cycles.
+
+Configuration changes. A write to CTRL, RD_LATENCY or DERR_LATENCY updates the
+register and sends the pseudo-channel's configuration to the datapath. The
+response comes once the datapath has taken it, or at once if the datapath is in
+reset (the value is sent when the reset ends). Then:
+
+* ENABLE and REPLAY_EN take effect at once for transfers and DERRs that come
+  after the response. Transfers already accepted complete.
+* RD_LATENCY takes effect at the first clk_phy cycle with no unexpired read. A
+  read uses the latency in force when it was requested, so no read is shifted.
+* DERR_LATENCY takes effect at the first clk_phy cycle with no burst launched in
+  the last 32 cycles, so no DERR is matched to a wrong burst.
+
+
+Throughput and latency summary
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - write and read throughput, each pseudo-channel
+     - one burst per clk_d2 cycle, 128 Gb/s
+   * - DFI write to PHY beat 0
+     - ``E + 5 + 2*s``
+   * - DERR capture to earliest marked slot that must be served
+     - 12 clk_phy cycles
+   * - expiry of the read latency to DFI read data
+     - at most 18 clk_phy cycles
+   * - replay queue
+     - 8 entries per pseudo-channel
+   * - sideband
+     - 2 indices per dfi_clk cycle
