@@ -291,7 +291,9 @@ Write path
 
 Write slot ``s`` is valid when ``dfi<p>_wrdata_en[2*s]`` is 1, sampled at a
 dfi_clk edge ``E``. ``dfi<p>_wrdata_en[2*s + 1]`` must equal it, and the block
-reads only bit ``2*s``. Data comes in the same cycle as the enable.
+reads only bit ``2*s``. Data comes in the same cycle as the enable. A replay
+bit without its enable is ignored. Data inputs are free while their enable is
+low, and data outputs are free while their valid is low.
 
 A valid slot is sent to the PHY as one burst. Its beat 0 is launched at edge
 ``F = E + 5 + 2*s`` and beat 1 at ``F + 1``, with ``phy<p>_wr_valid`` high
@@ -305,7 +307,10 @@ address ``n mod 256`` with a poison bit, and is overwritten by burst ``n + 256``
 
 A slot is ignored when the pseudo-channel's ``ENABLE`` bit is 0, while
 ``dfi_rst_n`` is sampled low, and while ``dfi_init_complete`` is low. An
-ignored slot takes no index.
+ignored slot takes no index. ``ENABLE`` gates only the DFI write and read
+requests: DERR pulses and PHY read beats are handled as usual while it is 0.
+``dfi_init_complete`` follows ``rst_phy_n`` and the configuration only, and
+does not fall for ``dfi_rst_n`` or ``axi_rst_n``.
 
 
 DERR and replay
@@ -336,7 +341,8 @@ controller with ``dfi<p>_rpl_ready`` high accepts it at ``Q0 + 4``.
 each in a slot marked with ``dfi<p>_wrdata_replay[s]`` (and
 ``dfi<p>_wrdata_en[2*s]``). A marked slot is served from the head of the queue,
 whether or not the head has been offered or accepted, and the entry leaves the
-queue. The slot's own DFI data is then not used. The block reads the head's
+queue. Slot ``s`` of the cycle sampled at ``E`` takes the head at edge
+``E + 1 + 2*s``. The slot's own DFI data is then not used. The block reads the head's
 burst from the buffer and sends it through the normal encoder, with a new index.
 If the buffer's poison bit for that address is set, the reissued burst is
 poisoned again. Each served slot counts ``REPLAY``.
@@ -347,7 +353,11 @@ it at that edge has no further effect.
 
 **Replay loop budget.** A marked slot whose beat 0 is launched at ``F`` with
 ``F >= X + 12`` is served with the entry reported at ``X`` if that entry is at
-the head of the queue. The round trip that this budget allows for is:
+the head of the queue. The budget is the block's own: it takes the entry at
+``F - 4``, and the entry is in the queue from ``X + 2``. A controller that
+waits for the index can mark a slot no earlier than the edge at which it
+accepts it, which gives the round trip below for an offer launched at the
+earliest ``Q0``:
 
 .. list-table::
    :header-rows: 1
@@ -358,13 +368,13 @@ the head of the queue. The round trip that this budget allows for is:
      - DERR captured
    * - ``X + 2``
      - entry in the queue
-   * - ``Q0``, at most ``X + 6``
+   * - ``Q0``, from ``X + 3`` to ``X + 6``
      - offer launched on the sideband
    * - ``Q0 + 4``
-     - index accepted, earliest controller reaction in the same cycle
-   * - ``E >= X + 7``
-     - marked slot 0 sampled
-   * - ``F = E + 5 >= X + 12``
+     - index accepted; a marked slot 0 can be sampled at the same edge
+   * - ``E = Q0 + 4 >= X + 7``
+     - marked slot sampled
+   * - ``F = E + 5 + 2*s >= X + 12``
      - reissued burst's beat 0 launched
 
 The block can serve earlier marked slots from the head, and does; the budget is
@@ -391,7 +401,7 @@ Read path
 ---------
 
 Read slot ``s`` is requested when ``dfi<p>_rddata_en[2*s]`` is 1, sampled at a
-dfi_clk edge ``E`` (``[2*s + 1]`` must equal it). Its reference edge is
+dfi_clk edge ``E`` (``[2*s + 1]`` must equal it, and only ``[2*s]`` is read). Its reference edge is
 ``R = E + 2*s``, and with the trained read latency ``RL`` (register
 ``RD_LATENCY``) its data is on time when the PHY's beat 0 is captured at edge
 ``R + RL`` or earlier. Read requests are ignored under the same conditions as
@@ -415,10 +425,12 @@ Reads and arriving bursts are matched in order, by count:
   pending, the burst is dropped, counted (``FIFO_OVERFLOW``), and its read
   becomes a pending dropped read. Otherwise the burst is written to the FIFO.
 
-A burst whose beat 1 is captured by ``R + RL + 1`` is in time for a read that
-expires at ``R + RL``. Data that comes early waits in the FIFO, up to
-``ALIGN_DEPTH`` bursts. A read that expires at the same edge as a burst arrives
-sees the FIFO without that burst.
+A burst whose beat 1 is captured at ``R + RL + 1`` or earlier is in time for
+the read that expires at ``R + RL``: the release is decided after the arrivals
+up to that edge are in the FIFO. A burst that arrives later is late for it.
+Data that comes early waits in the FIFO, up to ``ALIGN_DEPTH`` bursts. An
+arrival sees the FIFO as it was before any release decided at the same edge,
+so a full FIFO drops it.
 
 A released burst is checked and corrected, and leaves on DFI in a burst slot
 with ``dfi<p>_rddata_valid[2*s]`` and ``[2*s + 1]`` both high for that cycle.

@@ -1,0 +1,35 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+DOC_PYTHON ?= python3
+
+SIGNOFF_CONFIG = signoff/shannon_gbx.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all ci docs signoff-ci signoff-early signoff
+
+all: place
+
+-include tb/bench.mk
+-include models/model.mk
+-include flow/flow.mk
+
+# DOCUMENTS
+docs:
+	@for file in doc/*.rst; do \
+	  $(DOC_PYTHON) -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], settings_overrides={'halt_level': 2, 'report_level': 2})" $$file || exit 1; \
+	done
+	@echo "documents: $(words $(wildcard doc/*.rst)) read without error"
+
+# SIGN-OFF
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/3_place.odb --out build/signoff/ci_early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+ci: docs signoff-ci place signoff-early check-floorplan
+	@echo "ci: all steps passed"

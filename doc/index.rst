@@ -1,0 +1,13 @@
+Shannon-GBX
+===========
+
+Shannon-GBX is the HBM3 PHY-side data gearbox with SEC-DED ECC, per-UI parity
+and write-parity replay, for two pseudo-channels, in ASAP7 at 1.0 GHz.
+
+The documents are plain reStructuredText and read in this order:
+
+* ``specification.rst``: the specification, with floorplan and clocking
+* ``interface.rst``: what is seen at every port and register
+* ``integration.rst``: integration notes for the chip team
+* ``design_review.rst``: findings of the design review and what covers them
+* ``replay_model.rst``: the Murphi models of the replay protocol
