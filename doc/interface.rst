@@ -323,10 +323,11 @@ a burst), the DERR is an orphan: it is counted (``ORPHAN_DERR``) and dropped.
 Each captured DERR is counted in ``DERR``.
 
 The block keeps a queue of up to eight reported indices per pseudo-channel, in
-the order reported. An entry enters the queue two edges after capture (it is
-visible from edge ``X + 2``). A DERR that finds eight entries is dropped and
-counted (``QUEUE_FULL``), even if an entry leaves at the same edge. With
-``REPLAY_EN`` at 0, DERRs are counted but no entry is queued.
+the order reported. An entry is pushed at edge ``X + 2``, so a marked slot that
+takes the head at ``X + 3`` or later sees it. A DERR that finds eight entries
+is dropped and counted (``QUEUE_FULL``), even if an entry leaves at the same
+edge. With ``REPLAY_EN`` at 0, DERRs and orphans are counted but no entry is
+queued, so ``QUEUE_FULL`` does not occur.
 
 **Sideband.** The queue is offered on two lanes. Lane 0 shows the oldest entry
 not yet accepted, lane 1 the next one, and ``dfi<p>_rpl_valid[1]`` is never 1
@@ -380,6 +381,10 @@ earliest ``Q0``:
 The block can serve earlier marked slots from the head, and does; the budget is
 the point from which it must.
 
+Note that the buffer's poison bits are not cleared by ``dfi_rst_n``: the queue
+is empty after the reset, and a bit is read only for an entry that was queued
+after its burst was written, so an old bit is never seen.
+
 **Invalid entries.** An entry for index ``i`` becomes invalid when another burst
 is given an index equal to ``i`` modulo 256. A marked slot takes its head entry
 before its own burst is given an index. So the reissue must be at most the
@@ -411,7 +416,9 @@ The PHY marks each beat with ``phy<p>_rd_valid``. Beats are paired in order into
 bursts: the first valid beat after a reset is beat 0, the next is beat 1, and a
 burst may start at any edge. A burst *arrives* when its beat 1 is captured.
 
-Reads and arriving bursts are matched in order, by count:
+Reads and arriving bursts are matched in order, by count. A read sampled at
+``E`` is outstanding for bursts whose beat 1 is captured at ``E + 1`` or later.
+The rules:
 
 * A read *expires* at edge ``R + RL``. The block then releases the oldest burst
   held in the alignment FIFO to this read. If the FIFO holds none and a dropped
@@ -475,8 +482,7 @@ Resets
    * - ``dfi_rst_n``
      - 40 dfi_clk cycles
      - transaction state in every domain: write and read pipelines, burst
-       index, replay queue, buffer poison bits, release timers, alignment FIFO
-       and its accounting
+       index, replay queue, release timers, alignment FIFO and its accounting
    * - ``axi_rst_n``
      - 16 aclk cycles
      - AXI4-Lite slave and register file, which then returns to its reset
@@ -500,14 +506,18 @@ low. Configuration registers keep their values.
 directly, so a transfer in the first dfi_clk cycle after the reset ends is
 accepted. While it is low, every DFI input is ignored, ``dfi<p>_rddata_valid``
 and ``dfi<p>_rpl_valid`` are low, PHY read beats and DERR pulses are discarded
-without counting, and the next burst index is 0. Transfers accepted before the
+without counting, and the next burst index is 0. ``dfi<p>_rddata_valid`` is
+low from the first dfi_clk edge at which the reset is sampled low. Events
+decided before the reset reached their domain are counted. Transfers accepted before the
 reset was sampled may be lost; those that reach the PHY are complete bursts and
 in order. The minimum length covers the longest read latency (127) plus eight
 cycles of lateness, counted from the last read accepted, so that no read data
 of an earlier read reaches the FIFO after the reset. Counters, sticky flags and
 the configuration are kept.
 
-**axi_rst_n.** It resets the AXI4-Lite slave and the register file. An access
+**axi_rst_n.** It resets the AXI4-Lite slave and the register file. A
+configuration word, counter clear or sticky clear already sent to the datapath
+completes. An access
 in the first aclk cycle after it ends is accepted. The register file sends its
 reset configuration to the datapath, under the rules below for a configuration
 change. Counters and sticky flags are kept. ``axi_irq`` is low while
@@ -542,7 +552,8 @@ data 0. Reset values are given in hexadecimal.
      - STATUS
      - RO
      - 0
-     - bit 0 INIT_COMPLETE, bit 1 PHY_RESET (aclk copies)
+     - bit 0 INIT_COMPLETE, bit 1 PHY_RESET (aclk copies; PHY_RESET covers
+       ``rst_phy_n`` and the release sequence after it)
    * - 0x008
      - PARAM
      - RO
@@ -656,8 +667,9 @@ reset (the value is sent when the reset ends). Then:
 
 * ENABLE and REPLAY_EN take effect at once for transfers and DERRs that come
   after the response. Transfers already accepted complete.
-* RD_LATENCY takes effect at the first clk_phy cycle with no unexpired read. A
-  read uses the latency in force when it was requested, so no read is shifted.
+* RD_LATENCY takes effect once no read is unexpired, within four clk_phy
+  cycles of the last expiry. A read uses the latency in force when it was
+  requested, so no read is shifted.
 * DERR_LATENCY takes effect at the first clk_phy cycle with no burst launched in
   the last 32 cycles, so no DERR is matched to a wrong burst.
 

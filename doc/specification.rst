@@ -32,10 +32,10 @@ Each pseudo-channel has its own write path, replay logic and read path. The
 two share the clock generator, the reset logic and the AXI4-Lite register file.
 
 * **Write path.** DFI input registers on clk_d4 feed a gearbox that hands the
-  two bursts of each 512-bit word to the burst register on clk_d2. Four Hsiao
-  encoders and the parity generators fill the encoded register, and the
-  serializer sends each burst as two beats from the PHY output registers on
-  clk_phy.
+  two bursts of each 512-bit word to the burst register, one burst per clk_d2
+  period. Four Hsiao encoders and the parity generators fill the encoded
+  register, and the serializer sends each burst as two beats from the PHY
+  output registers on clk_phy.
 * **Replay.** Every burst sent is written into the replay buffer at its burst
   index. DERR is matched to the burst it reports and the index is queued and
   offered to the controller on a two-lane sideband. A slot that the
@@ -70,7 +70,7 @@ mapping, both pseudo-channels together.
      - clk_d4, clk_d2
      - 2,600
    * - encoders, parity generators, encoded register
-     - clk_d2
+     - clk_phy, loaded at clk_d2 rate
      - 4,000
    * - serializer and PHY output registers
      - clk_phy
@@ -326,16 +326,27 @@ Write path
      - clk_d4
    * - ``E + 2 + 2*s``
      - burst register, from DFI or from the replay buffer
-     - clk_d2
+     - clk_phy, loaded at even edges
    * - ``E + 4 + 2*s``
      - encoded register (check bits, then parity)
-     - clk_d2
+     - clk_phy, loaded at even edges
    * - ``E + 5 + 2*s``, ``E + 6 + 2*s``
      - PHY output registers, beat 0 and beat 1
      - clk_phy
 
 A poisoned burst gets its check bits inverted before the parity generators, so
 the parity matches what is sent.
+
+The burst and encoded registers are clk_phy registers with a load enable at
+even edges, not clk_d2 registers. The macros' read data changes at the even
+edge at which the burst register samples it. In hardware the macro's
+clock-to-output delay covers that, but in a simulation without delays, as the
+gate-level runs are, a register on a divided clock sees the values of the
+same clk_phy edge. A register on clk_phy samples before them in every
+simulator. The encoder therefore has 1 ns, and it is about nine XOR levels
+deep. The same rule holds for every other path from clk_phy to a divided
+clock: its source changes only at the edges where the divided clock does not
+rise.
 
 Replay buffer and DERR
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -32,11 +32,12 @@ package gbx_pkg;
     logic [DERR_LATENCY_BITS-1:0] derr_latency;
   } channel_config_t;
 
-  localparam channel_config_t CONFIG_RESET = '{
-    enable:        1'b1,
-    replay_enable: 1'b1,
-    rd_latency:    RD_LATENCY_BITS'(RD_LATENCY_RESET),
-    derr_latency:  DERR_LATENCY_BITS'(DERR_LATENCY_RESET)
+  // Positional, since Icarus does not take a named pattern here
+  localparam channel_config_t CONFIG_RESET = {
+    1'b1,
+    1'b1,
+    RD_LATENCY_BITS'(RD_LATENCY_RESET),
+    DERR_LATENCY_BITS'(DERR_LATENCY_RESET)
   };
 
   // EVENTS

@@ -1,0 +1,166 @@
+// Event counters and sticky flags of both pseudo-channels, with their aclk access handshake.
+module gbx_event_counters (
+  input  logic                         aclk,
+  input  logic                         datapath_ready,   // aclk copy of rst_phy_n, high out of reset
+  input  logic                         start,
+  input  logic                         channel,
+  input  logic                         sticky,           // 1 the sticky flags, 0 a counter
+  input  logic                         write,
+  input  logic [3:0]                   index,
+  input  logic [gbx_pkg::EVENTS-1:0]   mask,
+  output logic                         ready,
+  output logic                         done,
+  output logic [15:0]                  data,
+  output logic [gbx_pkg::EVENTS-1:0]   sticky0_aclk,
+  output logic [gbx_pkg::EVENTS-1:0]   sticky1_aclk,
+  input  logic                         clk_d2,
+  input  logic                         d2_rst,
+  input  logic [2*gbx_pkg::EVENTS-1:0] event_count0,
+  input  logic [2*gbx_pkg::EVENTS-1:0] event_count1
+);
+
+  localparam int EVENTS = gbx_pkg::EVENTS;
+  localparam int COUNTER_BITS = gbx_pkg::COUNTER_BITS;
+
+  logic                                      request_q;
+  logic                                      channel_q;
+  logic                                      sticky_q;
+  logic                                      write_q;
+  logic [3:0]                                index_q;
+  logic [EVENTS-1:0]                         mask_q;
+  logic                                      request_sync;
+  logic                                      acknowledge_q;
+  logic                                      acknowledge_sync;
+  logic                                      fire;
+  logic [15:0]                               result_q;
+  logic [4*EVENTS-1:0]                       event_count;
+  logic [2*EVENTS*COUNTER_BITS-1:0]          count;          // counter EVENTS*p + i
+  logic [2*EVENTS-1:0]                       flag;           // flag EVENTS*p + i
+  logic [2*EVENTS-1:0]                       flag_aclk;
+
+  // ACLK SIDE
+  // The operation is held from start until the acknowledge has fallen again.
+  // The request is dropped while the datapath is in reset, and the result of a
+  // handshake that an axi_rst_n cut short is simply not used.
+  assign ready = ~request_q & ~acknowledge_sync;
+
+  always_ff @(posedge aclk) begin
+    if (!datapath_ready) begin
+      request_q <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= request_q & acknowledge_sync;
+      if (start) begin
+        request_q <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (start) begin
+      channel_q <= channel;
+      sticky_q <= sticky;
+      write_q <= write;
+      index_q <= index;
+      mask_q <= mask;
+    end
+    if (request_q && acknowledge_sync) begin
+      data <= result_q;
+    end
+  end
+
+  // CROSSINGS
+  gbx_sync u_request_sync (
+    .clk     (clk_d2),
+    .clear_n (1'b1),
+    .d       (request_q),
+    .q       (request_sync)
+  );
+
+  gbx_sync u_acknowledge_sync (
+    .clk     (aclk),
+    .clear_n (1'b1),
+    .d       (acknowledge_q),
+    .q       (acknowledge_sync)
+  );
+
+  // Each flag is a level that only the interrupt reads, so it crosses alone.
+  for (genvar flag_index = 0; flag_index < 2 * EVENTS; flag_index++) begin : g_flag
+    gbx_sync u_flag_sync (
+      .clk     (aclk),
+      .clear_n (1'b1),
+      .d       (flag[flag_index]),
+      .q       (flag_aclk[flag_index])
+    );
+  end
+
+  assign sticky0_aclk = flag_aclk[0 +: EVENTS];
+  assign sticky1_aclk = flag_aclk[EVENTS +: EVENTS];
+
+  // CLK_D2 SIDE
+  assign fire = request_sync & ~acknowledge_q;
+
+  always_ff @(posedge clk_d2) begin
+    if (d2_rst) begin
+      acknowledge_q <= 1'b0;
+    end else if (fire) begin
+      acknowledge_q <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    if (fire) begin
+      if (sticky_q) begin
+        result_q <= 16'(flag[EVENTS*int'(channel_q) +: EVENTS]);
+      end else begin
+        result_q <= count[COUNTER_BITS*(EVENTS*int'(channel_q) + int'(index_q)) +: COUNTER_BITS];
+      end
+    end
+  end
+
+  // COUNTERS AND STICKY FLAGS
+  // A clear and an increment at one edge leave 0, a set and a clear leave the flag set.
+  assign event_count = {event_count1, event_count0};
+
+  for (genvar pc = 0; pc < 2; pc++) begin : g_channel
+    for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_event
+      logic [COUNTER_BITS-1:0] count_q;
+      logic                    flag_q;
+      logic [1:0]              increment;
+      logic [COUNTER_BITS:0]   sum;
+      logic                    clear;
+      logic                    flag_clear;
+
+      assign increment = event_count[2*(EVENTS*pc + event_index) +: 2];
+      assign sum = {1'b0, count_q} + (COUNTER_BITS + 1)'(increment);
+      assign clear = fire && !sticky_q && write_q && (channel_q == pc) && (index_q == event_index);
+      assign flag_clear = fire && sticky_q && write_q && (channel_q == pc) && mask_q[event_index];
+
+      always_ff @(posedge clk_d2) begin
+        if (d2_rst || clear) begin
+          count_q <= '0;
+        end else if (increment != 2'd0) begin
+          count_q <= sum[COUNTER_BITS] ? '1 : sum[COUNTER_BITS-1:0];
+        end
+      end
+
+      always_ff @(posedge clk_d2) begin
+        if (d2_rst) begin
+          flag_q <= 1'b0;
+        end else if (increment != 2'd0) begin
+          flag_q <= 1'b1;
+        end else if (flag_clear) begin
+          flag_q <= 1'b0;
+        end
+      end
+
+      assign count[COUNTER_BITS*(EVENTS*pc + event_index) +: COUNTER_BITS] = count_q;
+      assign flag[EVENTS*pc + event_index] = flag_q;
+    end
+  end
+
+endmodule
