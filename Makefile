@@ -11,6 +11,7 @@ all: place
 
 -include tb/bench.mk
 -include models/model.mk
+-include scripts/checks.mk
 -include flow/flow.mk
 
 # DOCUMENTS

@@ -5,6 +5,7 @@ module gbx_clock_gen (
   input  logic scan_clk,
   input  logic test_mode,
   input  logic clock_run,          // clk_phy domain, from the reset controller
+  output logic divider_step,       // the dividers advance at this edge
   output logic clk_phy_root,
   output logic clk_d2_root,
   output logic clk_d4_root,
@@ -14,6 +15,7 @@ module gbx_clock_gen (
 
   logic div2_q;
   logic div4_q;
+  logic div4_before_q;
   logic clk_d2_gen;
   logic clk_d4_gen;
 
@@ -30,8 +32,18 @@ module gbx_clock_gen (
   // phase and the pair parks at 00, from where it restarts with a common
   // rising edge. No reset is needed: from any state, two stopped edges
   // reach 00.
+  // A restart from 00 right after a stop from the high half of clk_d4 would
+  // give a 1 ns low phase. This can happen at power-up, where the run
+  // synchronizer has no reset, so the step from 00 waits until clk_d4 has
+  // been low for two edges.
+  assign divider_step = clock_run & (div4_q | div2_q | ~div4_before_q);
+
   always_ff @(posedge clk_phy_root) begin
-    if (clock_run) begin
+    div4_before_q <= div4_q;
+  end
+
+  always_ff @(posedge clk_phy_root) begin
+    if (divider_step) begin
       div2_q <= ~div2_q;
       div4_q <= div4_q ^ ~div2_q;
     end else begin

@@ -7,6 +7,7 @@ module gbx_reset_ctrl (
   input  logic       dfi_rst_n,
   input  logic       config_loaded,      // clk_phy domain, from the register file
   output logic       clock_run,
+  input  logic       divider_step,
   output logic       phy_rst,
   output logic       d2_rst,
   output logic       phy_txn_rst,
@@ -63,7 +64,7 @@ module gbx_reset_ctrl (
   // Same next-state function as the dividers, so it stays in step with them
   // and reads n mod 4 after edge n.
   always_ff @(posedge clk_phy) begin
-    if (clock_run) begin
+    if (divider_step) begin
       phase_q <= phase_q + 2'd1;
     end else begin
       phase_q[0] <= 1'b1;

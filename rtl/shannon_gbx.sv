@@ -96,6 +96,7 @@ module shannon_gbx #(
   logic clk_d4_root;
   logic aclk_root;
   logic clock_run;
+  logic divider_step;
   logic phy_rst;
   logic d2_rst;
   logic phy_txn_rst;
@@ -121,6 +122,7 @@ module shannon_gbx #(
     .scan_clk     (scan_clk),
     .test_mode    (test_mode),
     .clock_run    (clock_run),
+    .divider_step (divider_step),
     .clk_phy_root (clk_phy_root),
     .clk_d2_root  (clk_d2_root),
     .clk_d4_root  (clk_d4_root),
@@ -136,6 +138,7 @@ module shannon_gbx #(
     .dfi_rst_n         (dfi_rst_n),
     .config_loaded     (config_loaded),
     .clock_run         (clock_run),
+    .divider_step      (divider_step),
     .phy_rst           (phy_rst),
     .d2_rst            (d2_rst),
     .phy_txn_rst       (phy_txn_rst),

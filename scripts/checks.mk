@@ -1,0 +1,70 @@
+# OWN CHECKS
+CHECK_DIR        := build/checks
+CHECK_RUNNER     := scripts/xcheck/run_icarus.sh
+CHECK_SECONDS    := 120
+XCHECK_BENCH     := scripts/xcheck/fakeram_256x64.sv scripts/xcheck/xcheck_tb.sv
+DIVIDER_BENCH    := scripts/xcheck/fakeram_256x64.sv scripts/divider_phase_tb.sv
+DIVIDER_RESETS   ?= 500
+DIVIDER_SEED     ?= 1
+NETLIST          ?= build/flow/1_synth.v
+SLVT_LIMIT_PCT   := 28
+
+# Messages that each bad input must fail with
+XCHECK_BAD_MESSAGE  := phy0_wr_valid is x at 0.101 ns (reset, clocks stopped): unknown
+DIVIDER_BAD_MESSAGE := first rising edges of clk_d2 and clk_d4 are on clk_phy edges 5 and 6
+SLVT_BAD_MESSAGE    := SLVT 30.00% of 10 cells, limit 28%
+
+.PHONY: xcheck xcheck-bad divider-phase divider-phase-bad slvt-share slvt-share-bad
+
+# $(1) check, $(2) directory, $(3) patch: a copy of rtl/ with the patch applied
+define patched_rtl
+rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/ \
+  && patch -s -p1 -d $(2) < $(3) \
+  || { echo "CHECK $(1)-bad FAIL ($(3) does not apply to rtl/)"; exit 1; }
+endef
+
+# $(1) check, $(2) expected message, $(3) command that must fail with it
+define expect_failure
+output=$$($(3) 2>&1); \
+status=$$?; \
+message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(2)'); \
+if [ $$status -eq 0 ]; then \
+  echo "CHECK $(1)-bad FAIL (the check passed the bad input)"; exit 1; \
+elif [ -z "$$message" ]; then \
+  printf '%s\n' "$$output" | tail -n 3; \
+  echo "CHECK $(1)-bad FAIL (failed without the expected message: $(2))"; exit 1; \
+else \
+  echo "CHECK $(1)-bad PASS (failed as expected: $$(printf '%s' "$$message" | sed -E 's/^(CHECK [^ ]+ FAIL |[A-Z_]+ ERROR )//'))"; \
+fi
+endef
+
+# FOUR-STATE RESET
+xcheck:
+	@$(CHECK_RUNNER) xcheck XCHECK rtl $(CHECK_DIR)/xcheck $(CHECK_SECONDS) xcheck_tb $(XCHECK_BENCH)
+
+# phy_wr_valid without its reset forcing
+xcheck-bad:
+	@$(call patched_rtl,xcheck,$(CHECK_DIR)/xcheck-bad,tests/cases/xcheck_bad.patch)
+	@$(call expect_failure,xcheck,$(XCHECK_BAD_MESSAGE),$(CHECK_RUNNER) xcheck XCHECK $(CHECK_DIR)/xcheck-bad/rtl \
+	  $(CHECK_DIR)/xcheck-bad $(CHECK_SECONDS) xcheck_tb $(XCHECK_BENCH))
+
+# DIVIDER PHASE
+divider-phase:
+	@$(CHECK_RUNNER) divider-phase DIVIDER_PHASE rtl $(CHECK_DIR)/divider-phase $(CHECK_SECONDS) divider_phase_tb \
+	  $(DIVIDER_BENCH) -- +resets=$(DIVIDER_RESETS) +seed=$(DIVIDER_SEED)
+
+# A divide-by-4 that restarts one clk_phy cycle after the divide-by-2
+divider-phase-bad:
+	@$(call patched_rtl,divider-phase,$(CHECK_DIR)/divider-phase-bad,tests/cases/divider_phase_bad.patch)
+	@$(call expect_failure,divider-phase,$(DIVIDER_BAD_MESSAGE),$(CHECK_RUNNER) divider-phase DIVIDER_PHASE \
+	  $(CHECK_DIR)/divider-phase-bad/rtl $(CHECK_DIR)/divider-phase-bad $(CHECK_SECONDS) divider_phase_tb \
+	  $(DIVIDER_BENCH) -- +resets=$(DIVIDER_RESETS) +seed=$(DIVIDER_SEED))
+
+# SLVT SHARE
+slvt-share:
+	@python3 scripts/slvt_share.py $(NETLIST) --limit $(SLVT_LIMIT_PCT)
+
+# Three SLVT cells in ten, next to a tap and a macro that must not count
+slvt-share-bad:
+	@$(call expect_failure,slvt-share,$(SLVT_BAD_MESSAGE),python3 scripts/slvt_share.py tests/cases/slvt_share_bad.v \
+	  --limit $(SLVT_LIMIT_PCT))
