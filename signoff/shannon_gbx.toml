@@ -19,6 +19,7 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
 
 # SCAN
 [[inserted]]
