@@ -325,18 +325,22 @@ Each captured DERR is counted in ``DERR``.
 The block keeps a queue of up to eight reported indices per pseudo-channel, in
 the order reported. An entry is pushed at edge ``X + 2``, so a marked slot that
 takes the head at ``X + 3`` or later sees it. A DERR that finds eight entries
-is dropped and counted (``QUEUE_FULL``), even if an entry leaves at the same
-edge. With ``REPLAY_EN`` at 0, DERRs and orphans are counted but no entry is
+is dropped and counted (``QUEUE_FULL``). The check is made at the queue write
+(``X + 2``) against the entries held before that edge, even if an entry
+leaves at the same edge. With ``REPLAY_EN`` at 0, DERRs and orphans are counted but no entry is
 queued, so ``QUEUE_FULL`` does not occur.
 
 **Sideband.** The queue is offered on two lanes. Lane 0 shows the oldest entry
 not yet accepted, lane 1 the next one, and ``dfi<p>_rpl_valid[1]`` is never 1
 without ``[0]``. At a dfi_clk edge with ``dfi<p>_rpl_ready`` high, every lane
-that is valid is accepted, and the offer moves on from the next edge. An
-accepted entry is never offered again. An entry reported at ``X`` with no older
-entry waiting is offered from a dfi_clk edge ``Q0`` with
-``X + 3 <= Q0 <= X + 6``. The offer is valid in the cycle after ``Q0``, so a
-controller with ``dfi<p>_rpl_ready`` high accepts it at ``Q0 + 4``.
+that is valid is accepted. The lanes launched at that same edge already leave
+out what was accepted, so an accepted entry is never offered again. Invalid
+entries (see below) are offered like valid ones, so the controller's count of
+offered indices stays in step with the queue. An entry reported at ``X`` with
+no older entry waiting is offered from a dfi_clk edge ``Q0`` with
+``X + 3 <= Q0 <= X + 6``, unless a marked slot consumes it before ``Q0``, in
+which case it is never offered. The offer is valid in the cycle after ``Q0``,
+so a controller with ``dfi<p>_rpl_ready`` high accepts it at ``Q0 + 4``.
 
 **Reissue.** The controller reissues the failing bursts in the order offered,
 each in a slot marked with ``dfi<p>_wrdata_replay[s]`` (and
@@ -351,6 +355,12 @@ poisoned again. Each served slot counts ``REPLAY``.
 An entry that a marked slot consumes before the controller has accepted it is
 withdrawn: it is not offered after the next dfi_clk edge, and an acceptance of
 it at that edge has no further effect.
+
+A controller may mark a slot for an index that it has not yet accepted only
+when that index is shown on lane 0 in the cycle before the slot's dfi_clk
+edge, and it must then hold ``dfi<p>_rpl_ready`` high at that edge. Otherwise
+the withdrawal moves the next index onto lane 0, a counting controller takes
+it for the early slot, and that burst is never reissued.
 
 **Replay loop budget.** A marked slot whose beat 0 is launched at ``F`` with
 ``F >= X + 12`` is served with the entry reported at ``X`` if that entry is at
@@ -374,7 +384,7 @@ earliest ``Q0``:
    * - ``Q0 + 4``
      - index accepted; a marked slot 0 can be sampled at the same edge
    * - ``E = Q0 + 4 >= X + 7``
-     - marked slot sampled
+     - marked slot 0 sampled (slot 1 can be marked at ``E >= X + 5``)
    * - ``F = E + 5 + 2*s >= X + 12``
      - reissued burst's beat 0 launched
 
@@ -388,8 +398,9 @@ after its burst was written, so an old bit is never seen.
 **Invalid entries.** An entry for index ``i`` becomes invalid when another burst
 is given an index equal to ``i`` modulo 256. A marked slot takes its head entry
 before its own burst is given an index. So the reissue must be at most the
-256th burst sent after the failing burst: as the 256th it still carries the
-failing burst's data, as the 257th it finds the entry invalid. This is the
+256th burst sent after the failing burst, that is with at most 255 bursts in
+between: as the 256th it still carries the failing burst's data, as the
+257th it finds the entry invalid. This is the
 controller's reissue deadline.
 
 A marked slot that finds the queue empty, or its head entry invalid, is counted
