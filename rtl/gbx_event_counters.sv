@@ -123,8 +123,18 @@ module gbx_event_counters (
   end
 
   // COUNTERS AND STICKY FLAGS
+  // The events are registered first, because they come from both pseudo-
+  // channels along the strip on 1 ns crossings. The increment then has a
+  // whole clk_d2 cycle.
+  always_ff @(posedge clk_d2) begin
+    if (d2_rst) begin
+      event_count <= '0;
+    end else begin
+      event_count <= {event_count1, event_count0};
+    end
+  end
+
   // A clear and an increment at one edge leave 0, a set and a clear leave the flag set.
-  assign event_count = {event_count1, event_count0};
 
   for (genvar pc = 0; pc < 2; pc++) begin : g_channel
     for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_event

@@ -1,6 +1,6 @@
 // Shannon-GBX: HBM3 PHY-side write and read gearbox with SEC-DED, parity and write replay.
 module shannon_gbx #(
-  parameter int ALIGN_DEPTH = 8
+  parameter int ALIGN_DEPTH = 10
 ) (
   // PHY clock and reset
   input  logic         clk_phy,
