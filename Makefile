@@ -23,14 +23,14 @@ docs:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-signoff-early: place
+signoff-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/3_place.odb --out build/signoff/ci_early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: docs signoff-ci place signoff-early check-floorplan
-	@echo "ci: all steps passed"
+ci:
+	@scripts/ci.sh

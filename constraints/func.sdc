@@ -78,12 +78,18 @@ set_output_delay {*}$outside -max 1000 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # SCAN PORTS
-# The chains stay connected in functional mode, where nothing drives them.
-# Their ports get a whole clk_phy cycle only so that every path has a bound;
-# their budgets are in the shift constraints.
+# The chains stay connected in functional mode, where scan_in is not used
+# and scan_out repeats the last flop of each chain. The specification gives
+# them no functional budget, so they take the PHY ports' 350 ps on clk_phy,
+# the tightest of the block, and the shift constraints give their shift
+# budget.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
 set outside [at_mean_arrival clk_phy]
-set_input_delay {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 350 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 350 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # ASYNCHRONOUS RESET
 # rst_phy_n is asserted without a clock and only clears the synchronizers of

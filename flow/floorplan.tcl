@@ -191,10 +191,19 @@ proc spread {edge names x0 x1} {
   }
 }
 
+# The controls of each pseudo-channel get a gap of their own at its centre,
+# the same on both edges, so that the DQ lanes above and below it still line
+# up.
+set control_width 6.0
 foreach pc {0 1} {
-  set dq_width [expr {($pc_x1($pc) - $pc_x0($pc)) / 32}]
+  set dq_width [expr {($pc_x1($pc) - $pc_x0($pc) - $control_width) / 32}]
+  set control_x0 [expr {$pc_x0($pc) + 16 * $dq_width}]
+  set control_x1 [expr {$control_x0 + $control_width}]
   for {set dq 0} {$dq < 32} {incr dq} {
     set x0 [expr {$pc_x0($pc) + $dq * $dq_width}]
+    if {$dq >= 16} {
+      set x0 [expr {$x0 + $control_width}]
+    }
     set x1 [expr {$x0 + $dq_width}]
     set north {}
     set south {}
@@ -241,8 +250,8 @@ foreach pc {0 1} {
         [bus dfi${pc}_rddata_en [indices 4]] [bus dfi${pc}_rddata_valid [indices 4]] \
         [bus dfi${pc}_rddata_poison [indices 2]] [bus dfi${pc}_rpl_valid [indices 2]] \
         [bus dfi${pc}_rpl_index [indices 16]] dfi${pc}_rpl_ready]
-      spread north $group $x1 $x1
-      spread south [list phy${pc}_wr_valid phy${pc}_rd_valid phy${pc}_derr] $x1 $x1
+      spread north $group $control_x0 $control_x1
+      spread south [list phy${pc}_wr_valid phy${pc}_rd_valid phy${pc}_derr] $control_x0 $control_x1
     }
   }
 

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the specification's uncertainties, scan flops
+and clock gates in, and ideal clocks before the clock tree. Hold is at the fast
+corner. Figures that rest on the macros' typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - r01 first synthesis, ALIGN_DEPTH 6, 8, 10
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40,673 / 42,605 / 44,841
+     - 6,109 / 6,604 / 7,108
+   * - r02 placement, depth 8
+     - detailed placement
+     - +4.3
+     - 0
+     - +19.1
+     - not routed
+     - not routed
+     - 43,286
+     - 7,906
+   * - r03 placement, depth 10, registered events
+     - detailed placement
+     - -3.9
+     - -3.9
+     - +19.4
+     - not routed
+     - not routed
+     - 45,458
+     - 8,525
+
+Records:
+
+* ``r01_first_synthesis.rst``
+* ``r02_place_depth8.rst``
+* ``r03_place_depth10.rst``
+* ``r04_bench_and_mutants.rst``
+* ``r05_divider_power_up.rst``
