@@ -53,13 +53,14 @@ edges. The rule on both edges:
   of the four UI of a beat, on the north edge its write and read bits of the
   16 UI of a DFI word. The DFI pins of DQ ``d`` are directly above its PHY
   pins.
-* ECC pin ``k`` stands with lane ``k`` and parity pin ``j`` between lanes
-  ``2*j`` and ``2*j + 1``. The severity pins, the PHY valids, ``derr`` and
-  the pseudo-channel's DFI control and sideband pins stand at the middle of
-  its half.
+* ECC pin ``k`` and the severity lines of codeword ``k`` stand at the middle
+  of lane ``k``, and parity pin ``j`` between lanes ``2*j`` and ``2*j + 1``.
+  The PHY valids, ``derr`` and the pseudo-channel's DFI control and sideband
+  pins stand in a 6 um gap of their own at the middle of its half, the same
+  on both edges, so the DQ columns above and below it line up.
 
-The exact list with coordinates comes from the flow's pin script and is
-handed over with the LEF. If the PHY's lanes run the other way in one half, the
+The exact list with coordinates is ``doc/handoff/pin_order.txt``, which the
+floorplan stage writes, and it is handed over with the LEF. If the PHY's lanes run the other way in one half, the
 pin script changes and the block is rebuilt.
 
 
