@@ -38,3 +38,22 @@ streams. The only note was that no run toggles scan_clk.
 Each survivor is answered by a better test in the bench. The bench holds
 scan_clk low, for example, so a clock mux that let scan_clk through in
 functional mode was not seen. The new tests toggle scan_clk during traffic.
+
+After the new tests, ``--only lock,design,bench,coverage,mutants`` passed
+every check (4 minutes on six cores): coverage 100% of lines and branches,
+mutants 30 of 30 over all modules and 18 of 20 in control logic. Two draws
+with other seeds passed the bars too. Two survivors stay, and no test at the
+ports can catch them:
+
+* ``gbx_event_counters.sv:45``, request stuck at 1 in ``ready``. It matters
+  only in a window of about six aclk cycles after a handshake, which only an
+  ``axi_rst_n`` shorter than its 16-cycle minimum opens. With a one-cycle
+  reset the bench does see it (a counter reads 5 for 28).
+* ``gbx_axi_slave.sv:142``, the write flag in the read data path. It changes
+  ``axi_rdata`` only while ``axi_rvalid`` is low, where the data is free.
+
+The bench now prints ``FIGURE replay_loop_cycles 8`` (the first marked slot
+was served at X + 7 or X + 8 by phase, and every slot at X + 12 or later
+carried the replayed burst) and ``FIGURE read_latency_cycles 8`` (8, 7, 6 and
+5 cycles by expiry phase, checked against 18 on every read). The seven
+scenarios of the Murphi message model are directed cases in the replay run.

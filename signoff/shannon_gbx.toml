@@ -36,3 +36,13 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
+
+# GOALS
+# The replay loop and the read path latency, as the bench measures them
+[[goal]]
+figure = "bench_replay_loop_cycles"
+max = 12.0
+
+[[goal]]
+figure = "bench_read_latency_cycles"
+max = 18.0

@@ -149,6 +149,39 @@ module gbx_axi_master (
     fail($sformatf("read of %h got no response in %0d aclk cycles", address, TIMEOUT));
   endtask
 
+  // Presents a write until both channels are taken and leaves its response,
+  // for a reset that cuts the access short
+  task automatic write_unanswered(input logic [11:0] address, input logic [31:0] data);
+    int   edge_number = 0;
+    logic address_done = 1'b0;
+    logic data_done = 1'b0;
+    if ($realtime != aligned_time)
+      next_edge();
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b0;
+    while (!(address_done && data_done) && edge_number < TIMEOUT) begin
+      logic take_address;
+      logic take_data;
+      axi_awvalid = !address_done;
+      axi_wvalid = !data_done;
+      #(SAMPLE_DELAY - DRIVE_DELAY);
+      take_address = axi_awvalid && axi_awready;
+      take_data = axi_wvalid && axi_wready;
+      @(posedge aclk);
+      edge_number++;
+      address_done |= take_address;
+      data_done |= take_data;
+      #(DRIVE_DELAY);
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    aligned_time = $realtime;
+    if (!(address_done && data_done))
+      fail($sformatf("write to %h not taken in %0d aclk cycles", address, TIMEOUT));
+  endtask
+
   // Drop everything at an axi_rst_n
   task automatic abandon();
     axi_awvalid = 1'b0;

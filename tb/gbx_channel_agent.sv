@@ -51,6 +51,7 @@ module gbx_channel_agent
 
   typedef struct {
     int         offset;     // beat 0 at expiry + offset
+    int         gap;        // idle edges between beat 0 and beat 1
     phy_burst_t flip;
     sev_t       sev;
   } read_plan_t;
@@ -92,6 +93,7 @@ module gbx_channel_agent
   int       read_percent = 100;
   int       ready_percent = 100;
   logic     auto_replay = 1'b0;
+  logic     ready_plan [$];      // dfi_rpl_ready for the next dfi_clk edges, before ready_percent
   pending_t pending [$];
   command_t driven;
   logic     ready_driven = 1'b0;
@@ -128,6 +130,7 @@ module gbx_channel_agent
 
   // READ AND SIDEBAND SCOREBOARD
   int        latency_by_phase [4] = '{-1, -1, -1, -1};
+  int        longest_read_latency = 0;
   int        lane_ids [2] = '{0, 0};
   logic [1:0] lanes_shown = '0;
   int        accepted_count = 0;
@@ -170,9 +173,15 @@ module gbx_channel_agent
     commands.push_back(command);
   endfunction
 
-  function automatic void push_plan(int offset, phy_burst_t flip, sev_t sev);
+  function automatic void push_ready(logic ready, int count = 1);
+    repeat (count)
+      ready_plan.push_back(ready);
+  endfunction
+
+  function automatic void push_plan(int offset, phy_burst_t flip, sev_t sev, int gap = 0);
     read_plan_t plan;
     plan.offset = offset;
+    plan.gap = gap;
     plan.flip = flip;
     plan.sev = sev;
     plans.push_back(plan);
@@ -219,16 +228,17 @@ module gbx_channel_agent
   endfunction
 
   // PHY READ BEATS
-  function automatic void schedule_beats(longint edge_number, phy_burst_t burst);
+  function automatic void schedule_beats(longint edge_number, phy_burst_t burst, int gap = 0);
     beat_t beat;
     for (int b = 0; b < 2; b++) begin
-      if (beats.exists(edge_number + b))
-        fail($sformatf("bench stimulus puts two PHY read beats at edge %0d", edge_number + b));
+      longint at = edge_number + b * (1 + gap);
+      if (beats.exists(at))
+        fail($sformatf("bench stimulus puts two PHY read beats at edge %0d", at));
       beat.dq = burst.data[128*b +: 128];
       beat.ecc = burst.ecc[16*b +: 16];
       beat.par = burst.par[8*b +: 8];
       beat.sev = burst.sev[8*b +: 8];
-      beats[edge_number + b] = beat;
+      beats[at] = beat;
     end
   endfunction
 
@@ -236,6 +246,7 @@ module gbx_channel_agent
     read_plan_t plan;
     int lane = $urandom_range(0, 3);
     plan.offset = 0;
+    plan.gap = 0;
     plan.flip = '0;
     plan.sev = '0;
     if ($urandom_range(0, 99) >= error_percent)
@@ -260,7 +271,7 @@ module gbx_channel_agent
     burst.ecc ^= plan.flip.ecc;
     burst.par ^= plan.flip.par;
     burst.sev = plan.sev;
-    schedule_beats(expire + plan.offset, burst);
+    schedule_beats(expire + plan.offset, burst, plan.gap);
   endfunction
 
   // RESETS
@@ -344,13 +355,17 @@ module gbx_channel_agent
   endfunction
 
   // DERR
+  // A marked slot 0 captured at X takes the head at X + 1, before the queue
+  // write of this DERR, although the model removes it only after the DERR.
   function automatic void capture_derr(longint t);
     int seq = -1;
+    logic leaving;
     if (!derr_driven || phy_reset_active || dfi_reset_active)
       return;
     if (launch_seq.exists(t - derr_latency))
       seq = launch_seq[t - derr_latency];
-    replay.derr(seq, t, next_dfi_edge_from(t + 3));
+    leaving = dfi_edge && enable && init_before && driven.marked[0] && replay.head_present(t + 1);
+    replay.derr(seq, t, next_dfi_edge_from(t + 3), leaving);
   endfunction
 
   // READ ARRIVALS AND EXPIRY
@@ -381,7 +396,7 @@ module gbx_channel_agent
   function automatic void capture_dfi(longint t);
     for (int s = 0; s < 2; s++) begin
       if (driven.write[s]) begin
-        sent_t sent = replay.send(dfi_slot(driven.data, s), driven.marked[s], t);
+        sent_t sent = replay.send(dfi_slot(driven.data, s), driven.marked[s], t, s);
         expected_t item;
         item.seq = sent.seq;
         item.launch = t + 5 + 2 * s;
@@ -511,6 +526,8 @@ module gbx_channel_agent
       if (latency < 1 || latency > READ_PATH_LIMIT)
         fail($sformatf("read %0d returned %0d cycles after its expiry, the limit is %0d",
                        item.id, latency, READ_PATH_LIMIT));
+      if (latency > longest_read_latency)
+        longest_read_latency = latency;
       if (latency_by_phase[phase] < 0)
         latency_by_phase[phase] = latency;
       else if (latency_by_phase[phase] != latency)
@@ -610,7 +627,7 @@ module gbx_channel_agent
       end
 
       driven = decide(t + 4);
-      ready_driven = $urandom_range(0, 99) < ready_percent;
+      ready_driven = ready_plan.size() != 0 ? ready_plan.pop_front() : $urandom_range(0, 99) < ready_percent;
       dfi_wrdata = driven.data;
       dfi_wrdata_en = {{2{driven.write[1]}}, {2{driven.write[0]}}};
       dfi_wrdata_replay = driven.marked;

@@ -352,6 +352,7 @@ package gbx_ref_pkg;
     logic          buffer_poison [INDEX_COUNT];
     replay_entry_t queue [$];
     replay_entry_t listed [$];
+    longint        take_edges [$];   // recent takes, in order
     int            next_id = 0;
     logic          replay_enable;
     tally_t        tally;
@@ -369,6 +370,7 @@ package gbx_ref_pkg;
     function void reset();
       next_seq = 0;
       queue.delete();
+      take_edges.delete();
       listed.delete();
       foreach (buffer_poison[i])
         buffer_poison[i] = 1'b0;
@@ -378,15 +380,20 @@ package gbx_ref_pkg;
       tally[event_number]++;
     endfunction
 
+    // An entry is pushed at X + 2, so a take from X + 3 on sees it
+    function logic head_present(longint take_edge);
+      return queue.size() != 0 && queue[0].derr_edge + 3 <= take_edge;
+    endfunction
+
     function logic head_valid();
-      if (queue.size() == 0)
-        return 1'b0;
       return next_seq <= queue[0].seq + INDEX_COUNT;
     endfunction
 
-    // A marked slot takes its head entry before its own burst is given an index
-    function sent_t send(burst_t own_data, logic marked, longint edge_number);
+    // A marked slot takes its head entry before its own burst is given an
+    // index. Slot s of the cycle sampled at E takes it at E + 1 + 2s.
+    function sent_t send(burst_t own_data, logic marked, longint edge_number, int slot);
       sent_t sent;
+      logic present = head_present(edge_number + 1 + 2 * slot);
       sent.data = own_data;
       sent.poison = 1'b0;
       sent.source = -1;
@@ -394,7 +401,7 @@ package gbx_ref_pkg;
       sent.entry_id = -1;
 
       if (marked) begin
-        if (head_valid()) begin
+        if (present && head_valid()) begin
           sent.source = queue[0].seq;
           sent.data = buffer_data[queue[0].seq % INDEX_COUNT];
           sent.poison = buffer_poison[queue[0].seq % INDEX_COUNT];
@@ -404,8 +411,9 @@ package gbx_ref_pkg;
           sent.miss = 1'b1;
           count(EV_REPLAY_MISS);
         end
-        if (queue.size() != 0) begin
+        if (present) begin
           replay_entry_t head = queue.pop_front();
+          take_edges.push_back(edge_number + 1 + 2 * slot);
           sent.entry_id = head.id;
           foreach (listed[i])
             if (listed[i].id == head.id)
@@ -420,9 +428,17 @@ package gbx_ref_pkg;
       return sent;
     endfunction
 
-    // seq is -1 for an orphan
-    function void derr(int seq, longint edge_number, longint first_offer);
+    // seq is -1 for an orphan. The queue write at X + 2 counts the entries
+    // held before that edge, so a take at X + 2 itself still counts, and one
+    // at X + 1 that the model has not made yet (leaving) does not.
+    function void derr(int seq, longint edge_number, longint first_offer, logic leaving);
       replay_entry_t entry;
+      int held = queue.size() - int'(leaving);
+      while (take_edges.size() != 0 && take_edges[0] < edge_number)
+        void'(take_edges.pop_front());
+      foreach (take_edges[i])
+        if (take_edges[i] >= edge_number + 2)
+          held++;
       count(EV_DERR);
       if (seq < 0) begin
         count(EV_ORPHAN_DERR);
@@ -430,7 +446,7 @@ package gbx_ref_pkg;
       end
       if (!replay_enable)
         return;
-      if (queue.size() >= QUEUE_DEPTH) begin
+      if (held >= QUEUE_DEPTH) begin
         count(EV_QUEUE_FULL);
         return;
       end

@@ -8,10 +8,11 @@ module gbx_tb;
   // CLOCKS AND RESETS
   real      period_ns = 1.0;
   real      aclk_stretch = 0.0;
+  real      aclk_half = 1.0;
   logic     clk_phy = 1'b0;
   logic     aclk = 1'b0;
   logic     scan_clk = 1'b0;
-  logic     rst_phy_n = 1'b0;
+  logic     rst_phy_n = 1'b1;
   logic     dfi_rst_n = 1'b0;
   logic     axi_rst_n = 1'b0;
   longint   cycle = 0;
@@ -245,16 +246,26 @@ module gbx_tb;
     end
   end
 
-  // aclk is asynchronous: it starts off the clk_phy grid, and a test can
-  // stretch one high phase to move it further
+  // aclk is asynchronous: it starts off the clk_phy grid, a test can stretch
+  // one high phase to move it further, or run it slower than clk_d2
   initial begin
     #0.37;
     forever begin
-      #(1.0 + aclk_stretch);
+      #(aclk_half + aclk_stretch);
       aclk_stretch = 0.0;
       aclk = 1'b0;
-      #1.0;
+      #(aclk_half);
       aclk = 1'b1;
+    end
+  end
+
+  // scan_clk keeps running in functional mode, where test_mode must hold it
+  // away from every flop. It is offset from the clk_phy grid.
+  initial begin
+    #0.13;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
     end
   end
 
@@ -297,13 +308,16 @@ module gbx_tb;
       fail("control outputs not forced low at once by rst_phy_n");
   end
 
+  // The start value of rst_phy_n is no release
   always @(posedge rst_phy_n) begin
-    released = 1'b1;
-    phy_release_time = $realtime;
-    axi_reset_since_release = !axi_rst_n;
-    #100.0;
-    if (rst_phy_n && !axi_reset_since_release && !dfi_init_complete)
-      fail("dfi_init_complete did not rise within 100 ns of the rst_phy_n release");
+    if ($realtime > 0.0) begin
+      released = 1'b1;
+      phy_release_time = $realtime;
+      axi_reset_since_release = !axi_rst_n;
+      #100.0;
+      if (rst_phy_n && !axi_reset_since_release && !dfi_init_complete)
+        fail("dfi_init_complete did not rise within 100 ns of the rst_phy_n release");
+    end
   end
 
   always @(negedge axi_rst_n)
@@ -620,13 +634,32 @@ module gbx_tb;
       pass($sformatf("%s: axi_irq %b after %0d aclk cycles", label, value, waited));
   endtask
 
+  // Each mask bit against its flag
+  task automatic irq_sweep(string label);
+    for (int pc = 0; pc < 2; pc++) begin
+      for (int i = 0; i < EVENTS; i++) begin
+        logic want = total(pc, i) > sticky_base[pc][i];
+        reg_write(reg_irq_mask(pc), 32'(1 << i));
+        wait_aclk(9);
+        if (axi_irq !== want)
+          fail($sformatf("%s: pc%0d IRQ_MASK bit %s alone gives axi_irq %b, its flag is %b", label, pc,
+                         event_name(i), axi_irq, want));
+      end
+      reg_write(reg_irq_mask(pc), 32'h0);
+    end
+    pass($sformatf("%s: every IRQ_MASK bit alone follows its sticky flag", label));
+  endtask
+
   // RESETS
   task automatic release_dfi_reset_after(int length);
     wait_dfi_edges(length);
     dfi_rst_n = 1'b1;
   endtask
 
+  // An asynchronous clear in simulation acts on an edge, so rst_phy_n falls
+  // just after time 0, before any clock edge, whatever the start state
   task automatic power_up();
+    #0.05;
     rst_phy_n = 1'b0;
     dfi_rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -824,6 +857,8 @@ module gbx_tb;
                events_t'(1 << EV_SEV_UNCORRECTED));
     end
 
+    irq_sweep("flags of the ECC cases");
+
     // Clear, and the sticky flags as RW1C
     reg_write(reg_sticky(0), 32'h0000_0001, RESP_OKAY, 4'hF, 24);
     sticky_base[0][EV_CORRECTED] = total(0, EV_CORRECTED);
@@ -929,6 +964,389 @@ module gbx_tb;
     check_events(pc, $sformatf("reissue at %0d", distance));
   endtask
 
+  // One DERR at X and one marked slot launched at X + offset
+  task automatic replay_loop_case(int pc, int offset, output logic served, output int phase);
+    int seq;
+    int derr_latency = pc == 0 ? u_pc0.derr_latency : u_pc1.derr_latency;
+    int span = offset + derr_latency;
+    int slot = (span / 2) % 2;
+    int cycles = (span - 2 * slot) / 4;
+    logic [31:0] launch;
+    logic [31:0] marked_launch;
+    int source;
+    logic miss;
+    logic poison;
+    logic left;
+    wait_dfi_edges(1);
+    seq = next_seq(pc);
+    `AGENT(pc, derr_hold[seq] = 0);
+    `AGENT(pc, auto_replay = 1'b0);
+    `AGENT(pc, push_command(2'b01, 2'b00, 2'b00));
+    for (int i = 1; i < cycles; i++) begin
+      `AGENT(pc, push_command(2'b00, 2'b00, 2'b00));
+    end
+    `AGENT(pc, push_command(2'b00, 2'(1 << slot), 2'b00));
+    wait_cycles(4 * cycles + 48);
+    `AGENT(pc, pending.delete());
+    `AGENT(pc, derr_hold.delete(seq));
+
+    // Entry that the slot came too early for
+    left = pc == 0 ? u_pc0.replay.queue.size() != 0 : u_pc1.replay.queue.size() != 0;
+    if (left) begin
+      `AGENT(pc, push_command(2'b00, 2'b01, 2'b00));
+    end
+    wait_idle();
+
+    served = 1'b0;
+    phase = 0;
+    if (!find_burst(pc, seq, launch, source, miss, poison)
+        || !find_burst(pc, seq + 1, marked_launch, source, miss, poison))
+      fail($sformatf("pc%0d: loop case at X + %0d lost its bursts", pc, offset));
+    else if (marked_launch - launch - derr_latency != offset)
+      fail($sformatf("pc%0d: bench placed the marked slot at X + %0d instead of X + %0d", pc,
+                     marked_launch - launch - derr_latency, offset));
+    else begin
+      phase = phase_of(longint'(launch) + derr_latency);
+      served = source == seq;
+    end
+  endtask
+
+  // Marked slots from X + 4 to X + 14 in every clk_d4 phase of X. The figure
+  // is the first served offset of the phase in which it comes latest.
+  task automatic replay_loop_sweep(ref int loop_cycles);
+    for (int pc = 0; pc < 2; pc++) begin
+      int shortest [4] = '{-1, -1, -1, -1};
+      for (int latency = 8; latency <= 11; latency++) begin
+        set_derr_latency(pc, latency);
+        for (int offset = 4; offset <= REPLAY_BUDGET + 2; offset++) begin
+          logic served;
+          int phase;
+          if ((offset + latency) % 2 != 0)
+            continue;
+          replay_loop_case(pc, offset, served, phase);
+          if (served && (shortest[phase] < 0 || offset < shortest[phase]))
+            shortest[phase] = offset;
+          if (!served && offset >= REPLAY_BUDGET)
+            fail($sformatf("pc%0d: marked slot at X + %0d, DERR in phase %0d, did not carry the failing burst",
+                           pc, offset, phase));
+        end
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        if (shortest[phase] < 0 || shortest[phase] > REPLAY_BUDGET)
+          fail($sformatf("pc%0d: no marked slot within X + %0d was served with DERR in phase %0d", pc,
+                         REPLAY_BUDGET, phase));
+        else if (shortest[phase] > loop_cycles)
+          loop_cycles = shortest[phase];
+      end
+      pass($sformatf("pc%0d replay loop by DERR phase 0..3: first served at X + %0d %0d %0d %0d (limit %0d)", pc,
+                     shortest[0], shortest[1], shortest[2], shortest[3], REPLAY_BUDGET));
+      set_derr_latency(pc, 8);
+      check_events(pc, "replay loop sweep");
+    end
+  endtask
+
+  // Every DERR latency, with a DERR on a beat 1
+  task automatic derr_latency_sweep();
+    for (int latency = DERR_LATENCY_MIN; latency <= DERR_LATENCY_MAX; latency++) begin
+      for (int pc = 0; pc < 2; pc++)
+        set_derr_latency(pc, latency);
+      for (int pc = 0; pc < 2; pc++) begin
+        traffic(pc, 24, 0, 70);
+        `AGENT(pc, derr_percent = 30);
+        `AGENT(pc, auto_replay = 1'b1);
+      end
+      wait_idle();
+      for (int pc = 0; pc < 2; pc++) begin
+        int seq;
+        logic [31:0] launch;
+        int source;
+        logic miss;
+        logic poison;
+        `AGENT(pc, derr_percent = 0);
+        wait_dfi_edges(1);
+        seq = next_seq(pc);
+        `AGENT(pc, push_command(2'b01, 2'b00, 2'b00));
+        wait_dfi_edges(2);
+        if (!find_burst(pc, seq, launch, source, miss, poison))
+          fail($sformatf("pc%0d: beat 1 DERR case burst not captured", pc));
+        else
+          `AGENT(pc, schedule_derr(longint'(launch) + 1 + latency));
+      end
+      wait_idle();
+    end
+    for (int pc = 0; pc < 2; pc++) begin
+      check_events(pc, $sformatf("DERR_LATENCY %0d to %0d", DERR_LATENCY_MIN, DERR_LATENCY_MAX));
+      set_derr_latency(pc, 8);
+    end
+  endtask
+
+  // MODEL SCENARIOS
+  // Cases from the replay models, with edges counted from the dfi_clk edge
+  // base at which the first scripted cycle is captured, and bursts from seq.
+  task automatic script_start(int pc, int derr_latency, output longint base, output int seq);
+    set_derr_latency(pc, derr_latency);
+    `AGENT(pc, auto_replay = 1'b0);
+    wait_dfi_edges(1);
+    base = cycle + 8;
+    seq = next_seq(pc);
+  endtask
+
+  task automatic script(int pc, logic [1:0] write, logic [1:0] marked, logic ready, int count = 1);
+    repeat (count) begin
+      `AGENT(pc, push_command(write, marked, 2'b00));
+      `AGENT(pc, push_ready(ready));
+    end
+  endtask
+
+  function automatic void flag_bursts(int pc, int first, int count);
+    for (int seq = first; seq < first + count; seq++) begin
+      `AGENT(pc, derr_hold[seq] = 0);
+    end
+  endfunction
+
+  task automatic script_end(int pc, int first, int count);
+    wait_cycles(80);
+    `AGENT(pc, pending.delete());
+    for (int seq = first; seq < first + count; seq++) begin
+      `AGENT(pc, derr_hold.delete(seq));
+    end
+    wait_idle();
+  endtask
+
+  // Lanes launched at one dfi_clk edge
+  task automatic expect_lanes(int pc, string label, longint edge_number, logic [1:0] valid, int first = 0,
+                              int second = 0);
+    logic [1:0] shown;
+    logic [15:0] index;
+    if (cycle > edge_number)
+      fail($sformatf("%s: bench reached edge %0d after it had passed", label, edge_number));
+    while (cycle < edge_number)
+      wait_cycles(1);
+    shown = pc == 0 ? dfi0_rpl_valid : dfi1_rpl_valid;
+    index = pc == 0 ? dfi0_rpl_index : dfi1_rpl_index;
+    if (shown !== valid || (valid[0] && index[7:0] !== 8'(first)) || (valid[1] && index[15:8] !== 8'(second)))
+      fail($sformatf("%s: pc%0d lanes at edge %0d show valid %b index %0d %0d, expected %b %0d %0d", label, pc,
+                     edge_number, shown, index[7:0], index[15:8], valid, 8'(first), 8'(second)));
+  endtask
+
+  // A source of -1 expects a poisoned miss
+  task automatic expect_reissue(int pc, string label, int seq, int source_seq, longint launch_edge);
+    logic [31:0] launch;
+    int source;
+    logic miss;
+    logic poison;
+    if (!find_burst(pc, seq, launch, source, miss, poison))
+      fail($sformatf("%s: pc%0d burst %0d not sent", label, pc, seq));
+    else if (longint'(launch) != launch_edge)
+      fail($sformatf("%s: pc%0d burst %0d launched at edge %0d, expected %0d", label, pc, seq, launch, launch_edge));
+    else if (source_seq >= 0 && source != source_seq)
+      fail($sformatf("%s: pc%0d burst %0d is not a reissue of burst %0d (%0d)", label, pc, seq, source_seq, source));
+    else if (source_seq < 0 && !(miss && poison))
+      fail($sformatf("%s: pc%0d burst %0d is not a poisoned miss", label, pc, seq));
+  endtask
+
+  task automatic expect_tally(int pc, string label, int event_number, longint unsigned earlier, int count);
+    if (total(pc, event_number) - earlier != count)
+      fail($sformatf("%s: model counts %0d %s, the case intends %0d", label, total(pc, event_number) - earlier,
+                     event_name(event_number), count));
+  endtask
+
+  // T1 one acceptance
+  task automatic scenario_one_acceptance(int pc);
+    string label = "T1 one acceptance";
+    longint base;
+    int seq;
+    script_start(pc, 8, base, seq);
+    flag_bursts(pc, seq, 1);
+    script(pc, 2'b01, 2'b00, 1'b1);
+    script(pc, 2'b00, 2'b00, 1'b1, 4);
+    script(pc, 2'b00, 2'b01, 1'b1);
+    expect_lanes(pc, label, base + 16, 2'b01, seq);
+    expect_lanes(pc, label, base + 20, 2'b00);
+    script_end(pc, seq, 1);
+    expect_reissue(pc, label, seq + 1, seq, base + 25);
+    check_events(pc, label);
+  endtask
+
+  // T2 early mark with ready low
+  task automatic scenario_early_mark(int pc);
+    string label = "T2 early mark with ready low";
+    longint base;
+    int seq;
+    script_start(pc, 8, base, seq);
+    flag_bursts(pc, seq, 2);
+    script(pc, 2'b11, 2'b00, 1'b0);
+    script(pc, 2'b00, 2'b00, 1'b0, 5);
+    script(pc, 2'b00, 2'b01, 1'b0);
+    script(pc, 2'b00, 2'b00, 1'b0);
+    script(pc, 2'b00, 2'b01, 1'b1);
+    expect_lanes(pc, label, base + 16, 2'b01, seq);
+    expect_lanes(pc, label, base + 20, 2'b11, seq, seq + 1);
+    expect_lanes(pc, label, base + 28, 2'b01, seq + 1);
+    expect_lanes(pc, label, base + 32, 2'b00);
+    script_end(pc, seq, 2);
+    expect_reissue(pc, label, seq + 2, seq, base + 29);
+    expect_reissue(pc, label, seq + 3, seq + 1, base + 37);
+    check_events(pc, label);
+  endtask
+
+  // T3 acceptance of a consumed lane
+  task automatic scenario_consumed_lane(int pc);
+    string label = "T3 acceptance of a consumed lane";
+    longint base;
+    int seq;
+    script_start(pc, 4, base, seq);
+    `AGENT(pc, derr_hold[seq] = 0);
+    `AGENT(pc, derr_hold[seq + 2] = 0);
+    script(pc, 2'b01, 2'b00, 1'b0);
+    script(pc, 2'b00, 2'b00, 1'b0, 2);
+    script(pc, 2'b00, 2'b10, 1'b0);
+    script(pc, 2'b01, 2'b00, 1'b1);
+    script(pc, 2'b00, 2'b00, 1'b1, 2);
+    script(pc, 2'b00, 2'b00, 1'b0);
+    script(pc, 2'b00, 2'b01, 1'b1);
+    expect_lanes(pc, label, base + 12, 2'b01, seq);
+    expect_lanes(pc, label, base + 16, 2'b00);
+    expect_lanes(pc, label, base + 28, 2'b01, seq + 2);
+    expect_lanes(pc, label, base + 32, 2'b00);
+    script_end(pc, seq, 3);
+    expect_reissue(pc, label, seq + 1, seq, base + 19);
+    expect_reissue(pc, label, seq + 3, seq + 2, base + 37);
+    check_events(pc, label);
+  endtask
+
+  // T4 full queue
+  task automatic scenario_full_queue(int pc, logic take_at_write);
+    string label = take_at_write ? "T4 full queue, head taken at the ninth queue write" : "T4 full queue";
+    longint base;
+    int seq;
+    longint unsigned full_before = total(pc, EV_QUEUE_FULL);
+    longint unsigned replay_before = total(pc, EV_REPLAY);
+    script_start(pc, 8, base, seq);
+    flag_bursts(pc, seq, 9);
+    script(pc, 2'b11, 2'b00, 1'b0, 5);
+    script(pc, 2'b00, 2'b00, 1'b0, 2);
+    script(pc, 2'b00, take_at_write ? 2'b10 : 2'b00, 1'b0);
+    script(pc, 2'b00, 2'b00, 1'b0);
+    script(pc, 2'b00, 2'b11, 1'b1, 3);
+    script(pc, 2'b00, take_at_write ? 2'b01 : 2'b11, 1'b1);
+    script_end(pc, seq, 9);
+    expect_tally(pc, label, EV_QUEUE_FULL, full_before, 1);
+    expect_tally(pc, label, EV_REPLAY, replay_before, 8);
+    for (int i = 0; i < 8; i++) begin
+      int position = i - int'(take_at_write);   // among the slots marked from base + 36
+      if (position < 0)
+        expect_reissue(pc, label, seq + 10, seq, base + 35);
+      else
+        expect_reissue(pc, label, seq + 10 + i, seq + i, base + 41 + 4 * (position / 2) + 2 * (position % 2));
+    end
+    check_events(pc, label);
+  endtask
+
+  // T5 reissue deadline
+  task automatic scenario_deadline(int pc, logic late);
+    string label = late ? "T5 deadline, 257th burst in slot 1" : "T5 deadline, 256th burst";
+    longint base;
+    int seq;
+    script_start(pc, 8, base, seq);
+    flag_bursts(pc, seq, 1);
+    script(pc, 2'b11, 2'b00, 1'b1, 128);
+    script(pc, late ? 2'b01 : 2'b00, late ? 2'b10 : 2'b01, 1'b1);
+    script_end(pc, seq, 1);
+    if (late)
+      expect_reissue(pc, label, seq + 257, -1, base + 512 + 7);
+    else
+      expect_reissue(pc, label, seq + 256, seq, base + 512 + 5);
+    check_events(pc, label);
+  endtask
+
+  // T6 read at the queue write
+  task automatic scenario_read_at_write(int pc);
+    string label = "T6 read at the queue write";
+    longint base;
+    int seq;
+    script_start(pc, 4, base, seq);
+    flag_bursts(pc, seq, 1);
+    script(pc, 2'b01, 2'b00, 1'b1);
+    script(pc, 2'b00, 2'b00, 1'b1);
+    script(pc, 2'b00, 2'b10, 1'b1);
+    script(pc, 2'b00, 2'b01, 1'b1);
+    script_end(pc, seq, 1);
+    expect_reissue(pc, label, seq + 1, -1, base + 15);
+    expect_reissue(pc, label, seq + 2, seq, base + 17);
+    check_events(pc, label);
+  endtask
+
+  // T7 served before offered
+  task automatic scenario_served_before_offer(int pc);
+    string label = "T7 served before offered";
+    longint base;
+    int seq;
+    script_start(pc, 5, base, seq);
+    flag_bursts(pc, seq, 1);
+    script(pc, 2'b10, 2'b00, 1'b1);
+    script(pc, 2'b00, 2'b00, 1'b1, 2);
+    script(pc, 2'b00, 2'b10, 1'b1);
+    expect_lanes(pc, label, base + 16, 2'b00);
+    expect_lanes(pc, label, base + 20, 2'b00);
+    script_end(pc, seq, 1);
+    expect_reissue(pc, label, seq + 1, seq, base + 19);
+    check_events(pc, label);
+  endtask
+
+  // Poison bits at every buffer address. Each group reissues a clean and a
+  // poisoned burst, each read just after a burst of the other kind, and the
+  // second pass, two bursts later, covers the other addresses.
+  task automatic poison_sweep();
+    int first [2];
+    for (int pc = 0; pc < 2; pc++) begin
+      set_derr_latency(pc, 4);
+      `AGENT(pc, auto_replay = 1'b0);
+    end
+    wait_dfi_edges(1);
+    for (int pc = 0; pc < 2; pc++) begin
+      first[pc] = next_seq(pc);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int group = 0; group < INDEX_COUNT / 4; group++) begin
+          int seq = first[pc] + pass * (INDEX_COUNT + 2) + 4 * group;
+          `AGENT(pc, derr_hold[seq] = 0);
+          `AGENT(pc, derr_hold[seq + 1] = 0);
+          script(pc, 2'b01, 2'b10, 1'b1);
+          script(pc, 2'b00, 2'b00, 1'b1, 2);
+          script(pc, 2'b00, 2'b11, 1'b1);
+        end
+        if (pass == 0)
+          script(pc, 2'b11, 2'b00, 1'b1);
+      end
+    end
+    wait_cycles(2 * INDEX_COUNT * 4 + 100);
+    for (int pc = 0; pc < 2; pc++) begin
+      `AGENT(pc, pending.delete());
+      `AGENT(pc, derr_hold.delete());
+    end
+    wait_idle();
+    for (int pc = 0; pc < 2; pc++) begin
+      check_events(pc, "poison bits at every buffer address");
+      set_derr_latency(pc, 8);
+    end
+  endtask
+
+  task automatic model_scenarios();
+    for (int pc = 0; pc < 2; pc++) begin
+      scenario_one_acceptance(pc);
+      scenario_early_mark(pc);
+      scenario_consumed_lane(pc);
+      scenario_full_queue(pc, 1'b0);
+      scenario_full_queue(pc, 1'b1);
+      scenario_deadline(pc, 1'b0);
+      scenario_deadline(pc, 1'b1);
+      scenario_read_at_write(pc);
+      scenario_served_before_offer(pc);
+      set_derr_latency(pc, 8);
+      pass($sformatf("pc%0d replay model scenarios T1 to T7", pc));
+    end
+  endtask
+
   task automatic test_replay();
     logic [3:0] phases = '0;
     int seq;
@@ -937,6 +1355,7 @@ module gbx_tb;
     logic miss;
     logic poison;
     int first_accepted;
+    int loop_cycles = 0;
 
     // Budget in every clk_d4 phase, on both pseudo-channels
     for (int pc = 0; pc < 2; pc++) begin
@@ -951,6 +1370,11 @@ module gbx_tb;
         fail($sformatf("pc%0d: DERR phases covered %b", pc, phases));
       set_derr_latency(pc, 8);
     end
+    replay_loop_sweep(loop_cycles);
+    $display("FIGURE replay_loop_cycles %0d", loop_cycles);
+    derr_latency_sweep();
+    model_scenarios();
+    poison_sweep();
 
     // DERR on every burst of a run, both channels at once
     first_accepted = u_pc0.accepted_count;
@@ -1059,20 +1483,22 @@ module gbx_tb;
     check_events(0, "DERR on a poisoned burst");
 
     // REPLAY_EN off: counted, not queued
-    set_ctrl(0, 32'h1);
-    wait_dfi_edges(1);
-    seq = next_seq(0);
-    u_pc0.derr_hold[seq] = 0;
-    u_pc0.auto_replay = 1'b0;
-    traffic(0, 4, 0);
-    wait_cycles(60);
-    u_pc0.pending.delete();
-    wait_idle();
-    u_pc0.derr_hold.delete(seq);
-    u_pc0.push_command(2'b00, 2'b01, 2'b00);
-    wait_idle();
-    check_events(0, "DERR with REPLAY_EN 0, then a marked slot");
-    set_ctrl(0, 32'h3);
+    for (int pc = 0; pc < 2; pc++) begin
+      set_ctrl(pc, 32'h1);
+      wait_dfi_edges(1);
+      seq = next_seq(pc);
+      `AGENT(pc, derr_hold[seq] = 0);
+      `AGENT(pc, auto_replay = 1'b0);
+      traffic(pc, 4, 0);
+      wait_cycles(60);
+      `AGENT(pc, pending.delete());
+      wait_idle();
+      `AGENT(pc, derr_hold.delete(seq));
+      `AGENT(pc, push_command(2'b00, 2'b01, 2'b00));
+      wait_idle();
+      check_events(pc, "DERR with REPLAY_EN 0, then a marked slot");
+      set_ctrl(pc, 32'h3);
+    end
     clear_events(0);
     clear_events(1);
   endtask
@@ -1086,6 +1512,7 @@ module gbx_tb;
 
   task automatic test_readpath();
     phy_burst_t none = '0;
+    int longest;
     for (int pc = 0; pc < 2; pc++)
       `AGENT(pc, set_depth(depth));
 
@@ -1111,40 +1538,75 @@ module gbx_tb;
     read_stream(16);
     for (int pc = 0; pc < 2; pc++)
       set_rd_latency(pc, 127);
-    read_stream(16);
+    read_stream(96);
     for (int pc = 0; pc < 2; pc++)
       set_rd_latency(pc, 32);
     pass("reads at RL 12 and 127");
 
     // Late by one to three cycles, then reads on time
-    for (int late = 1; late <= 3; late++) begin
-      u_pc0.push_plan(late, none, '0);
-      u_pc0.push_command(2'b00, 2'b00, 2'b01);
-      repeat (2)
-        u_pc0.push_command(2'b00, 2'b00, 2'b00);
-      repeat (2)
-        u_pc0.push_command(2'b00, 2'b00, 2'b11);
+    for (int pc = 0; pc < 2; pc++)
+      for (int late = 1; late <= 3; late++) begin
+        `AGENT(pc, push_plan(late, none, '0));
+        `AGENT(pc, push_command(2'b00, 2'b00, 2'b01));
+        repeat (2) begin
+          `AGENT(pc, push_command(2'b00, 2'b00, 2'b00));
+        end
+        repeat (2) begin
+          `AGENT(pc, push_command(2'b00, 2'b00, 2'b11));
+        end
+        wait_idle();
+        check_events(pc, $sformatf("read data late by %0d", late));
+      end
+
+    // Idle edges between the beats of a burst
+    for (int pc = 0; pc < 2; pc++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        phy_burst_t flip = flip_data_bit(flip_data_bit(none, gap, 5), 3 - gap, 60);
+        `AGENT(pc, push_plan(-8, flip, severity_lines(gap - 1, 2'b01) | severity_lines(gap, 2'b10), gap));
+        `AGENT(pc, push_command(2'b00, 2'b00, 2'b01));
+        wait_idle();
+        check_events(pc, $sformatf("beats of one burst %0d edges apart", gap + 1));
+      end
+
+    // Two bursts owed at once
+    for (int pc = 0; pc < 2; pc++) begin
+      repeat (2) begin
+        `AGENT(pc, push_plan(4, none, '0));
+      end
+      `AGENT(pc, push_command(2'b00, 2'b00, 2'b11));
+      repeat (2) begin
+        `AGENT(pc, push_command(2'b00, 2'b00, 2'b00));
+      end
+      repeat (2) begin
+        `AGENT(pc, push_command(2'b00, 2'b00, 2'b11));
+      end
       wait_idle();
-      check_events(0, $sformatf("read data late by %0d", late));
+      check_events(pc, "both reads of a cycle late by 4");
     end
 
     // Early by the FIFO depth, then overflow by one
-    set_rd_latency(0, 60);
-    for (int extra = 0; extra < 2; extra++) begin
-      int count = depth + extra;
-      for (int i = 0; i < count; i++)
-        u_pc0.push_plan(-40, none, '0);
-      for (int i = 0; i < count; i += 2)
-        u_pc0.push_command(2'b00, 2'b00, i + 1 < count ? 2'b11 : 2'b01);
-      repeat (12)
-        u_pc0.push_command(2'b00, 2'b00, 2'b00);
-      repeat (2)
-        u_pc0.push_command(2'b00, 2'b00, 2'b11);
-      wait_idle();
-      check_events(0, extra == 0 ? $sformatf("%0d bursts waiting in a FIFO of %0d", count, depth)
-                                 : $sformatf("%0d early bursts overflow a FIFO of %0d", count, depth));
+    for (int pc = 0; pc < 2; pc++) begin
+      set_rd_latency(pc, 60);
+      for (int extra = 0; extra < 2; extra++) begin
+        int count = depth + extra;
+        for (int i = 0; i < count; i++) begin
+          `AGENT(pc, push_plan(-40, none, '0));
+        end
+        for (int i = 0; i < count; i += 2) begin
+          `AGENT(pc, push_command(2'b00, 2'b00, i + 1 < count ? 2'b11 : 2'b01));
+        end
+        repeat (12) begin
+          `AGENT(pc, push_command(2'b00, 2'b00, 2'b00));
+        end
+        repeat (2) begin
+          `AGENT(pc, push_command(2'b00, 2'b00, 2'b11));
+        end
+        wait_idle();
+        check_events(pc, extra == 0 ? $sformatf("%0d bursts waiting in a FIFO of %0d", count, depth)
+                                    : $sformatf("%0d early bursts overflow a FIFO of %0d", count, depth));
+      end
+      set_rd_latency(pc, 32);
     end
-    set_rd_latency(0, 32);
 
     // Unsolicited burst, then reads
     u_pc1.inject_burst(cycle + 8, encode_burst(u_pc1.random_burst(), 1'b0));
@@ -1173,6 +1635,12 @@ module gbx_tb;
     read_stream(32);
     check_events(0, "read path");
     check_events(1, "RD_LATENCY changed to 37 while idle");
+
+    longest = u_pc0.longest_read_latency > u_pc1.longest_read_latency ? u_pc0.longest_read_latency
+                                                                       : u_pc1.longest_read_latency;
+    pass($sformatf("longest expiry to DFI launch %0d cycles (limit %0d)", longest, READ_PATH_LIMIT));
+    $display("FIGURE read_latency_cycles %0d", longest);
+    irq_sweep("flags of the read path cases");
   endtask
 
   // CASES: RESETS
@@ -1323,6 +1791,15 @@ module gbx_tb;
     check_events(0, "axi_rst_n in mid-traffic, counters kept");
     check_events(1, "axi_rst_n in mid-traffic, counters kept");
 
+    // Counter clear cut short by axi_rst_n, then counters at once
+    u_pc0.orphan_spacing = 3;
+    u_pc0.orphan_left = 5;
+    wait_idle();
+    u_axi.write_unanswered(reg_count(0, EV_ORPHAN_DERR), 32'h0);
+    axi_reset(16);
+    count_base[0][EV_ORPHAN_DERR] = total(0, EV_ORPHAN_DERR);
+    check_events(0, "counter clear cut short by axi_rst_n, counters read at once after it");
+
     // The reset configuration reaches the datapath
     set_rd_latency(1, 44);
     set_derr_latency(1, 13);
@@ -1420,6 +1897,7 @@ module gbx_tb;
 
   // CASES: REGISTERS
   task automatic test_registers();
+    phy_burst_t none = '0;
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] during;
@@ -1452,6 +1930,7 @@ module gbx_tb;
     reg_expect(12'h003, ID_VALUE);
     reg_expect(12'h106, RD_LATENCY_RESET);
     pass("reset values, address bits 1:0 ignored");
+    irq_sweep("flags clear after reset");
 
     // Unmapped, read-only and illegal values
     foreach (unmapped[i]) begin
@@ -1525,6 +2004,44 @@ module gbx_tb;
     check_events(0, "counter cleared by a write with no strobe");
     clear_events(0);
 
+    // Sticky clears with and without SEV_MULTI. aclk runs at 400 MHz here, so
+    // the handshake meets clk_d2 at a different point each time.
+    aclk_half = 1.25;
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      int pc = iteration % 2;
+      aclk_stretch = 0.3 * iteration;
+      `AGENT(pc, push_plan(0, none, severity_lines(iteration % 4, 2'b10)));
+      `AGENT(pc, push_command(2'b00, 2'b00, 2'b01));
+      wait_idle();
+      reg_write(reg_sticky(pc), 32'h3FFF & ~32'(1 << EV_SEV_MULTI), RESP_OKAY, 4'hF, 24);
+      for (int i = 0; i < EVENTS; i++)
+        if (i != EV_SEV_MULTI)
+          sticky_base[pc][i] = total(pc, i);
+      check_events(pc, "STICKY cleared but for SEV_MULTI");
+      reg_write(reg_sticky(pc), 32'(1 << EV_SEV_MULTI), RESP_OKAY, 4'hF, 24);
+      sticky_base[pc][EV_SEV_MULTI] = total(pc, EV_SEV_MULTI);
+      check_events(pc, "SEV_MULTI cleared alone");
+    end
+    aclk_half = 1.0;
+
+    // Read during a counter clear
+    reg_write(reg_irq_mask(1), 32'h0155);
+    fork
+      u_axi.write(reg_count(1, EV_DERR), 32'h0, 4'hF, write_response, write_cycles);
+      begin
+        wait_aclk(2);
+        u_axi.read(reg_irq_mask(1), data, read_response, read_cycles);
+      end
+    join
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data !== 32'h0155)
+      fail($sformatf("read during a counter clear answered %b with %h, expected OKAY with 0155", read_response,
+                     data));
+    else
+      pass("read during a counter clear waits for it and returns its own register");
+    reg_expect(reg_count(1, EV_DERR), 32'h0, '1, RESP_OKAY, 24);
+    reg_write(reg_irq_mask(1), 32'h0);
+    count_base[1][EV_DERR] = total(1, EV_DERR);
+
     // Clear and set racing with a stream of events
     u_pc0.orphan_spacing = 2;
     u_pc0.orphan_left = 600;
@@ -1553,6 +2070,20 @@ module gbx_tb;
     wait_idle(200000);
     check_events(1, "counters saturate at FFFF");
     clear_events(1);
+
+    // Two CTRL writes in a row. The second is answered only once its word is
+    // in the datapath, so a transfer right after it follows that word.
+    for (int pc = 0; pc < 2; pc++) begin
+      reg_write(reg_ctrl(pc), 32'h3);
+      set_ctrl(pc, 32'h2);
+      `AGENT(pc, push_command(2'b11, 2'b00, 2'b11));
+      wait_idle();
+      reg_write(reg_ctrl(pc), 32'h2);
+      set_ctrl(pc, 32'h3);
+      `AGENT(pc, push_command(2'b11, 2'b00, 2'b11));
+      wait_idle();
+      check_events(pc, "transfers right after two CTRL writes in a row");
+    end
 
     // ENABLE off ignores transfers, and the index does not move
     set_ctrl(1, 32'h2);
