@@ -22,9 +22,10 @@ declared.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, 92f0ee8 |
-| replay loop, DERR register to PHY output | at most 12 clk_phy | served at X+12 and X+13 in all four clk_d4 phases | bench replay, 92f0ee8 |
-| read path beyond the trained latency | at most 18 clk_phy | 5 to 8 | bench readpath, 92f0ee8 |
+| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, 99f20fe |
+| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 (first slot served at X+7 or X+8 by phase; every slot from X+12 carries the replay) | bench replay, 99f20fe |
+| read path beyond the trained latency | at most 18 clk_phy | 8 (5 to 8 by phase) | bench readpath, 99f20fe |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 18 of 20 | signoff --only, 99f20fe |
 | cells | about 50,000 | 44,841 synthesized, 45,360 placed | r01, r03 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
 | outline | 6:1, 52% at the start | die 400.14 x 66.69 um (6:1), 52.1% at the start | r03 |
