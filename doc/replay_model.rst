@@ -294,11 +294,12 @@ table of the interface lists ``E >= X + 7`` for slot 0 only. For slot 1 the
 bound is ``E >= X + 5``.
 
 
-What the interface note leaves open
------------------------------------
+What the models settled
+-----------------------
 
-We had to decide the following. Each point should go into the Shannon-GBX
-interface, section DERR and replay.
+The interface note left the following open when the models were written. We
+decided each point as below, and the Shannon-GBX interface, section DERR and
+replay, now states it.
 
 * **The offer moves on at the accepting edge.** The offer launched at an edge
   with ready high already leaves out the lanes accepted there. Read literally,
