@@ -120,3 +120,151 @@ check-floorplan-bad:
 place-image: place
 	IMAGE_LEF_FILES="$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" IMAGE_DEF=$(FLOW_DIR)/3_place.def \
 	  IMAGE_FILE=$(FLOW_DIR)/3_place.png klayout -zz -r $(GBX_ROOT)/scripts/layout_image.py
+
+# CLOCK TREE
+cts_settings = $(library_settings) MACRO_HALO SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  MAX_ROUTING_LAYER CLOCK_PORT_BUFFER CLOCK_DIVIDER_REGISTER CLOCK_DIVIDER_INVERTER CLOCK_LOGIC_BUFFER \
+  CLOCK_TRUNK_BUFFER CLOCK_PHY_TAP_STAGES CLOCK_DIVIDED_TRUNK_BUFFER CLOCK_MACRO_BUFFER CLOCK_GATE \
+  CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SINKS CLOCK_LEAF_BUFFER CLOCK_LEAF_SINKS CLOCK_TREE_BUFFERS \
+  SCAN_CLOCK_DIVIDED_BUFFER SCAN_CLOCK_DIVIDED_STAGES DFI_CLOCK_STAGES
+
+# $(1) input, $(2) output, $(3) mode, $(4) corner, $(5) steps
+cts_repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4) REPAIR_STEPS="$(5)" \
+  $(OPENROAD) $(GBX_ROOT)/flow/cts_repair.tcl
+
+# $(1) stage, $(2) database, $(3) parasitics: one session for each mode and
+# corner, two threads each
+timing_reports = \
+  for mode in func shift; do for corner in slow fast; do \
+    REPORT_STAGE=$(1) REPORT_DB=$(FLOW_DIR)/$(2).odb REPORT_PARASITICS=$(3) REPORT_MODE=$$mode \
+    REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/reports/$(1)_$${mode}_$${corner}.txt NUM_CORES=2 \
+    $(OPENROAD) $(GBX_ROOT)/flow/timing_report.tcl > $(FLOW_DIR)/logs/$(1)_$${mode}_$${corner}.log 2>&1 & \
+  done; done; wait; \
+  grep -hE '^(TIMING|  [A-Za-z0-9_]+->)' \
+    $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/$(1)_$(mode)_$(corner).txt)) \
+    > $(FLOW_DIR)/reports/$(1)_timing.txt && \
+  test $$(grep -c '^TIMING' $(FLOW_DIR)/reports/$(1)_timing.txt) -eq 8
+
+.PHONY: cts
+cts: place
+	@$(call run_stage,cts,$(cts_settings),$(FLOW_DIR)/4_cts.odb, \
+	  $(FLOW_DIR)/place.stamp $(GBX_ROOT)/flow/cts.tcl $(GBX_ROOT)/flow/cts_repair.tcl \
+	  $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
+	  $(stage_scripts), \
+	  $(OPENROAD) $(GBX_ROOT)/flow/cts.tcl && \
+	  $(call cts_repair,4_1_tree,4_2_func_slow,func,slow,design setup hold) && \
+	  $(call cts_repair,4_2_func_slow,4_3_func_fast,func,fast,hold) && \
+	  $(call cts_repair,4_3_func_fast,4_4_shift_fast,shift,fast,hold) && \
+	  $(call cts_repair,4_4_shift_fast,4_5_shift_slow,shift,slow,hold) && \
+	  $(call cts_repair,4_5_shift_slow,4_cts,func,slow,setup_kept) && \
+	  $(call timing_reports,cts,4_cts,placement))
+
+# GLOBAL ROUTING
+global_route_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
+  ROUTING_LAYER_ADJUSTMENT
+
+.PHONY: global_route
+global_route: cts
+	@$(call run_stage,global_route,$(global_route_settings),$(FLOW_DIR)/5_1_grt.odb, \
+	  $(FLOW_DIR)/cts.stamp $(GBX_ROOT)/flow/global_route.tcl $(GBX_ROOT)/flow/timing_report.tcl \
+	  $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
+	  $(OPENROAD) $(GBX_ROOT)/flow/global_route.tcl && \
+	  sed -n '/Final congestion report/,/Total/p' $(FLOW_DIR)/logs/global_route.log \
+	    > $(FLOW_DIR)/reports/grt_overflow.txt && \
+	  $(call timing_reports,grt,5_1_grt,global_route))
+
+# DETAILED ROUTING
+.PHONY: route
+route: global_route
+	@$(call run_stage,route,$(library_settings) MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(FLOW_DIR)/5_2_route.odb, \
+	  $(FLOW_DIR)/global_route.stamp $(GBX_ROOT)/flow/detail_route.tcl $(stage_scripts), \
+	  $(OPENROAD) $(GBX_ROOT)/flow/detail_route.tcl)
+
+# FILL, FINAL VIEWS AND GDS
+# The KLayout technology names the LEF files relative to the DEF's folder,
+# or the stream loses its vias.
+FINAL_INPUT ?= 5_2_route
+final_settings = $(library_settings) FILL_CELLS FINAL_INPUT
+
+.PHONY: final
+final: route
+	@$(call run_stage,final,$(final_settings),$(FLOW_DIR)/6_final.odb, \
+	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/final.tcl $(stage_scripts), \
+	  FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) $(GBX_ROOT)/flow/final.tcl && \
+	  mkdir -p $(FLOW_DIR)/objects && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/objects/klayout.lyt --reference-dir $(FLOW_DIR) --use-relative-paths \
+	    --lef-files $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.gds \
+	    -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py && \
+	  $(call timing_reports,final,6_final,extracted))
+
+# CLOCK SKEW
+# Insertion delay, skew per domain and between taps, and skew at the
+# registers of every crossing, at SS and FF in both modes.
+SKEW_DB ?= $(FLOW_DIR)/6_final.odb
+SKEW_DIR = $(GBX_ROOT)/build/checks/clock-skew
+SKEW_BAD_MESSAGE = CHECK clock-skew FAIL func slow clk_phy skew
+
+.PHONY: clock-skew clock-skew-bad
+clock-skew:
+	@mkdir -p $(SKEW_DIR)
+	@$(GBX_ROOT)/scripts/clock_skew.sh $(SKEW_DB) $(SKEW_DIR) > $(SKEW_DIR).txt; status=$$?; \
+	  cat $(SKEW_DIR).txt; exit $$status
+
+# tap 7 of clk_phy four buffers late
+clock-skew-bad:
+	@output=$$($(GBX_ROOT)/scripts/clock_skew.sh $(SKEW_DB) $(SKEW_DIR)-bad \
+	    $(GBX_ROOT)/tests/cases/clock_skew_bad.tcl 2>&1); status=$$?; \
+	  message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(SKEW_BAD_MESSAGE)'); \
+	  if [ $$status -eq 0 ]; then echo "CHECK clock-skew-bad FAIL (the check passed the bad input)"; exit 1; \
+	  elif [ -z "$$message" ]; then printf '%s\n' "$$output" | tail -n 3; \
+	    echo "CHECK clock-skew-bad FAIL (failed without the expected message)"; exit 1; \
+	  else echo "CHECK clock-skew-bad PASS (failed as expected: $$message)"; fi
+
+# SCAN FLUSH
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_DB ?= $(FLOW_DIR)/6_final.odb
+SCAN_DIR = $(GBX_ROOT)/build/checks/scan-flush
+SCAN_SECONDS = 900
+SCAN_BAD_MESSAGE = CHECK scan-flush FAIL chain 5: the pattern at scan_in[5] never reaches scan_out[5]
+
+.PHONY: scan-flush scan-flush-bad
+scan-flush:
+	@$(GBX_ROOT)/scripts/scan_flush.sh $(SCAN_NETLIST) $(SCAN_DIR) $(SCAN_SECONDS)
+
+# chain 5 with its first flop on chain 6's input
+scan-flush-bad:
+	@mkdir -p $(SCAN_DIR)-bad
+	@SCAN_BAD_DB=$(SCAN_DB) SCAN_BAD_NETLIST=$(SCAN_DIR)-bad/netlist.v \
+	  $(OPENROAD) $(GBX_ROOT)/tests/cases/scan_flush_bad.tcl > $(SCAN_DIR)-bad/edit.log 2>&1 \
+	  || { tail -3 $(SCAN_DIR)-bad/edit.log; echo "CHECK scan-flush-bad FAIL (the bad netlist was not written)"; exit 1; }
+	@output=$$($(GBX_ROOT)/scripts/scan_flush.sh $(SCAN_DIR)-bad/netlist.v $(SCAN_DIR)-bad $(SCAN_SECONDS) 2>&1); \
+	  status=$$?; message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(SCAN_BAD_MESSAGE)'); \
+	  if [ $$status -eq 0 ]; then echo "CHECK scan-flush-bad FAIL (the check passed the bad input)"; exit 1; \
+	  elif [ -z "$$message" ]; then printf '%s\n' "$$output" | tail -n 3; \
+	    echo "CHECK scan-flush-bad FAIL (failed without the expected message)"; exit 1; \
+	  else echo "CHECK scan-flush-bad PASS (failed as expected: $$message)"; fi
+
+# HAND-OFF VIEWS
+# GDS, netlist, LEF abstract, Liberty and SPEF for each corner, and the
+# constraints as written and as resolved on the layout.
+HANDOFF_DIR = $(GBX_ROOT)/build/handoff
+handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) NUM_CORES=4 \
+  $(OPENROAD) $(GBX_ROOT)/flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$(1)_$(2)_$(3).log 2>&1
+
+.PHONY: handoff
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)
+	@grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/func.sdc > $(HANDOFF_DIR)/model_func.sdc
+	@cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/
+	@cp $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
+	@$(call handoff_session,model,slow,func) & $(call handoff_session,model,fast,func) & wait; \
+	  $(call handoff_session,sdc,slow,func) && $(call handoff_session,sdc,slow,shift) && \
+	  for view in $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_slow.spef \
+	      $(DESIGN_NAME)_fast.spef $(DESIGN_NAME).lef $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc; do \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written, see $(FLOW_DIR)/logs"; exit 1; }; \
+	  done
+	@ls -l $(HANDOFF_DIR)

@@ -45,6 +45,15 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - not routed
      - 45,458
      - 8,525
+   * - r06 clock trees, own trunks, placement parasitics
+     - clock tree and repair
+     - +3.5
+     - 
+     - +4.7 (FF), +27.9 (SS)
+     - not routed
+     - not routed
+     - 55,164
+     - 
 
 Records:
 
@@ -53,3 +62,4 @@ Records:
 * ``r03_place_depth10.rst``
 * ``r04_bench_and_mutants.rst``
 * ``r05_divider_power_up.rst``
+* ``r06_clock_tree.rst``

@@ -1,0 +1,113 @@
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set_thread_count $::env(NUM_CORES)
+
+proc stop {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# LIBRARIES AND DESIGN
+# One corner per session, as in the repair after the clock tree.
+suppress_message STA 1212
+foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
+  read_liberty $library
+}
+read_db $::env(FLOW_DIR)/$::env(ECO_INPUT).odb
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_PATTERNS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set ::clock_tree_built 1
+read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
+if {$mode eq "shift"} {
+  # the view of the repair after the clock tree: scan_en free, its paths
+  # untimed
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+source $::env(RC_FILE)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Each net's pins and their places, to find the nets that the edits touch.
+proc pin_places {} {
+  set places [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+set before [pin_places]
+set worst_before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# EDITS
+# Cells that are already placed stay where they are; only the new and the
+# resized ones are legalized.
+global_route -start_incremental
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+foreach step $::env(ECO_STEPS) {
+  switch $step {
+    setup {
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+    }
+    hold {
+      unset_dont_use [get_lib_cells */HB*]
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+      set_dont_use [get_lib_cells */HB*]
+    }
+  }
+}
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  stop "$violations placement violations after the ECO"
+}
+global_connect
+
+# ROUTING OF THE TOUCHED NETS
+set after [pin_places]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+global_route -end_incremental
+puts "eco $mode $corner: $touched nets rerouted"
+detailed_route -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(FLOW_DIR)/$::env(ECO_OUTPUT).odb
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts [format "eco %s %s %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $mode $corner $::env(ECO_STEPS) \
+  [lindex $worst_before 0] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [lindex $worst_before 1] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -1,0 +1,241 @@
+set mode $::env(CLOCK_SKEW_MODE)
+set corner $::env(CLOCK_SKEW_CORNER)
+set results $::env(CLOCK_SKEW_RESULTS)
+
+proc fail {message} {
+  puts "CLOCK_SKEW ERROR $message"
+  exit 1
+}
+
+# LIBRARIES AND DESIGN
+# One corner per session, so that no generated clock mixes the corners.
+if {$corner eq "slow"} {
+  set libraries $::env(SLOW_LIB_FILES)
+} elseif {$corner eq "fast"} {
+  set libraries $::env(FAST_LIB_FILES)
+} else {
+  fail "unknown corner $corner"
+}
+suppress_message STA 1212
+foreach library $libraries {
+  read_liberty $library
+}
+if {![file exists $::env(CLOCK_SKEW_DB)]} {
+  fail "no database $::env(CLOCK_SKEW_DB)"
+}
+read_db $::env(CLOCK_SKEW_DB)
+set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_SKEW_EDIT)] && $::env(CLOCK_SKEW_EDIT) ne ""} {
+  source $::env(CLOCK_SKEW_EDIT)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
+if {$mode eq "shift"} {
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, so
+  # the scan enable is left free here; it does not reach the clock network
+  # in any other way.
+  unset_case_analysis [get_ports scan_en]
+}
+
+# PARASITICS
+# A routed design is extracted; a placed one is routed globally first, since
+# the trunks run on M5 to M7 and no single wire estimate fits them and the
+# leaves alike.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $::env(RC_FILE)
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route
+  estimate_parasitics -global_routing
+}
+
+# TREES
+# Each functional root is a clock mux output. Its sinks are found through
+# buffers and clock gates, so that the registers keep their domain in shift,
+# where scan_clk drives every tree. The dividers are the sources of the
+# divided clocks and no sinks.
+array set root_cell {
+  clk_phy u_clock_gen.u_mux_phy.u_cell
+  clk_d2 u_clock_gen.u_mux_d2.u_cell
+  clk_d4 u_clock_gen.u_mux_d4.u_cell
+}
+set domains {clk_phy clk_d2 clk_d4}
+array set limit {clk_phy 350 clk_d2 420 clk_d4 420}
+set skew_limit 80
+
+proc collect {net domain} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      lappend ::macro_pins($domain) [$inst getName]/$pin
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      lappend ::tap_pins($domain) [$inst getName]/$pin
+      collect [[$inst findITerm GCLK] getNet] $domain
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      if {[string match ${domain}_branch_* [$inst getName]]} {
+        lappend ::tap_pins($domain) [$inst getName]/$pin
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        collect $output $domain
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"
+              && ![string match u_clock_gen.* [$inst getName]]} {
+      lappend ::register_pins($domain) [$inst getName]/$pin
+    }
+  }
+}
+
+foreach domain $domains {
+  set register_pins($domain) {}
+  set tap_pins($domain) {}
+  set macro_pins($domain) {}
+  set inst [$block findInst $root_cell($domain)]
+  if {$inst eq "NULL"} {
+    fail "no root cell $root_cell($domain)"
+  }
+  collect [[$inst findITerm Y] getNet] $domain
+  if {[llength $register_pins($domain)] == 0} {
+    fail "no registers found on the $domain tree"
+  }
+}
+
+# ARRIVALS
+# A pin's arrival is the rising edge midway between the early and the late
+# analysis; insertion delay is the late one.
+proc arrival {name} {
+  set pin [get_pins $name]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+    fail "no clock arrives at $name in $::mode at the $::corner corner"
+  }
+  return [list [expr {($early + $late) / 2}] $late]
+}
+
+# Register names as the timer prints them, without the escapes of odb
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+set output [open $results w]
+proc record {args} {
+  puts $::output $args
+}
+
+foreach domain $domains {
+  set middle {}
+  set latest 0
+  foreach name $register_pins($domain) {
+    lassign [arrival $name] time late
+    set time_of([plain $name]) $time
+    lappend middle $time
+    set latest [expr {max($latest, $late)}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
+  record domain $domain registers [llength $middle] insertion $latest limit $limit($domain) \
+    mean $mean early [tcl::mathfunc::min {*}$middle] late [tcl::mathfunc::max {*}$middle]
+
+  # taps: the clock gates and branch buffers below the trunk, binned along
+  # the strip
+  set core [$block getCoreArea]
+  set width [expr {[$core xMax] - [$core xMin]}]
+  array unset bin
+  foreach name $tap_pins($domain) {
+    set x [lindex [[$block findInst [lindex [split $name /] 0]] getLocation] 0]
+    set tap [expr {max(0, min(7, int(8.0 * ($x - [$core xMin]) / $width)))}]
+    lappend bin($tap) [lindex [arrival $name] 0]
+  }
+  set taps {}
+  foreach tap [lsort -integer [array names bin]] {
+    lappend taps $tap [expr {[tcl::mathop::+ {*}$bin($tap)] / [llength $bin($tap)]}]
+  }
+  record taps $domain {*}$taps
+  foreach name $macro_pins($domain) {
+    record macro $domain $name [lindex [arrival $name] 0]
+  }
+}
+
+# dfi_clk, at the buffer that drives its pin
+if {$mode eq "func"} {
+  foreach iterm [[[$block findBTerm dfi_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      record port dfi_clk [lindex [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
+    }
+  }
+}
+
+# CROSSINGS
+# The register pairs of each crossing come from the functional paths and
+# are measured again with the shift clocks.
+set pairs_file $::env(CLOCK_SKEW_PAIRS)
+if {$mode eq "func"} {
+  set pairs [open $pairs_file w]
+  foreach from $domains {
+    foreach to $domains {
+      if {$from eq $to} {
+        continue
+      }
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint]
+      set count 0
+      foreach path $paths {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[get_property $start is_port] || [get_property $end is_port]} {
+          continue
+        }
+        set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
+        set capture [plain [get_full_name [get_cells -of_objects $end]]]/CLK
+        if {![info exists time_of($launch)] || ![info exists time_of($capture)]} {
+          continue
+        }
+        puts $pairs [list $from $to $launch $capture]
+        incr count
+      }
+      if {$count == 0} {
+        fail "no register pair found from $from to $to"
+      }
+    }
+  }
+  close $pairs
+} elseif {![file exists $pairs_file]} {
+  fail "no crossing pairs in $pairs_file; run the functional mode first"
+}
+
+set pairs [open $pairs_file]
+while {[gets $pairs line] >= 0} {
+  lassign $line from to launch capture
+  set skew [expr {$time_of($capture) - $time_of($launch)}]
+  set key $from,$to
+  if {![info exists crossing_low($key)]} {
+    set crossing_low($key) $skew
+    set crossing_high($key) $skew
+    set crossing_count($key) 0
+  }
+  set crossing_low($key) [expr {min($crossing_low($key), $skew)}]
+  set crossing_high($key) [expr {max($crossing_high($key), $skew)}]
+  incr crossing_count($key)
+}
+close $pairs
+foreach key [lsort [array names crossing_low]] {
+  lassign [split $key ,] from to
+  record crossing $from $to pairs $crossing_count($key) low $crossing_low($key) high $crossing_high($key)
+}
+close $output
+puts "CLOCK_SKEW DONE $mode $corner"

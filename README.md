@@ -14,9 +14,9 @@ The picture is the placed design of run r03: the eight replay buffer macros
 (white) in one row at mid-height, PC0 in the west half and PC1 in the east
 half, DFI pins on the north edge and PHY pins on the south edge.
 
-**Status: not signed off.** The design is placed. Clock trees, routing, GDS
-and the full sign-off run are the next work, and RTL freeze has not been
-declared.
+**Status: not signed off.** The design is placed and its clock trees are
+built (run r06). Routing, GDS, the hand-off views and the full sign-off run
+are the next work, and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ declared.
 | hold at FF, placed | 0 ps | +19.4 ps before hold repair | r03 |
 | SLVT share | at most 28% | 0.0% | r03 |
 | scan | 16 chains within 2% | 916 to 917 flops per chain | r03 |
-| clock skew and insertion | 80 ps, 350 / 420 ps | not measured yet (no tree) | |
+| clock skew and insertion, SS and FF, both modes | skew 80 ps, insertion 350 ps (clk_phy) and 420 ps (divided) | skew at most 35.3 ps per domain and 68.4 ps across crossings; insertion 337.8 / 357.3 / 370.2 ps at SS (estimate, placement parasitics) | r06, `make clock-skew` |
 | static IR drop | 3% per rail | not measured yet | |
 | timing at SS and FF after routing | no violation | not run yet | |
 | divider phase after every reset | same phase, no short pulse | 483 of 483 restarts aligned, dfi_clk pulses at least 2.0 ns | `make divider-phase`, 9e264d8 |
