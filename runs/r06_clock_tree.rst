@@ -59,5 +59,11 @@ dividers bypassed, before it. These figures rest on placement parasitics and
 on the macros' typical-only view, so they are estimates until the routed
 design is extracted.
 
+The scan flush simulation (``make scan-flush``, Icarus on a netlist written
+from the tree database) shifted a pattern through all 16 chains in shift mode
+and found every bit at its scan_out::
+
+    SCAN_FLUSH PASS 16 chains of 916 to 917 flops, 14657 in all
+
 Not run yet: global and detailed routing, GDS, hand-off views, the scan flush
-simulation on the final netlist, and the whole sign-off run.
+on the final netlist, and the whole sign-off run.

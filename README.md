@@ -32,7 +32,7 @@ are the next work, and RTL freeze has not been declared.
 | setup at SS, placed, ideal clocks | clk_phy slack not worse than -50 ps | +9.2 ps | r03, 00f7a35 |
 | hold at FF, placed | 0 ps | +19.4 ps before hold repair | r03 |
 | SLVT share | at most 28% | 0.0% | r03 |
-| scan | 16 chains within 2% | 916 to 917 flops per chain | r03 |
+| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; shift simulation of all 16 chains passes on the clock-tree netlist | r03, r06 |
 | clock skew and insertion, SS and FF, both modes | skew 80 ps, insertion 350 ps (clk_phy) and 420 ps (divided) | skew at most 35.3 ps per domain and 68.4 ps across crossings; insertion 337.8 / 357.3 / 370.2 ps at SS (estimate, placement parasitics) | r06, `make clock-skew` |
 | static IR drop | 3% per rail | not measured yet | |
 | timing at SS and FF after routing | no violation | not run yet | |
