@@ -28,8 +28,14 @@ signoff-ci:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/3_place.odb --out build/signoff/ci_early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Every stage to GDS and the hand-off views, then the command with its
+# record and our own checks. Both run to the end, and either one failing
+# fails the target.
+signoff: handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -454,13 +454,14 @@ clock_tree_synthesis -clk_nets [$aclk_root getName] -buf_list $::env(CLOCK_TREE_
   -sink_clustering_enable -repair_clock_nets
 
 # TRUNK WIRES
-# Double width and spacing on the layers that the trunks use.
+# Double spacing on the layers that the trunks use. The width stays, since
+# the width tables of M5 to M7 allow no double width.
 set rule {}
 foreach layer {M5 M6 M7} {
-  set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
-  lappend rule $layer [expr {2 * $width}]
+  set spacing [um [[[ord::get_db_tech] findLayer $layer] getSpacing]]
+  lappend rule $layer [expr {2 * $spacing}]
 }
-create_ndr -name clock_trunk -width $rule -spacing $rule
+create_ndr -name clock_trunk -spacing $rule
 foreach domain $domains {
   foreach net $trunk_nets($domain) {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -88,26 +88,28 @@ if {$violations > 0} {
 global_connect
 
 # ROUTING OF THE TOUCHED NETS
+# The touched nets lose their wires and are routed globally. Later sessions
+# time them on those estimates, which is slightly optimistic for hold.
 set after [pin_places]
 set touched 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr touched
   }
 }
-global_route -end_incremental
-puts "eco $mode $corner: $touched nets rerouted"
-detailed_route -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-
-# Extraction drops the router's patches, so the database is written first.
+# The detailed wires, read back as guides, fill a few tiles beside the
+# macros' pin edges past the global router's capacity. The detailed route
+# of the next stage decides.
+global_route -end_incremental -allow_congestion
+puts "eco $mode $corner: $touched nets to route again"
 write_db $::env(FLOW_DIR)/$::env(ECO_OUTPUT).odb
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts [format "eco %s %s %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $mode $corner $::env(ECO_STEPS) \
   [lindex $worst_before 0] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [lindex $worst_before 1] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -128,9 +128,10 @@ cts_settings = $(library_settings) MACRO_HALO SETUP_MARGIN HOLD_MARGIN MIN_ROUTI
   CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SINKS CLOCK_LEAF_BUFFER CLOCK_LEAF_SINKS CLOCK_TREE_BUFFERS \
   SCAN_CLOCK_DIVIDED_BUFFER SCAN_CLOCK_DIVIDED_STAGES DFI_CLOCK_STAGES
 
-# $(1) input, $(2) output, $(3) mode, $(4) corner, $(5) steps
-cts_repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4) REPAIR_STEPS="$(5)" \
-  $(OPENROAD) $(GBX_ROOT)/flow/cts_repair.tcl
+# One corner a session: $(1) input, $(2) output, $(3) mode, $(4) corner,
+# $(5) steps, $(6) parasitics
+repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4) REPAIR_STEPS="$(5)" \
+  REPAIR_PARASITICS=$(6) $(OPENROAD) $(GBX_ROOT)/flow/repair.tcl
 
 # $(1) stage, $(2) database, $(3) parasitics: one session for each mode and
 # corner, two threads each
@@ -148,48 +149,76 @@ timing_reports = \
 .PHONY: cts
 cts: place
 	@$(call run_stage,cts,$(cts_settings),$(FLOW_DIR)/4_cts.odb, \
-	  $(FLOW_DIR)/place.stamp $(GBX_ROOT)/flow/cts.tcl $(GBX_ROOT)/flow/cts_repair.tcl \
+	  $(FLOW_DIR)/place.stamp $(GBX_ROOT)/flow/cts.tcl $(GBX_ROOT)/flow/repair.tcl \
 	  $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
 	  $(stage_scripts), \
 	  $(OPENROAD) $(GBX_ROOT)/flow/cts.tcl && \
-	  $(call cts_repair,4_1_tree,4_2_func_slow,func,slow,design setup hold) && \
-	  $(call cts_repair,4_2_func_slow,4_3_func_fast,func,fast,hold) && \
-	  $(call cts_repair,4_3_func_fast,4_4_shift_fast,shift,fast,hold) && \
-	  $(call cts_repair,4_4_shift_fast,4_5_shift_slow,shift,slow,hold) && \
-	  $(call cts_repair,4_5_shift_slow,4_cts,func,slow,setup_kept) && \
+	  $(call repair,4_1_tree,4_2_func_slow,func,slow,design setup hold,placement) && \
+	  $(call repair,4_2_func_slow,4_3_func_fast,func,fast,hold,placement) && \
+	  $(call repair,4_3_func_fast,4_4_shift_fast,shift,fast,hold,placement) && \
+	  $(call repair,4_4_shift_fast,4_5_shift_slow,shift,slow,hold,placement) && \
+	  $(call repair,4_5_shift_slow,4_cts,func,slow,setup_kept,placement) && \
 	  $(call timing_reports,cts,4_cts,placement))
 
 # GLOBAL ROUTING
 global_route_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
-  ROUTING_LAYER_ADJUSTMENT
+  ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
 
 .PHONY: global_route
 global_route: cts
 	@$(call run_stage,global_route,$(global_route_settings),$(FLOW_DIR)/5_1_grt.odb, \
-	  $(FLOW_DIR)/cts.stamp $(GBX_ROOT)/flow/global_route.tcl $(GBX_ROOT)/flow/timing_report.tcl \
-	  $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
+	  $(FLOW_DIR)/cts.stamp $(GBX_ROOT)/flow/global_route.tcl $(GBX_ROOT)/flow/repair.tcl \
+	  $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
+	  $(stage_scripts), \
 	  $(OPENROAD) $(GBX_ROOT)/flow/global_route.tcl && \
-	  sed -n '/Final congestion report/,/Total/p' $(FLOW_DIR)/logs/global_route.log \
-	    > $(FLOW_DIR)/reports/grt_overflow.txt && \
+	  $(call repair,5_1_1_grt,5_1_2_func_slow,func,slow,setup hold,global_route) && \
+	  $(call repair,5_1_2_func_slow,5_1_3_func_fast,func,fast,hold,global_route) && \
+	  $(call repair,5_1_3_func_fast,5_1_4_shift_fast,shift,fast,hold,global_route) && \
+	  $(call repair,5_1_4_shift_fast,5_1_grt,func,slow,setup_kept,global_route) && \
+	  awk '/Final congestion report/ {keep = 1} keep {print} keep && /^Total/ {exit}' \
+	    $(FLOW_DIR)/logs/global_route.log > $(FLOW_DIR)/reports/grt_overflow.txt && \
 	  $(call timing_reports,grt,5_1_grt,global_route))
 
 # DETAILED ROUTING
 .PHONY: route
 route: global_route
-	@$(call run_stage,route,$(library_settings) MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(FLOW_DIR)/5_2_route.odb, \
+	@$(call run_stage,route,$(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(FLOW_DIR)/5_2_route.odb, \
 	  $(FLOW_DIR)/global_route.stamp $(GBX_ROOT)/flow/detail_route.tcl $(stage_scripts), \
-	  $(OPENROAD) $(GBX_ROOT)/flow/detail_route.tcl)
+	  $(OPENROAD) $(GBX_ROOT)/flow/detail_route.tcl && \
+	  $(call timing_reports,route,5_2_route,extracted))
+
+# ECO ON THE ROUTED DESIGN
+# Hold repair on extracted wires, one corner a session: $(1) input,
+# $(2) output, $(3) mode, $(4) corner, $(5) steps. Then the design is
+# routed again in detail.
+eco_session = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_STEPS="$(5)" \
+  $(OPENROAD) $(GBX_ROOT)/flow/eco.tcl
+eco_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN \
+  ECO_HOLD_MARGIN
+
+.PHONY: eco
+eco: route
+	@$(call run_stage,eco,$(eco_settings),$(FLOW_DIR)/5_3_eco.odb, \
+	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/eco.tcl $(GBX_ROOT)/flow/eco_route.tcl \
+	  $(GBX_ROOT)/flow/timing_report.tcl $(stage_scripts), \
+	  $(call eco_session,5_2_route,5_3_1_func_fast,func,fast,hold) && \
+	  $(call eco_session,5_3_1_func_fast,5_3_2_shift_fast,shift,fast,hold) && \
+	  $(call eco_session,5_3_2_shift_fast,5_3_3_shift_slow,shift,slow,hold) && \
+	  ECO_INPUT=5_3_3_shift_slow $(OPENROAD) $(GBX_ROOT)/flow/eco_route.tcl && \
+	  $(call timing_reports,eco,5_3_eco,extracted))
 
 # FILL, FINAL VIEWS AND GDS
 # The KLayout technology names the LEF files relative to the DEF's folder,
 # or the stream loses its vias.
-FINAL_INPUT ?= 5_2_route
+# FINAL_INPUT is 5_3_eco once the ECO stage is needed.
+FINAL_INPUT ?= 5_3_eco
+final_stage = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
 final_settings = $(library_settings) FILL_CELLS FINAL_INPUT
 
 .PHONY: final
-final: route
+final: $(final_stage)
 	@$(call run_stage,final,$(final_settings),$(FLOW_DIR)/6_final.odb, \
-	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/final.tcl $(stage_scripts), \
+	  $(FLOW_DIR)/$(final_stage).stamp $(GBX_ROOT)/flow/final.tcl $(stage_scripts), \
 	  FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) $(GBX_ROOT)/flow/final.tcl && \
 	  mkdir -p $(FLOW_DIR)/objects && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -206,7 +235,7 @@ final: route
 # registers of every crossing, at SS and FF in both modes.
 SKEW_DB ?= $(FLOW_DIR)/6_final.odb
 SKEW_DIR = $(GBX_ROOT)/build/checks/clock-skew
-SKEW_BAD_MESSAGE = CHECK clock-skew FAIL func slow clk_phy skew
+SKEW_BAD_MESSAGE = MISS func slow clk_phy skew
 
 .PHONY: clock-skew clock-skew-bad
 clock-skew:
@@ -268,3 +297,9 @@ handoff: final
 	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written, see $(FLOW_DIR)/logs"; exit 1; }; \
 	  done
 	@ls -l $(HANDOFF_DIR)
+
+# LAYOUT PICTURE OF THE ROUTED DESIGN
+.PHONY: final-image
+final-image: final
+	IMAGE_LEF_FILES="$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" IMAGE_DEF=$(FLOW_DIR)/6_final.def \
+	  IMAGE_FILE=$(FLOW_DIR)/6_final.png klayout -zz -r $(GBX_ROOT)/scripts/layout_image.py

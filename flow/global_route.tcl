@@ -20,5 +20,4 @@ if {$antenna_nets > 0} {
   stop "$antenna_nets nets break antenna rules after global routing"
 }
 
-write_guides $::env(FLOW_DIR)/5_1_grt.guide
-write_db $::env(FLOW_DIR)/5_1_grt.odb
+write_db $::env(FLOW_DIR)/5_1_1_grt.odb

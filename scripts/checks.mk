@@ -68,3 +68,14 @@ slvt-share:
 slvt-share-bad:
 	@$(call expect_failure,slvt-share,$(SLVT_BAD_MESSAGE),python3 scripts/slvt_share.py tests/cases/slvt_share_bad.v \
 	  --limit $(SLVT_LIMIT_PCT))
+
+# LATENCY
+LATENCY_BAD_MESSAGE := replay_loop_cycles 13 clk_phy cycles, limit 12
+
+.PHONY: latency latency-bad
+latency: bench-replay bench-readpath
+	@scripts/latency_check.sh $(BENCH_DIR)
+
+# A replay loop one cycle over its target
+latency-bad:
+	@$(call expect_failure,latency,$(LATENCY_BAD_MESSAGE),scripts/latency_check.sh tests/cases/latency_bad)

@@ -141,15 +141,17 @@ proc record {args} {
 foreach domain $domains {
   set middle {}
   set latest 0
+  set slew 0
   foreach name $register_pins($domain) {
     lassign [arrival $name] time late
     set time_of([plain $name]) $time
     lappend middle $time
     set latest [expr {max($latest, $late)}]
+    set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
   }
   set mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
   record domain $domain registers [llength $middle] insertion $latest limit $limit($domain) \
-    mean $mean early [tcl::mathfunc::min {*}$middle] late [tcl::mathfunc::max {*}$middle]
+    mean $mean early [tcl::mathfunc::min {*}$middle] late [tcl::mathfunc::max {*}$middle] slew $slew
 
   # taps: the clock gates and branch buffers below the trunk, binned along
   # the strip

@@ -1,7 +1,8 @@
 # Four slow buffers ahead of everything on clk_phy tap 7, so that the tap
 # arrives far later than the other seven.
+set block [ord::get_db_block]
 set tap_net ""
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[regexp {^clk_phy_tap_7_([0-9]+)_out$} [$net getName] -> stage]
       && ($tap_net eq "" || $stage > $tap_stage)} {
     set tap_net $net
@@ -11,15 +12,23 @@ foreach net [[ord::get_db_block] getNets] {
 if {$tap_net eq ""} {
   error "clock_skew_bad: no clk_phy tap 7 in the database"
 }
-set load ""
-foreach iterm [$tap_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    break
-  }
-}
+set loads [lmap iterm [$tap_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+set location [[lindex $loads 0] getInst]
+set net $tap_net
 for {set i 0} {$i < 4} {incr i} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $load]] \
-    -buffer_name clock_skew_bad_$i -net_name clock_skew_bad_$i
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clock_skew_bad_$i]
+  $buffer setLocation {*}[$location getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clock_skew_bad_$i]
+  [$buffer findITerm Y] connect $net
+}
+foreach iterm $loads {
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
 }
 puts "clock_skew_bad: four buffers ahead of [$tap_net getName]"

@@ -33,11 +33,19 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports scan_en]
 }
 
-# The trunks and the wires from the gates to the leaves run on M5 to M7.
-# Clock wires estimated on M6 gave arrivals within 5 ps of global routing,
-# which was too slow to repair on.
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
+# After global routing the wires come from the routes, and the nets that
+# repair changes are routed again incrementally. Before it, clock wires are
+# estimated on M6: the trunks and the wires from the gates to the leaves
+# run on M5 to M7, and M6 gave arrivals within 5 ps of global routing, on
+# which repair was too slow to run.
+set global_routes [expr {$::env(REPAIR_PARASITICS) eq "global_route"}]
+if {$global_routes} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} else {
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
+}
 
 # REPAIR
 foreach step $::env(REPAIR_STEPS) {
@@ -76,7 +84,12 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   stop "$violations placement violations after repair"
 }
-estimate_parasitics -placement
+if {$global_routes} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 puts [format "repair %s %s %s: setup %.1f ps, hold %.1f ps, %d instances" $mode $corner $::env(REPAIR_STEPS) \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [llength [[ord::get_db_block] getInsts]]]
