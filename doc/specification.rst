@@ -443,9 +443,9 @@ Floorplan
    * - item
      - plan
    * - outline
-     - 6:1, core near 396 x 66 um, 52% starting utilization (cells and macros
-       over the core), recomputed from the first placed area and locked at
-       RTL freeze
+     - 6:1, die 400.14 x 66.69 um, core 395.82 x 62.37 um, 52.1% starting
+       utilization (cells and macros over the core), locked at RTL freeze
+       (see Frozen outline)
    * - halves
      - PC0 west, PC1 east
    * - middle column
@@ -546,15 +546,16 @@ Beyond the bench:
 * Our own scripts: a scan shift simulation through every chain, a four-state
   Icarus simulation in which no control output is unknown after reset, the
   clock skew report, a divider phase simulation over many resets from random
-  states (the second hand-off result), the SLVT share, and the Hsiao table
-  check (``scripts/hsiao_table.py --check``).
+  states (the second hand-off result), the SLVT share, the floorplan and
+  scan targets, the replay loop and read path latencies from the bench, and
+  the Hsiao table check (``scripts/hsiao_table.py --check``).
 * The installed ``signoff`` command checks the bench on RTL and netlists,
   coverage, mutants, equivalence, crossings, timing in both modes at SS and FF,
   port budgets, slew, capacitance and fanout, the layout, static IR drop, DRC
   and LVS.
 
-So far only the Hsiao table script has been run. The bench, models and
-scripts above are the plan, and runs/ records what each run finds.
+``make signoff`` runs the command and our scripts on the final layout, and
+runs/ records their figures and misses.
 
 
 Derivations
@@ -572,8 +573,33 @@ Outline from area
   above and below are 10 um (37 rows) each. Across the strip the macros and
   halos take 8 x 20.7 = 166 um of the 396 um.
 
-These figures are recomputed from the first placed area and locked at RTL
-freeze.
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 3648e80 (ALIGN_DEPTH 10). Its netlist with scan
+flops gives 7,242 um2 of standard cells (taps left out) on the floorplan, so
+cells and macros take 12,860 um2. At 52% and 6:1 with a 2.16 um core margin
+the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 400.14
+     - 66.69
+     - 26,685
+   * - core
+     - 395.82
+     - 62.37
+     - 24,687
+
+The starting utilization is 52.1%. The core holds 231 rows of 0.27 um. The
+clock trees, hold buffers and repair bring the routed design to 61.6%
+(cells, taps and macros over the core, run r07).
 
 Pin counts and pitch
 ~~~~~~~~~~~~~~~~~~~~

@@ -86,6 +86,7 @@ export HOLD_MARGIN = 5
 
 # ROUTING, ECO AND FILL
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 5
+export FIX_SLEW_MARGIN = 20
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

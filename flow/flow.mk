@@ -207,12 +207,26 @@ eco: route
 	  ECO_INPUT=5_3_3_shift_slow $(OPENROAD) $(GBX_ROOT)/flow/eco_route.tcl && \
 	  $(call timing_reports,eco,5_3_eco,extracted))
 
+# SLEW AND HOLD FIX ON THE ROUTED DESIGN
+# A small repair on the ECO's database, routed incrementally: the database
+# keeps its wires, and the parasitics come from a SPEF that a session of
+# its own extracts.
+fix_settings = $(eco_settings) FIX_SLEW_MARGIN
+
+.PHONY: fix
+fix: eco
+	@$(call run_stage,fix,$(fix_settings),$(FLOW_DIR)/5_4_fix.odb, \
+	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/extract.tcl $(GBX_ROOT)/flow/eco_fix.tcl \
+	  $(GBX_ROOT)/flow/timing_report.tcl $(stage_scripts), \
+	  EXTRACT_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl && \
+	  FIX_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
+	  $(call timing_reports,fix,5_4_fix,extracted))
+
 # FILL, FINAL VIEWS AND GDS
 # The KLayout technology names the LEF files relative to the DEF's folder,
 # or the stream loses its vias.
-# FINAL_INPUT is 5_3_eco once the ECO stage is needed.
-FINAL_INPUT ?= 5_3_eco
-final_stage = $(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)
+FINAL_INPUT ?= 5_4_fix
+final_stage = $(if $(filter 5_4_fix,$(FINAL_INPUT)),fix,$(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route))
 final_settings = $(library_settings) FILL_CELLS FINAL_INPUT
 
 .PHONY: final
@@ -302,4 +316,4 @@ handoff: final
 .PHONY: final-image
 final-image: final
 	IMAGE_LEF_FILES="$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" IMAGE_DEF=$(FLOW_DIR)/6_final.def \
-	  IMAGE_FILE=$(FLOW_DIR)/6_final.png klayout -zz -r $(GBX_ROOT)/scripts/layout_image.py
+	  IMAGE_STYLE=routed IMAGE_FILE=$(FLOW_DIR)/6_final.png klayout -zz -r $(GBX_ROOT)/scripts/layout_image.py

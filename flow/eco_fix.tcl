@@ -1,0 +1,102 @@
+set_thread_count $::env(NUM_CORES)
+
+proc stop {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# LIBRARIES AND DESIGN
+# One corner, FF: the slew misses are wire-bound and the same at SS and FF,
+# and the hold misses are at FF.
+suppress_message STA 1212
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(FLOW_DIR)/$::env(FIX_INPUT).odb
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_PATTERNS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set ::clock_tree_built 1
+read_sdc $::env(GBX_ROOT)/constraints/func.sdc
+source $::env(RC_FILE)
+read_spef $::env(FLOW_DIR)/$::env(FIX_INPUT).spef
+
+proc pin_places {} {
+  set places [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+set before [pin_places]
+set fixed [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set inst
+}]
+
+# SLEW AND HOLD
+# The test inputs are free while slew is repaired, since the resizer leaves
+# nets under case analysis alone, and scan_en feeds every clock gate's SE.
+global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*]
+
+# Only the new and the resized cells are legalized.
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  stop "$violations placement violations after the fix"
+}
+global_connect
+
+# ROUTING OF THE TOUCHED NETS
+set after [pin_places]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "fix: $touched nets to route again"
+set reports $::env(FLOW_DIR)/reports
+detailed_route -output_drc $reports/fix_drc.rpt -verbose 1
+set markers 0
+set report [open $reports/fix_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "fix routing: $markers violations"
+write_db $::env(FLOW_DIR)/5_4_fix.odb
