@@ -6,10 +6,10 @@ proc stop {message} {
 }
 
 # LIBRARIES AND DESIGN
-# One corner, FF: the slew misses are wire-bound and the same at SS and FF,
-# and the hold misses are at FF.
+# One corner a session: slew at SS, hold at FF.
+set corner $::env(FIX_CORNER)
 suppress_message STA 1212
-foreach library $::env(FAST_LIB_FILES) {
+foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
   read_liberty $library
 }
 read_db $::env(FLOW_DIR)/$::env(FIX_INPUT).odb
@@ -20,7 +20,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set ::clock_tree_built 1
 read_sdc $::env(GBX_ROOT)/constraints/func.sdc
 source $::env(RC_FILE)
-read_spef $::env(FLOW_DIR)/$::env(FIX_INPUT).spef
+# Nets that an earlier session added have no parasitics in the SPEF.
+read_spef $::env(FLOW_DIR)/$::env(FIX_SPEF).spef
 
 proc pin_places {} {
   set places [dict create]
@@ -42,16 +43,19 @@ set fixed [lmap inst [$block getInsts] {
   set inst
 }]
 
-# SLEW AND HOLD
+# SLEW OR HOLD
 # The test inputs are free while slew is repaired, since the resizer leaves
 # nets under case analysis alone, and scan_en feeds every clock gate's SE.
 global_route -start_incremental
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_dont_use [get_lib_cells */HB*]
+if {$corner eq "slow"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} else {
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_dont_use [get_lib_cells */HB*]
+}
 
 # Only the new and the resized cells are legalized.
 foreach inst $fixed {
@@ -87,7 +91,11 @@ dict for {name pins} $after {
   }
 }
 global_route -end_incremental -allow_congestion
-puts "fix: $touched nets to route again"
+puts "fix $corner: $touched nets to route again"
+if {$corner eq "slow"} {
+  write_db $::env(FLOW_DIR)/$::env(FIX_OUTPUT).odb
+  exit
+}
 set reports $::env(FLOW_DIR)/reports
 detailed_route -output_drc $reports/fix_drc.rpt -verbose 1
 set markers 0
@@ -99,4 +107,4 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "fix routing: $markers violations"
-write_db $::env(FLOW_DIR)/5_4_fix.odb
+write_db $::env(FLOW_DIR)/$::env(FIX_OUTPUT).odb

@@ -219,7 +219,10 @@ fix: eco
 	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/extract.tcl $(GBX_ROOT)/flow/eco_fix.tcl \
 	  $(GBX_ROOT)/flow/timing_report.tcl $(stage_scripts), \
 	  EXTRACT_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl && \
-	  FIX_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
+	  FIX_INPUT=5_3_eco FIX_SPEF=5_3_eco FIX_CORNER=slow FIX_OUTPUT=5_4_1_slew \
+	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
+	  FIX_INPUT=5_4_1_slew FIX_SPEF=5_3_eco FIX_CORNER=fast FIX_OUTPUT=5_4_fix \
+	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
 # FILL, FINAL VIEWS AND GDS

@@ -288,8 +288,8 @@ foreach pc {0 1} {
 
 # SCAN CHAINS
 # Each chain is traced from scan_in[i] to scan_out[i]. From each net the
-# search goes through buffers (the port buffers and those of repair) to the
-# SI pin of the next flop, or to the chain's scan_out.
+# search goes through buffers (the port buffers, those of repair and the
+# hold buffers) to the SI pin of the next flop, or to the chain's scan_out.
 proc successors {net} {
   set found {}
   set nets [list $net]
@@ -308,7 +308,7 @@ proc successors {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[string match BUF* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 proc first_flop {port} {
   set net [[$::block findBTerm $port] getNet]
   while {1} {
+    set next ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -14,11 +15,15 @@ proc first_flop {port} {
       if {[string match SDFH* $master]} {
         return $iterm
       }
-      if {[string match BUF* $master]} {
-        set net [[[$iterm getInst] findITerm Y] getNet]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
         break
       }
     }
+    if {$next eq ""} {
+      error "scan_flush_bad: no scan flop or buffer after [$net getName] from $port"
+    }
+    set net $next
   }
 }
 
