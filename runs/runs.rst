@@ -54,6 +54,24 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - not routed
      - 55,164
      - 
+   * - r07 routing, hold ECO with a full reroute, GDS
+     - GDS
+     - +101.7 (own), +2.8 (signoff)
+     - 0
+     - -10.9 (own), -0.5 (signoff)
+     - 0
+     - 0 router markers
+     - 52,997
+     - 9,474
+   * - r08 slew and hold fix, whole sign-off run
+     - GDS, signoff
+     - +2.8 (signoff)
+     - 0
+     - +3.0 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 53,161
+     - 9,492
 
 Records:
 
@@ -63,3 +81,5 @@ Records:
 * ``r04_bench_and_mutants.rst``
 * ``r05_divider_power_up.rst``
 * ``r06_clock_tree.rst``
+* ``r07_route_eco.rst``
+* ``r08_signoff.rst``

@@ -4,40 +4,55 @@ Shannon-GBX is the HBM3 PHY-side data gearbox of one 64-DQ channel: two
 pseudo-channels at 4.0 Gb/s per pin, DFI 5.1 in 1:4 ratio on the controller
 side, SEC-DED (72,64) check bits on the ECC pins, data-bus parity for every UI,
 and a 256-burst replay buffer that reissues a write the device reports on DERR.
-It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with about 45,000
-cells and eight `fakeram_256x64` macros. The RTL is SystemVerilog, synthesis
+It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 53,161
+cells after routing and eight `fakeram_256x64` macros. The RTL is SystemVerilog, synthesis
 runs through OpenROAD-flow-scripts, and our own Tcl stages do the rest.
 
-![placed layout, run r03](runs/r03_place.png)
+![routed layout, run r08](runs/r08_final.png)
 
-The picture is the placed design of run r03: the eight replay buffer macros
-(white) in one row at mid-height, PC0 in the west half and PC1 in the east
-half, DFI pins on the north edge and PHY pins on the south edge.
+The picture is the routed design of run r08: the eight replay buffer macros
+in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
+pins on the north edge and PHY pins on the south edge, signal wires on M2 to
+M7.
 
-**Status: not signed off.** The design is placed and its clock trees are
-built (run r06). Routing, GDS, the hand-off views and the full sign-off run
-are the next work, and RTL freeze has not been declared.
+**Status: not signed off.** Run r08 routed the design to GDS and passed 27
+of the sign-off command's checks. It failed on slew at four clock-gate
+enable pins (0.3251 ns against 0.32 ns at SS). signoff/pending lists what is
+open, with its figure.
+
+**RTL freeze:** the RTL is frozen at commit 3648e80 (rtl/ has not changed
+since). The outline that 52% starting utilization gives at 6:1 from the
+frozen netlist is a die of 400.14 x 66.69 um (26,685 um2) and a core of
+395.82 x 62.37 um (24,687 um2). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures from the sign-off command are from run r08 on the routed design;
+paths and power that touch the macros rest on their typical-only view and
+are estimates.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, 99f20fe |
-| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 (first slot served at X+7 or X+8 by phase; every slot from X+12 carries the replay) | bench replay, 99f20fe |
-| read path beyond the trained latency | at most 18 clk_phy | 8 (5 to 8 by phase) | bench readpath, 99f20fe |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 18 of 20 | signoff --only, 99f20fe |
-| cells | about 50,000 | 44,841 synthesized, 45,360 placed | r01, r03 |
+| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r08 |
+| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r08 |
+| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r08 |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 100% | signoff, r08 |
+| cells | about 50,000 | 44,946 synthesized, 53,161 routed | r08 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
-| outline | 6:1, 52% at the start | die 400.14 x 66.69 um (6:1), 52.1% at the start | r03 |
-| setup at SS, placed, ideal clocks | clk_phy slack not worse than -50 ps | +9.2 ps | r03, 00f7a35 |
-| hold at FF, placed | 0 ps | +19.4 ps before hold repair | r03 |
-| SLVT share | at most 28% | 0.0% | r03 |
-| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; shift simulation of all 16 chains passes on the clock-tree netlist | r03, r06 |
-| clock skew and insertion, SS and FF, both modes | skew 80 ps, insertion 350 ps (clk_phy) and 420 ps (divided) | skew at most 35.3 ps per domain and 68.4 ps across crossings; insertion 337.8 / 357.3 / 370.2 ps at SS (estimate, placement parasitics) | r06, `make clock-skew` |
-| static IR drop | 3% per rail | not measured yet | |
-| timing at SS and FF after routing | no violation | not run yet | |
-| divider phase after every reset | same phase, no short pulse | 483 of 483 restarts aligned, dfi_clk pulses at least 2.0 ns | `make divider-phase`, 9e264d8 |
-| control outputs after reset, four-state | none unknown | 16 of 16 known | `make xcheck`, 9e264d8 |
+| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 52.1% at the start, 61.6% routed | r03, r08 |
+| setup at SS, 5% OCV, extracted | no violation | +2.8 ps (func), +1622 ps (shift) | signoff, r08 |
+| hold at SS and FF, extracted | no violation | +3.0 ps worst (shift, FF), +5.0 ps (func, FF) | signoff, r08 |
+| slew | Liberty limits | 4 pins over at SS, worst 0.3251 ns of 0.32 ns | signoff, r08 |
+| SLVT share | at most 28% | 2.25% of 53,161 cells | `make slvt-share`, r08 |
+| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; shift simulation of all 16 chains passes on the final netlist | `make check-floorplan`, `make scan-flush`, r08 |
+| clock skew per domain and across crossings, SS and FF, both modes | 80 ps | at most 14.9 ps per domain and 47.8 ps across crossings | `make clock-skew`, r08 |
+| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | 216.6, 252.3, 251.9 ps | `make clock-skew`, r08 |
+| static IR drop, 1.5 mW a macro | 3% per rail | 0.79% (5.6 mV), fed at the M7 pins | signoff, r08 |
+| power, bench workload | | 55.0 mW (macros 34.7 mW) | signoff, r08 |
+| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r08 |
+| divider phase after every reset | same phase, no short pulse | 483 of 483 restarts aligned, dfi_clk pulses at least 2.0 ns | `make divider-phase` |
+| control outputs after reset, four-state | none unknown | 16 of 16 known | `make xcheck` |
 
 ## Tools
 
@@ -56,8 +71,11 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the ten bench runs in Verilator |
 | `make place` | synthesis through detailed placement into `build/flow/` |
+| `make final` | every stage to the GDS and final netlist; the stages, timed one by one, add up to about two hours on 8 threads |
+| `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at SS and FF, SDC |
+| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh` |
 | `make model` | the two Murphi models of the replay protocol |
-| `make xcheck`, `make divider-phase`, `make slvt-share` | own checks, each with a `-bad` target that must fail |
+| `make xcheck`, `make divider-phase`, `make slvt-share`, `make latency`, `make clock-skew`, `make scan-flush` | own checks, each with a `-bad` target that must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` is a working folder and is never committed.
