@@ -72,6 +72,15 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 53,161
      - 9,492
+   * - r09 slew at SS in the fix stage, sign-off run
+     - GDS, SIGNOFF PASS
+     - +1.9 (signoff)
+     - 0
+     - +2.7 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 53,183
+     - 9,494
 
 Records:
 
@@ -83,3 +92,4 @@ Records:
 * ``r06_clock_tree.rst``
 * ``r07_route_eco.rst``
 * ``r08_signoff.rst``
+* ``r09_signoff.rst``

@@ -4,21 +4,22 @@ Shannon-GBX is the HBM3 PHY-side data gearbox of one 64-DQ channel: two
 pseudo-channels at 4.0 Gb/s per pin, DFI 5.1 in 1:4 ratio on the controller
 side, SEC-DED (72,64) check bits on the ECC pins, data-bus parity for every UI,
 and a 256-burst replay buffer that reissues a write the device reports on DERR.
-It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 53,161
+It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 53,183
 cells after routing and eight `fakeram_256x64` macros. The RTL is SystemVerilog, synthesis
 runs through OpenROAD-flow-scripts, and our own Tcl stages do the rest.
 
-![routed layout, run r08](runs/r08_final.png)
+![routed layout, run r09](runs/r09_final.png)
 
-The picture is the routed design of run r08: the eight replay buffer macros
+The picture is the routed design of run r09: the eight replay buffer macros
 in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
 pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
-**Status: not signed off.** Run r08 routed the design to GDS and passed 27
-of the sign-off command's checks. It failed on slew at four clock-gate
-enable pins (0.3251 ns against 0.32 ns at SS). signoff/pending lists what is
-open, with its figure.
+**Status: signed off.** Run r09 gave SIGNOFF PASS (28 checks passed, the
+rest not applicable), and all 14 of our own checks passed on the same
+database. Setup at SS has 1.9 ps to spare and hold 2.7 ps; paths that touch
+the macros rest on their typical-only view, so those margins are estimates.
+`make signoff` has not yet been run in one piece from a clean checkout.
 
 **RTL freeze:** the RTL is frozen at commit 3648e80 (rtl/ has not changed
 since). The outline that 52% starting utilization gives at 6:1 from the
@@ -28,29 +29,29 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the sign-off command are from run r08 on the routed design;
+Figures from the sign-off command are from run r09 on the routed design;
 paths and power that touch the macros rest on their typical-only view and
 are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r08 |
-| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r08 |
-| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r08 |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 100% | signoff, r08 |
-| cells | about 50,000 | 44,946 synthesized, 53,161 routed | r08 |
+| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r09 |
+| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r09 |
+| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r09 |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 100% | signoff, r09 |
+| cells | about 50,000 | 44,946 synthesized, 53,183 routed | r09 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
-| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 52.1% at the start, 61.6% routed | r03, r08 |
-| setup at SS, 5% OCV, extracted | no violation | +2.8 ps (func), +1622 ps (shift) | signoff, r08 |
-| hold at SS and FF, extracted | no violation | +3.0 ps worst (shift, FF), +5.0 ps (func, FF) | signoff, r08 |
-| slew | Liberty limits | 4 pins over at SS, worst 0.3251 ns of 0.32 ns | signoff, r08 |
-| SLVT share | at most 28% | 2.25% of 53,161 cells | `make slvt-share`, r08 |
-| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; shift simulation of all 16 chains passes on the final netlist | `make check-floorplan`, `make scan-flush`, r08 |
-| clock skew per domain and across crossings, SS and FF, both modes | 80 ps | at most 14.9 ps per domain and 47.8 ps across crossings | `make clock-skew`, r08 |
-| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | 216.6, 252.3, 251.9 ps | `make clock-skew`, r08 |
-| static IR drop, 1.5 mW a macro | 3% per rail | 0.79% (5.6 mV), fed at the M7 pins | signoff, r08 |
-| power, bench workload | | 55.0 mW (macros 34.7 mW) | signoff, r08 |
-| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r08 |
+| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 52.1% at the start, 61.7% routed | r03, r09 |
+| setup at SS, 5% OCV, extracted | no violation | +1.9 ps (func), +1621 ps (shift) | signoff, r09 |
+| hold at SS and FF, extracted | no violation | +2.7 ps worst (shift, FF), +4.9 ps (func, FF) | signoff, r09 |
+| slew | Liberty limits | none over (4 pins over in r08, repaired at SS in r09) | signoff, r09 |
+| SLVT share | at most 28% | 2.25% | `make slvt-share`, r08, r09 |
+| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; shift simulation of all 16 chains passes on the final netlist | `make check-floorplan`, `make scan-flush`, r09 |
+| clock skew per domain and across crossings, SS and FF, both modes | 80 ps | at most 14.9 ps per domain and 47.8 ps across crossings | `make clock-skew`, r09 |
+| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | 216.6, 252.3, 251.9 ps | `make clock-skew`, r09 |
+| static IR drop, 1.5 mW a macro | 3% per rail | 0.79% (5.6 mV), fed at the M7 pins | signoff, r09 |
+| power, bench workload | | 55.0 mW (macros 34.7 mW) | signoff, r09 |
+| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r09 |
 | divider phase after every reset | same phase, no short pulse | 483 of 483 restarts aligned, dfi_clk pulses at least 2.0 ns | `make divider-phase` |
 | control outputs after reset, four-state | none unknown | 16 of 16 known | `make xcheck` |
 
