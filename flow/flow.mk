@@ -134,10 +134,15 @@ repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4
   REPAIR_PARASITICS=$(6) $(OPENROAD) $(GBX_ROOT)/flow/repair.tcl
 
 # $(1) stage, $(2) database, $(3) parasitics: one session for each mode and
-# corner, two threads each
+# corner, two threads each. A routed database is extracted once, by a
+# session of its own, and the reports read its SPEF.
+report_scripts = $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/flow/extract.tcl
 timing_reports = \
+  $(if $(filter extracted,$(3)),EXTRACT_INPUT=$(2) $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl \
+    > $(FLOW_DIR)/logs/$(1)_extract.log 2>&1 &&) \
   for mode in func shift; do for corner in slow fast; do \
     REPORT_STAGE=$(1) REPORT_DB=$(FLOW_DIR)/$(2).odb REPORT_PARASITICS=$(3) REPORT_MODE=$$mode \
+    $(if $(filter extracted,$(3)),REPORT_SPEF=$(FLOW_DIR)/$(2).spef) \
     REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/reports/$(1)_$${mode}_$${corner}.txt NUM_CORES=2 \
     $(OPENROAD) $(GBX_ROOT)/flow/timing_report.tcl > $(FLOW_DIR)/logs/$(1)_$${mode}_$${corner}.log 2>&1 & \
   done; done; wait; \
@@ -150,7 +155,7 @@ timing_reports = \
 cts: place
 	@$(call run_stage,cts,$(cts_settings),$(FLOW_DIR)/4_cts.odb, \
 	  $(FLOW_DIR)/place.stamp $(GBX_ROOT)/flow/cts.tcl $(GBX_ROOT)/flow/repair.tcl \
-	  $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
+	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
 	  $(stage_scripts), \
 	  $(OPENROAD) $(GBX_ROOT)/flow/cts.tcl && \
 	  $(call repair,4_1_tree,4_2_func_slow,func,slow,design setup hold,placement) && \
@@ -168,7 +173,7 @@ global_route_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LA
 global_route: cts
 	@$(call run_stage,global_route,$(global_route_settings),$(FLOW_DIR)/5_1_grt.odb, \
 	  $(FLOW_DIR)/cts.stamp $(GBX_ROOT)/flow/global_route.tcl $(GBX_ROOT)/flow/repair.tcl \
-	  $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
+	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
 	  $(stage_scripts), \
 	  $(OPENROAD) $(GBX_ROOT)/flow/global_route.tcl && \
 	  $(call repair,5_1_1_grt,5_1_2_func_slow,func,slow,setup hold,global_route) && \
@@ -183,7 +188,8 @@ global_route: cts
 .PHONY: route
 route: global_route
 	@$(call run_stage,route,$(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER,$(FLOW_DIR)/5_2_route.odb, \
-	  $(FLOW_DIR)/global_route.stamp $(GBX_ROOT)/flow/detail_route.tcl $(stage_scripts), \
+	  $(FLOW_DIR)/global_route.stamp $(GBX_ROOT)/flow/detail_route.tcl $(report_scripts) \
+	  $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
 	  $(OPENROAD) $(GBX_ROOT)/flow/detail_route.tcl && \
 	  $(call timing_reports,route,5_2_route,extracted))
 
@@ -200,7 +206,7 @@ eco_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_R
 eco: route
 	@$(call run_stage,eco,$(eco_settings),$(FLOW_DIR)/5_3_eco.odb, \
 	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/eco.tcl $(GBX_ROOT)/flow/eco_route.tcl \
-	  $(GBX_ROOT)/flow/timing_report.tcl $(stage_scripts), \
+	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
 	  $(call eco_session,5_2_route,5_3_1_func_fast,func,fast,hold) && \
 	  $(call eco_session,5_3_1_func_fast,5_3_2_shift_fast,shift,fast,hold) && \
 	  $(call eco_session,5_3_2_shift_fast,5_3_3_shift_slow,shift,slow,hold) && \
@@ -216,8 +222,8 @@ fix_settings = $(eco_settings) FIX_SLEW_MARGIN
 .PHONY: fix
 fix: eco
 	@$(call run_stage,fix,$(fix_settings),$(FLOW_DIR)/5_4_fix.odb, \
-	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/extract.tcl $(GBX_ROOT)/flow/eco_fix.tcl \
-	  $(GBX_ROOT)/flow/timing_report.tcl $(stage_scripts), \
+	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl \
+	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
 	  EXTRACT_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl && \
 	  FIX_INPUT=5_3_eco FIX_SPEF=5_3_eco FIX_CORNER=slow FIX_OUTPUT=5_4_1_slew \
 	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
@@ -235,7 +241,8 @@ final_settings = $(library_settings) FILL_CELLS FINAL_INPUT
 .PHONY: final
 final: $(final_stage)
 	@$(call run_stage,final,$(final_settings),$(FLOW_DIR)/6_final.odb, \
-	  $(FLOW_DIR)/$(final_stage).stamp $(GBX_ROOT)/flow/final.tcl $(stage_scripts), \
+	  $(FLOW_DIR)/$(final_stage).stamp $(GBX_ROOT)/flow/final.tcl $(report_scripts) \
+	  $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
 	  FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) $(GBX_ROOT)/flow/final.tcl && \
 	  mkdir -p $(FLOW_DIR)/objects && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -17,8 +17,8 @@ if {$view eq "model"} {
   # PARASITICS AND TIMING MODEL
   # The model is written from the functional SDC without its driving cells,
   # so that the integrator's own drivers apply at the boundary.
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $handoff/${design}_$corner.spef
+  source $::env(GBX_ROOT)/flow/extract_wires.tcl
+  extract_wires $handoff/${design}_$corner.spef
   read_sdc $handoff/model_func.sdc
   write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
 } else {

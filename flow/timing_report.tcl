@@ -27,7 +27,9 @@ if {[info exists ::env(REPORT_SPEF)]} {
   global_route
   estimate_parasitics -global_routing
 } elseif {$::env(REPORT_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # a routed design is timed on the SPEF that its stage extracts
+  puts "ERROR: REPORT_SPEF is needed for extracted parasitics"
+  exit 1
 } else {
   # as in the repair after the clock tree
   set_wire_rc -clock -layer M6

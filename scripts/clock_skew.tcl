@@ -51,7 +51,8 @@ foreach net [$block getNets] {
 }
 source $::env(RC_FILE)
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source $::env(GBX_ROOT)/flow/extract_wires.tcl
+  extract_wires [file rootname $results].spef
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
