@@ -658,6 +658,9 @@ Bus behaviour:
   data; they may come in either order. When a read and a write are both
   waiting at one aclk edge, the read is served first and returns the value
   before the write.
+* While ``axi_rvalid`` is low, ``axi_rdata`` holds the data of the last read
+  response, across ``axi_rst_n`` too; before the first read after power-up it
+  is undefined.
 * ``axi_wstrb`` selects the bytes written in RW and RW1C registers. A write to
   a counter clears it whatever the strobes.
 * A write of RD_LATENCY below 12 or DERR_LATENCY below 4 answers SLVERR and

@@ -48,6 +48,20 @@ module gbx_axi_master (
     $display("ERROR %0.1f ns axi: %s", $realtime, message);
   endfunction
 
+  // While axi_rvalid is low, axi_rdata holds the data of the last read
+  // response that the slave presented, across axi_rst_n too. Values are
+  // read at the edge, before the slave's registers change.
+  logic        response_seen = 1'b0;
+  logic [31:0] response_data;
+  always @(posedge aclk) begin
+    if (axi_rvalid === 1'b1) begin
+      response_seen <= 1'b1;
+      response_data <= axi_rdata;
+    end else if (response_seen && axi_rdata !== response_data) begin
+      fail($sformatf("axi_rdata changed to %h from %h while axi_rvalid is low", axi_rdata, response_data));
+    end
+  end
+
   task automatic next_edge();
     @(posedge aclk);
     #(DRIVE_DELAY);
