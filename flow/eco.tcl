@@ -28,7 +28,9 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports scan_en]
 }
 source $::env(RC_FILE)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The SPEF is read back: extraction alone leaves every wire ideal in timing.
+source $::env(GBX_ROOT)/flow/extract_wires.tcl
+extract_wires $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
 
 # Each net's pins and their places, to find the nets that the edits touch.
 proc pin_places {} {
@@ -89,7 +91,9 @@ global_connect
 
 # ROUTING OF THE TOUCHED NETS
 # The touched nets lose their wires and are routed globally. Later sessions
-# time them on those estimates, which is slightly optimistic for hold.
+# extract no wire for them, so they time them without wire parasitics,
+# which is slightly optimistic for hold; the fix stage times the routed
+# result again.
 set after [pin_places]
 set touched 0
 dict for {name pins} $after {

@@ -205,7 +205,7 @@ eco_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_R
 .PHONY: eco
 eco: route
 	@$(call run_stage,eco,$(eco_settings),$(FLOW_DIR)/5_3_eco.odb, \
-	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/eco.tcl $(GBX_ROOT)/flow/eco_route.tcl \
+	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/eco.tcl $(GBX_ROOT)/flow/extract_wires.tcl $(GBX_ROOT)/flow/eco_route.tcl \
 	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
 	  $(call eco_session,5_2_route,5_3_1_func_fast,func,fast,hold) && \
 	  $(call eco_session,5_3_1_func_fast,5_3_2_shift_fast,shift,fast,hold) && \
