@@ -153,8 +153,10 @@ installed tools.
      - the abstract: outline, signal pins on M5 and M7, supply pins on the M7
        straps, obstructions on M1 to M7
    * - Liberty
-     - the block's timing model at SS and FF from the routed design, with the
-       clock insertion delays
+     - the block's timing model at SS and FF from the routed design on its
+       extracted parasitics, with the clock insertion delays; each corner is
+       written in a session of its own, from the functional SDC without
+       driving cells
    * - netlist
      - the final Verilog netlist with scan, after any ECO
    * - SPEF
