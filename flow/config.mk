@@ -88,5 +88,6 @@ export HOLD_MARGIN = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ECO_HOLD_MARGIN = 5
 export FIX_SLEW_MARGIN = 20
+export FIX_SETUP_MARGIN = 5
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -51,6 +51,9 @@ if {$corner eq "slow"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # Setup in the functional mode, on the same extracted wires. The nets that
+  # the slew repair added have no parasitics in the SPEF.
+  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -skip_buffer_removal
 } else {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -217,7 +217,7 @@ eco: route
 # A small repair on the ECO's database, routed incrementally: the database
 # keeps its wires, and the parasitics come from a SPEF that a session of
 # its own extracts.
-fix_settings = $(eco_settings) FIX_SLEW_MARGIN
+fix_settings = $(eco_settings) FIX_SLEW_MARGIN FIX_SETUP_MARGIN
 
 .PHONY: fix
 fix: eco
