@@ -95,19 +95,6 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -allow_congestion
 puts "fix $corner: $touched nets to route again"
-if {$corner eq "slow"} {
-  write_db $::env(FLOW_DIR)/$::env(FIX_OUTPUT).odb
-  exit
-}
-set reports $::env(FLOW_DIR)/reports
-detailed_route -output_drc $reports/fix_drc.rpt -verbose 1
-set markers 0
-set report [open $reports/fix_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
-puts "fix routing: $markers violations"
+# Each session writes its placed and globally routed result; fix_route.tcl
+# routes it in detail.
 write_db $::env(FLOW_DIR)/$::env(FIX_OUTPUT).odb

@@ -222,13 +222,14 @@ fix_settings = $(eco_settings) FIX_SLEW_MARGIN FIX_SETUP_MARGIN
 .PHONY: fix
 fix: eco
 	@$(call run_stage,fix,$(fix_settings),$(FLOW_DIR)/5_4_fix.odb, \
-	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl \
+	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl $(GBX_ROOT)/flow/fix_route.tcl $(GBX_ROOT)/flow/fix_route.sh \
 	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
 	  EXTRACT_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl && \
 	  FIX_INPUT=5_3_eco FIX_SPEF=5_3_eco FIX_CORNER=slow FIX_OUTPUT=5_4_1_slew \
 	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
-	  FIX_INPUT=5_4_1_slew FIX_SPEF=5_3_eco FIX_CORNER=fast FIX_OUTPUT=5_4_fix \
+	  FIX_INPUT=5_4_1_slew FIX_SPEF=5_3_eco FIX_CORNER=fast FIX_OUTPUT=5_4_2_hold \
 	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
+	  FIX_ROUTE_INPUT=5_4_2_hold FIX_ROUTE_OUTPUT=5_4_fix $(GBX_ROOT)/flow/fix_route.sh && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
 # FILL, FINAL VIEWS AND GDS
