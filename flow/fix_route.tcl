@@ -9,7 +9,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # can find no access point on a pin of an untouched net beside new cells
 # (DRT-1231). fix_route.sh then names that pin in FIX_REROUTE_PINS, and
 # its net loses its wires too and is routed globally again.
-set pins [expr {[info exists ::env(FIX_REROUTE_PINS)] ? $::env(FIX_REROUTE_PINS) : ""}]
+# The names are split at blanks and kept as written: the router prints the
+# database's names, brackets escaped, and a Tcl list would drop the escapes.
+set pins [regexp -all -inline {\S+} [expr {[info exists ::env(FIX_REROUTE_PINS)] ? $::env(FIX_REROUTE_PINS) : ""}]]
 if {[llength $pins] > 0} {
   global_route -start_incremental
   foreach pin $pins {
