@@ -82,6 +82,16 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 53,183
      - 9,494
 
+   * - r10 r09 rebuilt by ``make signoff`` from a clean checkout (2afa1a8)
+     - GDS, SIGNOFF PASS
+     - +1.9 (signoff)
+     - 0
+     - +2.7 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 53,183
+     - 9,494
+
 Records:
 
 * ``r01_first_synthesis.rst``
@@ -93,3 +103,4 @@ Records:
 * ``r07_route_eco.rst``
 * ``r08_signoff.rst``
 * ``r09_signoff.rst``
+* ``r10_clean_run.rst``
