@@ -91,6 +91,15 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 53,183
      - 9,494
+   * - r11 hold ECO and fix on extracted wires, setup repair, sign-off run
+     - GDS, SIGNOFF PASS
+     - +20.5 (signoff)
+     - 0
+     - +4.7 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 52,040
+     - 9,377
 
 Records:
 
@@ -104,3 +113,4 @@ Records:
 * ``r08_signoff.rst``
 * ``r09_signoff.rst``
 * ``r10_clean_run.rst``
+* ``r11_eco_on_wires.rst``
