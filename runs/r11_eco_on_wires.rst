@@ -60,7 +60,8 @@ The sign-off ended::
     SIGNOFF PASS shannon_gbx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` is not applicable only because the clone has no locked limits
-beside it. All 14 of our own checks passed (``scripts/own_checks.sh``), each
+beside it; in the project's checkout ``signoff run --only lock`` passed
+(2 of 2). All 14 of our own checks passed (``scripts/own_checks.sh``), each
 beside its bad input, which failed as expected. Our final timing report
 reads the same setup (+20.5 ps) and func hold at FF (+5.0 ps) as signoff.
 The skew table is ``r11_clock_skew.txt``, the picture ``r11_final.png``.
