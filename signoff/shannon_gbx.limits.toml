@@ -94,3 +94,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_gbps"   # lowest of the four streams, from the workload
 min = 128.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 400.14 x 66.69 um, 6:1, 52% start
+min = 26600.0
+max = 26700.0
