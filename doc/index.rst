@@ -8,6 +8,7 @@ The documents are plain reStructuredText and read in this order:
 
 * ``specification.rst``: the specification, with floorplan and clocking
 * ``interface.rst``: what is seen at every port and register
+* ``constraints.rst``: the constraints of both modes and their reasons
 * ``integration.rst``: integration notes for the chip team
 * ``design_review.rst``: findings of the design review and what covers them
 * ``replay_model.rst``: the Murphi models of the replay protocol

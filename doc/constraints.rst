@@ -1,0 +1,361 @@
+Shannon-GBX constraints
+=======================
+
+Shannon-GBX is timed in two modes. In func the PHY clock and the two divided
+clocks run the datapath and aclk runs the register file. In shift every flop
+runs on scan_clk with the dividers bypassed. Each mode has its own SDC file,
+``constraints/func.sdc`` and ``constraints/shift.sdc``. The flow reads them at
+every stage, and the sign-off command reads them on the flat routed layout in
+one session per mode and corner. Times are in ps and capacitances in fF, the
+units of the ASAP7 libraries.
+
+The figures are the specification's (Shannon-GBX specification, section
+Clocks and modes), which takes them from the Shannon-GBX requirements,
+Targets. Measured figures below are from run r11, read from its sign-off
+report, on the constraints as they stand. Neither file has a multicycle path,
+a clock group or a full false path.
+
+
+Functional mode
+---------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined on
+     - period (ps)
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+   * - clk_phy
+     - port ``clk_phy``
+     - 1000
+     - 30
+     - 10
+   * - clk_d2
+     - ``u_clock_gen.u_buf_d2.u_cell/Y``, divide by 2 of port ``clk_phy``
+     - 2000
+     - 60
+     - 10
+   * - clk_d4
+     - ``u_clock_gen.u_buf_d4.u_cell/Y``, divide by 4 of port ``clk_phy``
+     - 4000
+     - 120
+     - 10
+   * - dfi_clk
+     - port ``dfi_clk``, clk_d4 divided by 1
+     - 4000
+     - 120
+     - 10
+   * - aclk
+     - port ``aclk``
+     - 2000
+     - 60
+     - 10
+
+Setup uncertainty is 3% of each period and hold uncertainty is 10 ps, as the
+specification gives them.
+
+* **Divided clocks.** They are generated from the ``clk_phy`` port and defined
+  on the buffer cell that follows each divider register, not on the register
+  output, because the tree builder stops at a generated clock on a register
+  output. From the ``clk_phy`` port the timer
+  counts the divider register and the buffer into each divided clock's
+  latency. In r11 clk_d2 and clk_d4 leave their buffers 128 ps and 133 ps
+  after ``clk_phy`` at the pin, at SS.
+* **Edge alignment.** ``-divide_by`` from the ``clk_phy`` port puts the first
+  rising edge of both divided clocks on a clk_phy rising edge. The dividers
+  count so that clk_d2 and clk_d4 rise together on one clk_phy edge
+  (specification, section Clock generator). The divider phase simulation
+  (``make divider-phase``) checks that this holds after every reset. All 483
+  restarts were aligned, with ``dfi_clk`` pulses of at least 2.0 ns. The
+  sign-off check of generated clocks found each one reaching its master.
+* **dfi_clk** is a generated clock on its output port, so DFI data is timed
+  against the clock that leaves the block with it. The
+  ``set_output_delay 0 -clock clk_d4`` on the port sets no requirement. The
+  port carries a clock and no data path ends there (r11 timed no check to it
+  in func), and the statement only keeps check_setup from reporting an
+  output without delay.
+* **Synchronous crossings** among clk_phy, clk_d2 and clk_d4 carry no
+  exception. They are timed at the nearest edge, 1 ns for each pair with
+  clk_phy and 2 ns between clk_d2 and clk_d4 (specification, section
+  Crossings). The skew at their registers is within -79.8 to +67.1 ps in r11,
+  against 80 ps.
+* **aclk** is asynchronous. The timer would relate it to clk_phy as if it were
+  synchronous, so every path between aclk and the other clocks is bounded by
+  the exceptions below.
+
+Mode
+~~~~
+
+``test_mode`` and ``scan_en`` are set to 0 by case analysis. With
+``test_mode`` at 0 the four clock muxes pass clk_phy, the divided clocks and
+aclk, and ``scan_clk`` is blocked. It has no clock in func. With ``scan_en``
+at 0 every scan flop takes its functional input and every clock gate's test
+enable is low. The shift mode sets both to 1, so each value is timed in some
+mode. The netlist simulations hold both pins at 0, as the sign-off
+configuration states for the scan logic inserted at layout, and the scan
+flush simulation covers shift through all 16 chains.
+
+Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is in neither mode,
+because the requirements name only the functional and the scan shift modes.
+The capture cycle is therefore not timed.
+
+Drivers, loads and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output has 10 fF, and
+the PHY outputs 4 fF because the PHY abuts the block (specification, section
+Clocks and modes).
+
+* Cell and net delays are derated by 0.95 early and 1.05 late. This is the
+  specification's 5% OCV at SS, applied at FF as well for hold.
+* ``fakeram_256x64`` has a typical view only (0.70 V, 25 C), which the flow
+  and sign-off use at SS and at FF. Its cell delays are derated by 0.90 early
+  and 1.10 late. The derate on the library cell is more specific than the
+  global one, so it replaces the 5% on the macros. This is the 10% that
+  sign-off asks on instances with only a typical view, and it gives the
+  macro's 0.218 ns clock-to-output as 0.24 ns in the replay loop budget
+  (specification, section Replay loop budget).
+
+The 10% is a rule, not a characterization. A real SRAM at 0.63 V and 100 C
+can be slower than 1.1 times its typical delay. The derate also acts on delay
+arcs only (``-cell_delay``), so the macro's own setup and hold requirements,
+50 ps each in its view, are used as given, without margin. Every path that
+starts or ends at a macro pin is an estimate. In r11 these paths had +147.0 ps
+of setup at SS, into ``ce_in``, and +5.0 ps of hold at FF, into ``wd_in``. The
+hold figure is the worst in func.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock, counted from
+     - external delay, max and min (ps)
+     - r11 setup at SS (ps)
+     - r11 hold at FF (ps)
+   * - PHY inputs (``phy<p>_rd_*``, ``phy<p>_derr``)
+     - clk_phy, mean arrival
+     - 350, 0
+     - +285.8
+     - +12.7
+   * - PHY outputs (``phy<p>_wr_*``)
+     - clk_phy, mean arrival
+     - 350, 0
+     - +226.9
+     - +41.5
+   * - DFI inputs, ``dfi_rst_n``
+     - dfi_clk, at the ``dfi_clk`` pin
+     - 1800, 0
+     - +1705.3
+     - +45.4
+   * - DFI outputs, ``dfi_init_complete``
+     - dfi_clk, at the ``dfi_clk`` pin
+     - 1800, 0
+     - +1759.3
+     - +24.6
+   * - AXI4-Lite inputs
+     - aclk, mean arrival
+     - 1000, 0
+     - +527.3
+     - +6.1
+   * - AXI4-Lite outputs
+     - aclk, mean arrival
+     - 1000, 0
+     - +452.5
+     - +109.9
+   * - ``scan_in``
+     - clk_phy, mean arrival
+     - 350, 0
+     - +238.6
+     - +14.4
+   * - ``scan_out``
+     - clk_phy, mean arrival
+     - 350, 0
+     - +177.1
+     - +90.3
+
+Hold at SS was larger than at FF for every group.
+
+* **PHY and AXI4-Lite.** The delays are given through ``at_mean_arrival``, the
+  sign-off command's SDC helper (``signoff help timing``). Before the clock
+  tree it gives ``-clock`` alone. Once the tree is built it adds a
+  ``-reference_pin`` at the register whose clock arrival, at the corner being
+  timed, is nearest the mean over the clock's registers. The budget then
+  counts from the mean clock arrival at our registers, as the specification
+  states, and not from the clock pin. Our insertion delay takes nothing from
+  the 650 ps that the PHY leaves us, and the chip balances the PHY's clock to
+  that mean arrival (see the Shannon-GBX integration notes). Counted from the
+  pin, our insertion of about 300 ps would come out of those 650 ps
+  (Shannon-GBX design review, row R12). Sign-off holds the port registers
+  near the mean, within
+  50 ps on clk_phy. In r11 they were within 17.9 ps on clk_phy and 1.5 ps on
+  aclk, at SS.
+* **DFI.** The budget counts from the ``dfi_clk`` pin, where the controller
+  takes its clock. The delays name ``-clock dfi_clk`` and no reference pin,
+  so the propagated latency of dfi_clk to its pin (352.7 ps at SS and
+  215.8 ps at FF in r11) enters every DFI path. Every DFI port thus gets the
+  clock that crosses the boundary with it.
+* **Scan ports.** The chains stay connected in func, where ``scan_in`` reaches
+  only SI pins with ``scan_en`` at 0 and ``scan_out`` repeats the last flop of
+  each chain. The specification gives these ports a budget in shift only, and
+  sign-off needs every port constrained in every mode. They take the PHY's
+  350 ps on clk_phy, the tightest budget of the block, and the sign-off
+  configuration holds them to the same figure. The figure has no functional
+  meaning, and the chip has nothing to meet on these ports in func.
+
+Asynchronous reset
+~~~~~~~~~~~~~~~~~~
+
+``rst_phy_n`` gets ``set_max_delay 2000 -ignore_clock_latency`` and
+``set_false_path -hold``. It reaches only the asynchronous clears of five
+two-flop synchronizers (``gbx_sync`` with ``ASYNC_CLEAR``), which are 10 flops.
+The r11 exceptions cover exactly these 10 endpoints:
+
+* ``u_reset_ctrl.u_alive_sync``, ``u_phy_sync``, ``u_d2_sync`` and
+  ``u_d4_sync`` in the reset controller
+* ``u_regs.u_datapath_ready_sync`` in the register block
+
+Assertion needs no timing. At release the recovery check is bounded by
+2.0 ns, the specification's bound on ``set_max_delay`` (section Crossings),
+which the sign-off limits also apply to asynchronous inputs. In r11 it had
++1806.5 ps at SS. Removal is cut because the release has no relation to any
+clock edge.
+
+This is safe for two reasons. When the clears lift, only ``u_alive_sync`` has
+a 1 at its input. A metastable first stage there is taken up by its second
+stage, and ``u_run_sync`` adds two more stages before the dividers see the
+run request. The other four synchronizers see 0 at their inputs, since the
+release requests stay low until the release sequence has started, so their
+release cannot go metastable. The sign-off crossing check confirms the
+structure (10 reset crossings). The bench runs ``reset_phy`` and
+``reset_random`` assert and release ``rst_phy_n`` at a fraction of a cycle,
+and the divider phase simulation repeats it 483 times. No assertion or formal
+proof covers this path. A zero-delay simulation cannot show metastability, so
+the synchronizer structure is its only backing.
+
+aclk crossings
+~~~~~~~~~~~~~~
+
+Paths from aclk to clk_phy and clk_d2, and back, get
+``set_max_delay 2000 -ignore_clock_latency`` and ``set_false_path -hold``. In
+r11 they cover 559 endpoints from aclk and 86 towards it. The crossings
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - made safe by
+   * - configuration request, counter request
+     - aclk to clk_phy, aclk to clk_d2
+     - two-flop synchronizer
+   * - configuration acknowledge, counter acknowledge
+     - clk_phy to aclk, clk_d2 to aclk
+     - two-flop synchronizer
+   * - configuration word (``gbx_config_sender``, one per pseudo-channel)
+     - aclk to clk_phy
+     - four-phase handshake, the word held from before the request rises
+       until the acknowledge returns
+   * - counter command of ``gbx_event_counters`` (channel, index, mask,
+       sticky, write)
+     - aclk to clk_d2
+     - four-phase handshake, the command held under the raised request
+   * - counter result
+     - clk_d2 to aclk
+     - four-phase handshake, the result held from the acknowledge until the
+       next request
+   * - 28 sticky event flags
+     - clk_d2 to aclk
+     - a two-flop synchronizer each, since every flag is a level
+   * - ``d2_ready``, ``init_complete``
+     - clk_d2 to aclk, clk_phy to aclk
+     - two-flop synchronizer (``u_datapath_ready_sync`` is also cleared by
+       ``rst_phy_n``)
+   * - scan chain links between domains (SI pins)
+     - both ways
+     - not used in func, where ``scan_en`` is 0
+
+**Why 2.0 ns.** The bound is the specification's (section Crossings). A
+handshake's data must have settled before the far side acts on the
+synchronized request. The far side acts two of its clock cycles after it
+first samples the request. For the configuration word that is two clk_phy
+cycles, 2.0 ns. For the counter command it is two clk_d2 cycles, 4.0 ns, and
+for the counter result two aclk cycles after the acknowledge is first
+sampled, 4.0 ns. A 2.0 ns bound on every path, clock latency aside, keeps the
+data settled in each case. The configuration word is the tight case. The
+bound itself leaves only the request's own path delay as margin, less the
+skew between the synchronizer and the configuration register. In r11 the
+word paths had 1428 ps to spare within the bound at SS.
+
+**Why no hold.** The data changes only while the far side is idle, with the
+request low and the acknowledge fallen, so no capture edge can see it change.
+Hold has no meaning between asynchronous clocks.
+
+No functional path joins aclk and clk_d4, and the exceptions do not name
+clk_d4. Five scan chain links join the two domains (three from aclk, two
+towards it). They end on SI pins, so they carry nothing in func, and the
+timer treats them as synchronous paths. In r11 they met setup and had at
+least +20.4 ps of hold at FF.
+
+The sign-off crossing check confirms the structure of every crossing (3,435
+in all), namely that each synchronized signal enters a two-flop synchronizer
+and that each data path is qualified by a synchronized control. It does not
+check that the data is held stable, and no assertion in the RTL or the
+bench and no formal proof does either. The Murphi models cover only the replay
+protocol. Only the bench tests the handshakes, in the ``registers``,
+``reset_axi`` and ``reset_random`` runs, the last with resets in each cycle of
+a transfer between clocks.
+
+**scan_out[8].** The last flop of chain 8 is an aclk register
+(``u_regs.u_axi_slave.read_address_q[7]``), and the path to ``scan_out[8]``,
+timed against clk_phy, falls under the same exception (+1225.4 ps in r11).
+No synchronizer, handshake, assertion or proof backs it. It is safe only
+because ``scan_out`` carries no data in func. The sign-off configuration lists
+the crossing with that reason, and sign-off reports it as listed and not
+verified. The integration notes pass the rule on to the chip.
+
+
+Shift mode
+----------
+
+scan_clk has a period of 10,000 ps, 300 ps of setup uncertainty and 10 ps of
+hold uncertainty. ``test_mode`` and ``scan_en`` are set to 1, so every clock
+mux passes scan_clk, the dividers are bypassed, and every flop shifts on the
+one clock (specification, section Scan and clock gating). Drivers, loads and
+derates are the same as in func.
+
+Every input except ``scan_clk``, and every output, has 3000 ps in and out
+against the mean scan_clk arrival, the specification's budget for every port
+in shift. There is only one clock, so the aclk and reset exceptions of func do
+not appear, and ``rst_phy_n`` is timed as a synchronous input with recovery
+and removal (+27.7 ps of removal at FF in r11).
+
+In shift ``dfi_clk`` carries scan_clk through the clock muxes and its output
+buffer, and the timer treats it as a data output from the ``scan_clk`` port.
+It is the worst setup path of the mode, +1621.6 ps at SS, and its hold is
++11.9 ps at FF. The registers on port paths lie within 151 ps of the mean
+scan_clk arrival at SS, against the 500 ps that sign-off allows.
+
+
+Open points
+-----------
+
+* The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0) is not
+  timed in either mode.
+* The 10% macro derate is a rule, the macro's setup and hold requirements
+  carry no derate, and every path at a macro pin is an estimate until the
+  chip's SRAM with real corner views replaces ``fakeram_256x64``.
+* No assertion or proof checks that handshake data stays stable under the
+  request, and no simulation shows metastability. The aclk and reset
+  exceptions rest on the synchronizer and handshake structure and on the
+  bench.
+* The path from an aclk register to ``scan_out[8]`` has no backing beyond the
+  rule that ``scan_out`` is not read in func.
