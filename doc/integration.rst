@@ -14,10 +14,10 @@ Clocks
 * **clk_phy.** The PHY budget of the specification (0.35 ns in and out)
   counts from the mean clock arrival at our PHY port registers, not from the
   ``clk_phy`` pin. The PHY's clock must be balanced to that mean arrival, so
-  the PHY's own registers see clk_phy at the same time as ours. Our insertion
-  delay from the pin to those registers is in the Liberty view. It is planned
-  at about 300 ps at SS and is at most 350 ps, with at most 80 ps of skew
-  among our registers.
+  the PHY's own registers see clk_phy at the same time as ours. Any
+  difference between the two, at either corner, comes out of the PHY's
+  0.35 ns. The minimum external delay is 0, so data from the PHY must not
+  change before that edge.
 * **dfi_clk** is a forwarded clock: clk_d4 leaves the block at the middle of
   the north edge and is the controller's DFI clock. The DFI budget of 1.8 ns
   counts from our ``dfi_clk`` pin, so the controller's side has 1.8 ns in each
@@ -28,13 +28,85 @@ Clocks
   counts from the mean clock arrival at our AXI port registers, and the bus
   master's clock must be balanced to it in the same way.
 * **scan_clk** is used only in shift, with ``test_mode`` and ``scan_en`` high.
-  In functional operation both are tied low.
-* No input reaches an output through logic alone, so the chip times the
-  controller and the PHY to our pins only.
+  In functional operation both are tied low. ``scan_in`` may then be held or
+  driven, but ``scan_out`` must not be used. It repeats the last flop of each
+  chain, and ``scan_out[8]`` comes from an aclk register with no
+  synchronizer.
+* In func no input reaches an output through logic alone, so the chip times
+  the controller and the PHY to our pins only. In shift ``scan_clk`` reaches
+  ``dfi_clk`` through the clock muxes and the ``dfi_clk`` buffer.
 
 Port drivers and loads are assumed as in the specification: ``BUFx4`` drivers,
 4 fF on the PHY ports, which abut the PHY, and 10 fF on all others. A longer
-connection needs a new timing run.
+connection needs a new timing run. The constraints and the reason for each
+statement are given in the Shannon-GBX constraints.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The figures are from run r11, our clock skew report on the routed design in
+func, and will be replaced by those of the release run. Insertion is the
+latest arrival at a register, counted from the ``clk_phy`` pin for the three
+datapath clocks. The mean is taken midway between early and late arrival,
+over every register of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS insertion (ps)
+     - SS mean (ps)
+     - FF insertion (ps)
+     - FF mean (ps)
+     - target insertion (ps)
+   * - clk_phy
+     - 10,429
+     - 310.9
+     - 265.7
+     - 205.4
+     - 172.0
+     - 350
+   * - clk_d2
+     - 1,864
+     - 341.4
+     - 298.9
+     - 219.5
+     - 193.2
+     - 420
+   * - clk_d4
+     - 2,112
+     - 360.0
+     - 318.6
+     - 241.2
+     - 209.1
+     - 420
+   * - dfi_clk, at its output buffer
+     - 
+     - 351.5
+     - 
+     - 214.7
+     - 
+     - 
+
+The skew within each domain is at most 42.7 ps at SS and 35.3 ps at FF,
+against 80 ps. What the chip balances to:
+
+* **PHY.** Its registers on our PHY ports must see clk_phy 265.7 ps after our
+  ``clk_phy`` pin at SS and 172.0 ps after it at FF. Our 631 PHY port
+  registers lie within 17.9 ps of that mean at SS and 13.6 ps at FF
+  (sign-off port skew), which our share of the budget already covers.
+* **Controller.** It balances to ``dfi_clk`` as it receives it, and to
+  nothing inside our block. If the controller's logic behind its DFI
+  registers runs on another clock from the same PLL, the crossing between
+  the two is the controller's. dfi_clk leaves its output buffer 351.5 ps
+  after clk_phy at our pin at SS and 214.7 ps after it at FF, and sign-off
+  reads 352.7 ps and 215.8 ps at the ``dfi_clk`` pin itself.
+* **AXI4-Lite master.** The mean aclk arrival at our registers is 145.2 ps
+  after the ``aclk`` pin at SS and 86.0 ps at FF (r11 sign-off report, since
+  the skew report does not cover aclk).
+* **Tester.** In shift every port counts from the mean scan_clk arrival,
+  275.9 ps at SS and 182.9 ps at FF (r11 sign-off report).
 
 
 Pin order
@@ -60,8 +132,9 @@ edges. The rule on both edges:
   on both edges, so the DQ columns above and below it line up.
 
 The exact list with coordinates is ``doc/handoff/pin_order.txt``, which the
-floorplan stage writes, and it is handed over with the LEF. If the PHY's lanes run the other way in one half, the
-pin script changes and the block is rebuilt.
+floorplan stage writes, and it is handed over with the LEF. If the PHY's lanes
+run the other way in one half, the pin script changes and the block is
+rebuilt.
 
 
 Resets
@@ -163,15 +236,31 @@ installed tools.
      - the extracted parasitics at each corner
    * - SDC
      - the constraints for the func and shift modes, each exception with its
-       written reason
+       written reason, and a copy of each resolved on the routed design, in
+       which every port delay names its reference register and the comments
+       are gone
 
 With them we hand over the pin order list and the two results that the
 specification names: the clock skew report at the crossings at SS and FF, and
 the divider phase simulation over many resets.
 
+The source constraints read the sign-off command's SDC helper for their port
+delays, so a chip flow without that helper takes the resolved copies. The
+copies of r11 were written in a session at SS with placement parasitics, so
+each port delay refers to the register nearest the mean arrival at SS. At FF
+that register can be off the mean by as much as the domain's skew (31.2 ps on
+clk_phy in r11). We have not measured the offset.
+
 **Macro views.** ``fakeram_256x64`` has a typical-only Liberty view (0.70 V,
-25 C). We use it at SS and FF with a 10% derate. Every figure that rests on it
-(the replay buffer paths, the macro power and so the IR drop) is an estimate.
+25 C). We use it at SS and FF with a 10% derate on its delays. Its setup and
+hold requirements are used as given. Every figure that rests on it is an
+estimate:
+
+* the paths at the macro pins, with +147.0 ps of setup at SS and +5.0 ps of
+  hold at FF in r11, the latter the worst hold in func
+* the one-cycle buffer read of the replay loop
+* the macros' power, and so the block's power and the IR drop
+
 When the chip's SRAM with real corner views replaces it, the timing and power
 checks must be run again.
 
@@ -179,10 +268,67 @@ checks must be run again.
 Power
 -----
 
-* The supply pins are the M7 straps. The chip's grid must land on them at the
-  feed points that our IR analysis assumes, which the power-grid script lists.
-* Static IR drop is shared out between the levels because the drops add. Our
-  3% per rail covers our grid from the M7 supply pins down to the cells and
-  macros. The chip's grid, from its supply down to our M7 pins, must fit in the
-  chip's own share.
-* Each active replay buffer macro is taken at 1.5 mW, eight per instance.
+* **Supply pins.** VDD and VSS are each 37 straps on M7, 0.544 um wide at a
+  pitch of 10.8 um, running north to south across the block from
+  y = 64.539 um to y = 2.151 um. The VSS straps start at x = 3.888 um and
+  the VDD straps at x = 4.832 um. They are the block's only supply pins.
+* **Feeding.** The IR analysis of r11 feeds each net over the whole of its
+  37 straps as ideal sources. The chip's grid must therefore join every strap,
+  and its own drop down to the straps and along them falls in the chip's
+  share. The specification plans the analysis at the points where the chip's
+  grid lands on the straps (section Floorplan). Those points are not known
+  yet, and no analysis with them has been run.
+* **Sharing.** Static IR drop is shared out between the levels because the
+  drops add. Our 3% per rail covers our grid from the M7 supply pins down to
+  the cells and macros. The chip's grid, from its supply down to our M7 pins,
+  must fit in the chip's own share.
+* **IR drop in r11.** Static, at the typical supply of 0.70 V, the worst drop
+  is 5.55 mV (0.79%) on VSS at ``clk_phy_trunk_1`` (299.5, 10.8 um) and
+  3.67 mV (0.52%) on VDD at ``u_pc1.u_replay_buffer.u_lane2.u_ram_clock``
+  (331.5, 54.8 um), against 3% (21 mV).
+* **Macro power in the analysis.** The specification takes each active macro
+  at 1.5 mW. Sign-off adds that 1.5 mW to each macro's own power on the
+  workload from its typical view, 2.84 mW, so each macro draws 4.34 mW in the
+  analysis and the eight draw 34.7 mW. Static drop grows with every current,
+  so the drop at 1.5 mW a macro alone can only be lower. It has not been run
+  on its own.
+
+Power on the bench workload in r11 (sustained traffic on both pseudo-channels
+in both directions, 6.9 us of it), at the typical corner (0.70 V, 25 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - replay buffer macros, 22.7 from their typical view and 12.0 assumed
+     - 34.7
+   * - registers
+     - 8.7
+   * - combinational logic
+     - 6.1
+   * - clock network
+     - 5.3
+   * - total, of which leakage 1.1
+     - 54.9
+
+This is about 78 mA per rail for one instance, and about 5.3 W for the 96
+instances at the same activity. The activity comes from a simulation without
+cell delays, so glitch power is not counted.
+
+
+Not run
+-------
+
+* IR drop fed at the chip's landing points, dynamic IR drop, and current
+  density, for which the kit gives no limits and sign-off has no check.
+* IR drop and power at 1.5 mW a macro alone, and power at SS and FF.
+* Timing and power with real corner views of the SRAM.
+* The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0), which is
+  in neither mode.
+* Chip-level timing with our Liberty views and SPEF, together with the PHY
+  and the controller.
+* The offset of the reference registers in r11's resolved constraints from
+  the mean arrival at FF.
+* The current flow in one piece from a clean checkout. The hand-off views
+  are r11's, whose stages ran at two commits.
