@@ -62,16 +62,15 @@ specification gives them.
 * **Divided clocks.** They are generated from the ``clk_phy`` port and defined
   on the buffer cell that follows each divider register, not on the register
   output, because the tree builder stops at a generated clock on a register
-  output. From the ``clk_phy`` port the timer
-  counts the divider register and the buffer into each divided clock's
-  latency. In r11 clk_d2 and clk_d4 leave their buffers 128 ps and 133 ps
+  output. From the ``clk_phy`` port the timer counts the divider register and
+  the buffer into each divided clock's latency. In r11 clk_d2 and clk_d4 leave their buffers 128 ps and 133 ps
   after ``clk_phy`` at the pin, at SS.
 * **Edge alignment.** ``-divide_by`` from the ``clk_phy`` port puts the first
   rising edge of both divided clocks on a clk_phy rising edge. The dividers
   count so that clk_d2 and clk_d4 rise together on one clk_phy edge
   (specification, section Clock generator). The divider phase simulation
-  (``make divider-phase``) checks that this holds after every reset. All 483
-  restarts were aligned, with ``dfi_clk`` pulses of at least 2.0 ns. The
+  (``make divider-phase``) checks that this holds after every reset. In its
+  last recorded run all 483 restarts were aligned, with ``dfi_clk`` pulses of at least 2.0 ns. The
   sign-off check of generated clocks found each one reaching its master.
 * **dfi_clk** is a generated clock on its output port, so DFI data is timed
   against the clock that leaves the block with it. The
@@ -93,7 +92,7 @@ Mode
 
 ``test_mode`` and ``scan_en`` are set to 0 by case analysis. With
 ``test_mode`` at 0 the four clock muxes pass clk_phy, the divided clocks and
-aclk, and ``scan_clk`` is blocked. It has no clock in func. With ``scan_en``
+aclk, and ``scan_clk`` is blocked and has no clock in func. With ``scan_en``
 at 0 every scan flop takes its functional input and every clock gate's test
 enable is low. The shift mode sets both to 1, so each value is timed in some
 mode. The netlist simulations hold both pins at 0, as the sign-off
@@ -194,9 +193,8 @@ Hold at SS was larger than at FF for every group.
   that mean arrival (see the Shannon-GBX integration notes). Counted from the
   pin, our insertion of about 300 ps would come out of those 650 ps
   (Shannon-GBX design review, row R12). Sign-off holds the port registers
-  near the mean, within
-  50 ps on clk_phy. In r11 they were within 17.9 ps on clk_phy and 1.5 ps on
-  aclk, at SS.
+  near the mean, within 50 ps on clk_phy. In r11 they were within 17.9 ps on
+  clk_phy and 1.5 ps on aclk, at SS.
 * **DFI.** The budget counts from the ``dfi_clk`` pin, where the controller
   takes its clock. The delays name ``-clock dfi_clk`` and no reference pin,
   so the propagated latency of dfi_clk to its pin (352.7 ps at SS and
@@ -236,7 +234,7 @@ release requests stay low until the release sequence has started, so their
 release cannot go metastable. The sign-off crossing check confirms the
 structure (10 reset crossings). The bench runs ``reset_phy`` and
 ``reset_random`` assert and release ``rst_phy_n`` at a fraction of a cycle,
-and the divider phase simulation repeats it 483 times. No assertion or formal
+and the divider phase simulation repeats it over 483 restarts. No assertion or formal
 proof covers this path. A zero-delay simulation cannot show metastability, so
 the synchronizer structure is its only backing.
 
