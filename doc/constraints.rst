@@ -70,8 +70,9 @@ specification gives them.
   count so that clk_d2 and clk_d4 rise together on one clk_phy edge
   (specification, section Clock generator). The divider phase simulation
   (``make divider-phase``) checks that this holds after every reset. In its
-  last recorded run all 483 restarts were aligned, with ``dfi_clk`` pulses of at least 2.0 ns. The
-  sign-off check of generated clocks found each one reaching its master.
+  last recorded run all 483 restarts were aligned, with ``dfi_clk`` pulses
+  of at least 2.0 ns. The sign-off check of generated clocks found each one
+  reaching its master.
 * **dfi_clk** is a generated clock on its output port, so DFI data is timed
   against the clock that leaves the block with it. The
   ``set_output_delay 0 -clock clk_d4`` on the port sets no requirement. The
