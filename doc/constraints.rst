@@ -63,8 +63,8 @@ specification gives them.
   on the buffer cell that follows each divider register, not on the register
   output, because the tree builder stops at a generated clock on a register
   output. From the ``clk_phy`` port the timer counts the divider register and
-  the buffer into each divided clock's latency. In r11 clk_d2 and clk_d4 leave their buffers 128 ps and 133 ps
-  after ``clk_phy`` at the pin, at SS.
+  the buffer into each divided clock's latency. In r11 clk_d2 and clk_d4
+  leave their buffers 128 ps and 133 ps after ``clk_phy`` at the pin, at SS.
 * **Edge alignment.** ``-divide_by`` from the ``clk_phy`` port puts the first
   rising edge of both divided clocks on a clk_phy rising edge. The dividers
   count so that clk_d2 and clk_d4 rise together on one clk_phy edge
@@ -235,9 +235,9 @@ release requests stay low until the release sequence has started, so their
 release cannot go metastable. The sign-off crossing check confirms the
 structure (10 reset crossings). The bench runs ``reset_phy`` and
 ``reset_random`` assert and release ``rst_phy_n`` at a fraction of a cycle,
-and the divider phase simulation repeats it over 483 restarts. No assertion or formal
-proof covers this path. A zero-delay simulation cannot show metastability, so
-the synchronizer structure is its only backing.
+and the divider phase simulation repeats it over 483 restarts. No assertion
+or formal proof covers this path. A zero-delay simulation cannot show
+metastability, so the synchronizer structure is its only backing.
 
 aclk crossings
 ~~~~~~~~~~~~~~
