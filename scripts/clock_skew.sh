@@ -34,4 +34,7 @@ for mode in func shift; do
   done
 done
 
-tclsh "$root/scripts/clock_skew_table.tcl" "$out_dir"
+# The report also stays in the folder, where the crossing skew document is
+# generated from.
+tclsh "$root/scripts/clock_skew_table.tcl" "$out_dir" | tee "$out_dir/report.txt"
+exit "${PIPESTATUS[0]}"

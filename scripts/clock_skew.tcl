@@ -165,10 +165,13 @@ foreach domain $domains {
     lappend bin($tap) [lindex [arrival $name] 0]
   }
   set taps {}
+  set cells {}
   foreach tap [lsort -integer [array names bin]] {
     lappend taps $tap [expr {[tcl::mathop::+ {*}$bin($tap)] / [llength $bin($tap)]}]
+    lappend cells $tap [llength $bin($tap)]
   }
   record taps $domain {*}$taps
+  record tap_cells $domain {*}$cells
   foreach name $macro_pins($domain) {
     record macro $domain $name [lindex [arrival $name] 0]
   }
@@ -185,8 +188,11 @@ if {$mode eq "func"} {
 
 # CROSSINGS
 # The register pairs of each crossing come from the functional paths and
-# are measured again with the shift clocks.
+# are measured again with the shift clocks. Several paths can join the same
+# two registers, so each pair is kept once. An endpoint whose search stops
+# at the path cap may have launch registers that no path reached.
 set pairs_file $::env(CLOCK_SKEW_PAIRS)
+set path_cap 64
 if {$mode eq "func"} {
   set pairs [open $pairs_file w]
   foreach from $domains {
@@ -195,25 +201,37 @@ if {$mode eq "func"} {
         continue
       }
       set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint]
+        -group_path_count 1000000 -endpoint_path_count $path_cap -unique_paths_to_endpoint]
       set count 0
+      array unset seen
+      array unset paths_to
       foreach path $paths {
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
+        incr paths_to([get_full_name $end])
         if {[get_property $start is_port] || [get_property $end is_port]} {
           continue
         }
         set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
         set capture [plain [get_full_name [get_cells -of_objects $end]]]/CLK
-        if {![info exists time_of($launch)] || ![info exists time_of($capture)]} {
+        if {![info exists time_of($launch)] || ![info exists time_of($capture)]
+            || [info exists seen($launch,$capture)]} {
           continue
         }
+        set seen($launch,$capture) 1
         puts $pairs [list $from $to $launch $capture]
         incr count
       }
       if {$count == 0} {
         fail "no register pair found from $from to $to"
       }
+      set capped 0
+      foreach name [array names paths_to] {
+        if {$paths_to($name) >= $path_cap} {
+          incr capped
+        }
+      }
+      record search $from $to paths [llength $paths] endpoints [array size paths_to] capped $capped cap $path_cap
     }
   }
   close $pairs
@@ -230,15 +248,18 @@ while {[gets $pairs line] >= 0} {
     set crossing_low($key) $skew
     set crossing_high($key) $skew
     set crossing_count($key) 0
+    set crossing_sum($key) 0.0
   }
   set crossing_low($key) [expr {min($crossing_low($key), $skew)}]
   set crossing_high($key) [expr {max($crossing_high($key), $skew)}]
+  set crossing_sum($key) [expr {$crossing_sum($key) + $skew}]
   incr crossing_count($key)
 }
 close $pairs
 foreach key [lsort [array names crossing_low]] {
   lassign [split $key ,] from to
-  record crossing $from $to pairs $crossing_count($key) low $crossing_low($key) high $crossing_high($key)
+  record crossing $from $to pairs $crossing_count($key) low $crossing_low($key) high $crossing_high($key) \
+    mean [expr {$crossing_sum($key) / $crossing_count($key)}]
 }
 close $output
 puts "CLOCK_SKEW DONE $mode $corner"

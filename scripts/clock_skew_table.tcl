@@ -63,25 +63,96 @@ foreach mode {func shift} {
   }
 }
 
+# TAPS
+# A tap's offset is taken from the mean over the domain's eight taps, each
+# tap counted once however many cells it drives.
+puts ""
+puts "Mean clock arrival at the clock gates and branch buffers of each trunk tap, and its"
+puts "offset from the mean over the domain's taps, ps (tap 0 at the west end of the core)"
+puts ""
+puts [format "%-6s %-5s %-8s %4s %6s %8s %7s" mode corner domain tap cells arrival offset]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    array unset arrival_of
+    set tapped {}
+    foreach record $records($mode,$corner) {
+      switch [lindex $record 0] {
+        taps {
+          set arrival_of([lindex $record 1]) [lrange $record 2 end]
+        }
+        tap_cells {
+          set domain [lindex $record 1]
+          lappend tapped $domain
+          set cells [lrange $record 2 end]
+          set times [dict values $arrival_of($domain)]
+          set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+          dict for {tap time} $arrival_of($domain) {
+            puts [format "%-6s %-5s %-8s %4d %6d %8.1f %7.1f" $mode $corner $domain $tap [dict get $cells $tap] \
+              $time [expr {$time - $mean}]]
+          }
+        }
+      }
+    }
+    if {[lsort $tapped] ne {clk_d2 clk_d4 clk_phy}} {
+      puts "CHECK clock-skew FAIL $mode $corner: tap cell counts found for {$tapped}, not for all three domains"
+      exit 1
+    }
+  }
+}
+
 # CROSSINGS
+# The margin is the limit less the larger of the two extremes in magnitude.
 puts ""
 puts "Skew at the registers of each crossing: capture arrival minus launch arrival, ps"
 puts ""
-puts [format "%-6s %-5s %-18s %7s %8s %8s %6s" mode corner crossing pairs lowest highest limit]
+puts [format "%-6s %-5s %-18s %7s %8s %8s %8s %6s %7s" mode corner crossing pairs lowest highest mean limit margin]
 foreach mode {func shift} {
   foreach corner {slow fast} {
     foreach record $records($mode,$corner) {
       if {[lindex $record 0] ne "crossing"} {
         continue
       }
-      lassign $record - from to - pairs - low - high
-      puts [format "%-6s %-5s %-18s %7d %8.1f %8.1f %6d" $mode $corner $from->$to $pairs $low $high $skew_limit]
+      lassign $record - from to
+      set fields [lrange $record 3 end]
+      set pairs [dict get $fields pairs]
+      set low [dict get $fields low]
+      set high [dict get $fields high]
+      set mean [dict get $fields mean]
+      set margin [expr {$skew_limit - max(-$low, $high)}]
+      puts [format "%-6s %-5s %-18s %7d %8.1f %8.1f %8.1f %6d %7.1f" $mode $corner $from->$to $pairs $low $high $mean \
+        $skew_limit $margin]
       lappend figures "FIGURE crossing_skew_${mode}_${corner}_${from}_${to}_low_ps [format %.1f $low]"
       lappend figures "FIGURE crossing_skew_${mode}_${corner}_${from}_${to}_high_ps [format %.1f $high]"
+      lappend figures "FIGURE crossing_skew_${mode}_${corner}_${from}_${to}_mean_ps [format %.1f $mean]"
+      lappend figures "FIGURE crossing_skew_${mode}_${corner}_${from}_${to}_margin_ps [format %.1f $margin]"
       if {max(-$low, $high) > $skew_limit} {
         miss [format "%s %s crossing %s->%s skew %.1f to %.1f ps, beyond %d" $mode $corner $from $to $low $high $skew_limit]
       }
     }
+  }
+}
+
+# PATH SEARCH
+puts ""
+puts "Setup paths searched in func for the register pairs, and endpoints whose search"
+puts "stopped at the path cap"
+puts ""
+puts [format "%-5s %-18s %8s %9s %7s %4s" corner crossing paths endpoints capped cap]
+foreach corner {slow fast} {
+  set searched 0
+  foreach record $records(func,$corner) {
+    if {[lindex $record 0] ne "search"} {
+      continue
+    }
+    lassign $record - from to
+    set fields [lrange $record 3 end]
+    puts [format "%-5s %-18s %8d %9d %7d %4d" $corner $from->$to [dict get $fields paths] [dict get $fields endpoints] \
+      [dict get $fields capped] [dict get $fields cap]]
+    incr searched
+  }
+  if {$searched != 6} {
+    puts "CHECK clock-skew FAIL func $corner: $searched of 6 crossings have a path search record"
+    exit 1
   }
 }
 
