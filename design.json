@@ -88,6 +88,7 @@
       "+test=reset_axi",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
+      "+test=reset_sweep",
       "+test=registers"
     ]
   },

@@ -528,8 +528,10 @@ the configuration are kept.
 
 **axi_rst_n.** It resets the AXI4-Lite slave and the register file. A
 configuration word, counter clear or sticky clear already sent to the datapath
-completes. An access
-in the first aclk cycle after it ends is accepted. The register file sends its
+completes. An access that the reset cuts short gets no response. A read whose
+data is ready at the aclk edge that first samples ``axi_rst_n`` low is one of
+them, but its data is still loaded into ``axi_rdata``, which then holds it. An
+access in the first aclk cycle after the reset ends is accepted. The register file sends its
 reset configuration to the datapath, under the rules below for a configuration
 change. Counters and sticky flags are kept. ``axi_irq`` is low while
 ``IRQ_MASK`` is 0.

@@ -2,6 +2,7 @@
 
 module gbx_axi_master (
   input  logic        aclk,
+  input  logic        axi_rst_n,
   output logic [11:0] axi_awaddr,
   output logic        axi_awvalid,
   input  logic        axi_awready,
@@ -30,6 +31,7 @@ module gbx_axi_master (
 
   int   errors = 0;
   realtime aligned_time = -1.0;   // a call at this time is just after an aclk edge
+  logic cut = 1'b0;               // axi_rst_n ends the access in flight without a response
 
   initial begin
     axi_awaddr = '0;
@@ -49,17 +51,29 @@ module gbx_axi_master (
   endfunction
 
   // While axi_rvalid is low, axi_rdata holds the data of the last read
-  // response that the slave presented, across axi_rst_n too. Values are
-  // read at the edge, before the slave's registers change.
+  // response that the slave presented, across axi_rst_n too. The one
+  // exception is a read whose data is ready at the edge that first samples
+  // axi_rst_n low: it gets no response, and its data is loaded and then
+  // held. Values are read at the edge, before the slave's registers change.
   logic        response_seen = 1'b0;
   logic [31:0] response_data;
+  logic        read_waiting = 1'b0;     // a read address was taken and its response is due
+  logic        reset_before = 1'b1;
+  logic        cut_read_edge = 1'b0;
   always @(posedge aclk) begin
     if (axi_rvalid === 1'b1) begin
       response_seen <= 1'b1;
       response_data <= axi_rdata;
     end else if (response_seen && axi_rdata !== response_data) begin
-      fail($sformatf("axi_rdata changed to %h from %h while axi_rvalid is low", axi_rdata, response_data));
+      if (cut_read_edge)
+        response_data <= axi_rdata;
+      else
+        fail($sformatf("axi_rdata changed to %h from %h while axi_rvalid is low", axi_rdata, response_data));
     end
+    cut_read_edge <= reset_before && !axi_rst_n && read_waiting;
+    if (!reset_before && !axi_rst_n)
+      read_waiting <= 1'b0;
+    reset_before <= axi_rst_n;
   end
 
   task automatic next_edge();
@@ -84,7 +98,7 @@ module gbx_axi_master (
     axi_bready = 1'b1;
     cycles = -1;
     response = 2'bxx;
-    while (edge_number < TIMEOUT) begin
+    while (edge_number < TIMEOUT && !cut) begin
       logic take_address;
       logic take_data;
       logic take_response;
@@ -117,7 +131,8 @@ module gbx_axi_master (
     axi_wvalid = 1'b0;
     axi_bready = 1'b0;
     aligned_time = $realtime;
-    fail($sformatf("write to %h got no response in %0d aclk cycles", address, TIMEOUT));
+    if (!cut)
+      fail($sformatf("write to %h got no response in %0d aclk cycles", address, TIMEOUT));
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data,
@@ -132,7 +147,7 @@ module gbx_axi_master (
     cycles = -1;
     data = 'x;
     response = 2'bxx;
-    while (edge_number < TIMEOUT) begin
+    while (edge_number < TIMEOUT && !cut) begin
       logic take_address;
       logic take_response;
       axi_arvalid = !address_done;
@@ -148,6 +163,10 @@ module gbx_axi_master (
       if (first < 0)
         first = edge_number;
       address_done |= take_address;
+      if (take_address)
+        read_waiting = 1'b1;
+      if (take_response)
+        read_waiting = 1'b0;
       #(DRIVE_DELAY);
       if (take_response) begin
         cycles = edge_number - first;
@@ -160,7 +179,8 @@ module gbx_axi_master (
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
     aligned_time = $realtime;
-    fail($sformatf("read of %h got no response in %0d aclk cycles", address, TIMEOUT));
+    if (!cut)
+      fail($sformatf("read of %h got no response in %0d aclk cycles", address, TIMEOUT));
   endtask
 
   // Presents a write until both channels are taken and leaves its response,

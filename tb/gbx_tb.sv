@@ -195,6 +195,7 @@ module gbx_tb;
 
   gbx_axi_master u_axi (
     .aclk        (aclk),
+    .axi_rst_n   (axi_rst_n),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -309,13 +310,15 @@ module gbx_tb;
   end
 
   // The start value of rst_phy_n is no release
+  // A later rst_phy_n is judged from its own release
   always @(posedge rst_phy_n) begin
     if ($realtime > 0.0) begin
+      automatic realtime release_time = $realtime;
       released = 1'b1;
-      phy_release_time = $realtime;
+      phy_release_time = release_time;
       axi_reset_since_release = !axi_rst_n;
       #100.0;
-      if (rst_phy_n && !axi_reset_since_release && !dfi_init_complete)
+      if (rst_phy_n && phy_release_time == release_time && !axi_reset_since_release && !dfi_init_complete)
         fail("dfi_init_complete did not rise within 100 ns of the rst_phy_n release");
     end
   end
@@ -703,12 +706,16 @@ module gbx_tb;
     zero_bases(1);
   endtask
 
-  task automatic axi_reset(int length);
+  // An access in flight is dropped without its response
+  task automatic axi_reset(int length, logic at_once = 1'b0);
+    u_axi.cut = 1'b1;
     u_axi.abandon();
-    wait_aclk(1);
+    if (!at_once)
+      wait_aclk(1);
     axi_rst_n = 1'b0;
     wait_aclk(length);
     axi_rst_n = 1'b1;
+    u_axi.cut = 1'b0;
     u_axi.aligned_time = $realtime;
   endtask
 
@@ -1895,6 +1902,308 @@ module gbx_tb;
     end
   endtask
 
+  // CASES: RESET SWEEP
+  localparam int KIND_PHY = 0;
+  localparam int KIND_DFI = 1;
+  localparam int KIND_AXI = 2;
+  localparam int KIND_ALL = 3;
+
+  longint first_allowed_edge = -1;
+  int     sweep_cases = 0;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      KIND_PHY: return "rst_phy_n";
+      KIND_DFI: return "dfi_rst_n";
+      KIND_AXI: return "axi_rst_n";
+      default:  return "all three resets";
+    endcase
+  endfunction
+
+  // Last step of a sweep in the reset's own clock, from a length in aclk or
+  // clk_phy cycles
+  function automatic int sweep_steps(int kind, int phy_cycles);
+    case (kind)
+      KIND_DFI: return phy_cycles / 4 + 1;
+      KIND_AXI: return phy_cycles / 2 + 1;
+      default:  return phy_cycles;
+    endcase
+  endfunction
+
+  // Moves to a fixed point in the clk_phy cycle that lies steps cycles after
+  // the current one, clear of the bench's own sampling points
+  task automatic wait_phy_point(int steps);
+    realtime target = clk_phy_rise + (steps + 0.6) * period_ns;
+    if (target <= $realtime)
+      target += period_ns;
+    #(target - $realtime);
+  endtask
+
+  function automatic void mirror_reset_config();
+    for (int pc = 0; pc < 2; pc++) begin
+      `AGENT(pc, rd_latency = int'(RD_LATENCY_RESET));
+      `AGENT(pc, derr_latency = int'(DERR_LATENCY_RESET));
+      `AGENT(pc, enable = 1'b1);
+      `AGENT(pc, replay.replay_enable = 1'b1);
+    end
+  endfunction
+
+  // Waits steps cycles of the reset's own clock, asserts the reset for its
+  // minimum length and releases it. rst_phy_n and all three together step in
+  // clk_phy cycles, dfi_rst_n in dfi_clk cycles and axi_rst_n in aclk cycles.
+  // A write and a read are queued for the first dfi_clk edge that the reset
+  // allows, and the first AXI access after the reset is made at once.
+  task automatic sweep_reset(int kind, int steps);
+    logic [31:0] data;
+    first_allowed_edge = -1;
+    sweep_cases++;
+    case (kind)
+      KIND_PHY, KIND_ALL: begin
+        wait_phy_point(steps);
+        rst_phy_n = 1'b0;
+        stop_traffic();
+        if (kind == KIND_ALL)
+          dfi_rst_n = 1'b0;
+        fork
+          begin
+            repeat (16) @(posedge clk_phy);
+            #(0.6 * period_ns);
+            rst_phy_n = 1'b1;
+            zero_bases(0);
+            zero_bases(1);
+            if (kind == KIND_PHY) begin
+              u_axi.aligned_time = -1.0;
+              serve_read(reg_count(0, EV_DERR), RESP_SLVERR, 4, data);
+            end
+          end
+          if (kind == KIND_ALL)
+            axi_reset(16);
+        join
+        if (kind == KIND_ALL) begin
+          serve_read(REG_ID, RESP_OKAY, 4, data);
+          if (data !== ID_VALUE)
+            fail($sformatf("first access after all three resets reads ID %h", data));
+          mirror_reset_config();
+          wait_dfi_edges(39);
+          wait_init();
+          first_transfers_after_reset();
+          wait_dfi_edges(1);
+          dfi_rst_n = 1'b1;
+          first_allowed_edge = cycle + 4;
+        end else begin
+          first_transfers_after_reset();
+          wait_init();
+          first_allowed_edge = cycle + 4;
+        end
+      end
+      KIND_DFI: begin
+        repeat (steps)
+          wait_dfi_edges(1);
+        dfi_rst_n = 1'b0;
+        stop_traffic();
+        wait_dfi_edges(39);
+        first_transfers_after_reset();
+        wait_dfi_edges(1);
+        dfi_rst_n = 1'b1;
+        first_allowed_edge = cycle + 4;
+      end
+      default: begin
+        repeat (steps)
+          @(posedge aclk);
+        if (steps > 0)
+          #0.2;
+        axi_reset(16, $realtime == u_axi.aligned_time || steps > 0);
+        serve_read(REG_ID, RESP_OKAY, 4, data);
+        if (data !== ID_VALUE)
+          fail($sformatf("first access after axi_rst_n reads ID %h", data));
+        mirror_reset_config();
+      end
+    endcase
+  endtask
+
+  // The first transfer after the reset and the drain of everything in flight
+  task automatic sweep_settle(string label);
+    wait_idle();
+    if (first_allowed_edge >= 0)
+      check_first_burst(label, first_allowed_edge);
+    else
+      for (int pc = 0; pc < 2; pc++)
+        `AGENT(pc, derr_hold.delete(0));
+  endtask
+
+  function automatic void sweep_traffic(int writes, int reads);
+    for (int pc = 0; pc < 2; pc++) begin
+      traffic(pc, writes, reads, 80, 70);
+      `AGENT(pc, derr_percent = 0);
+      `AGENT(pc, error_percent = 0);
+      `AGENT(pc, auto_replay = 1'b1);
+      `AGENT(pc, ready_percent = 100);
+    end
+  endfunction
+
+  // A start at the aclk edge that the access is driven after
+  task automatic align_access();
+    wait_aclk(1);
+    u_axi.aligned_time = $realtime;
+  endtask
+
+  // Configuration word from aclk to clk_phy
+  task automatic sweep_config();
+    logic [1:0] response;
+    int cycles;
+    int length;
+    align_access();
+    u_axi.write(reg_rd_latency(0), 32'd40, 4'hF, response, cycles);
+    u_pc0.rd_latency = 40;
+    length = cycles + 6;
+    $display("configuration write answered in %0d aclk cycles, swept over %0d", cycles, length);
+    for (int pc = 0; pc < 2; pc++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int step = 0; step <= sweep_steps(kind, 2 * length); step++) begin
+          int value = (pc == 0 ? u_pc0.rd_latency : u_pc1.rd_latency) == 40 ? 24 : 40;
+          int want;
+          string label = $sformatf("%s %0d steps into a pc%0d configuration write", reset_name(kind), step, pc);
+          sweep_traffic(24, 0);
+          wait_cycles(20);
+          align_access();
+          fork
+            u_axi.write(reg_rd_latency(pc), 32'(value), 4'hF, response, cycles);
+            sweep_reset(kind, step);
+          join
+          want = kind == KIND_PHY || kind == KIND_DFI ? value : int'(RD_LATENCY_RESET);
+          if (cycles < 0 && (kind == KIND_PHY || kind == KIND_DFI))
+            fail($sformatf("%s: write not answered", label));
+          else if (cycles >= 0 && response !== RESP_OKAY)
+            fail($sformatf("%s: write answered %b", label, response));
+          `AGENT(pc, rd_latency = want);
+          sweep_settle(label);
+          reg_expect(reg_rd_latency(pc), 32'(want));
+          reg_expect(reg_derr_latency(pc), DERR_LATENCY_RESET);
+          reg_expect(reg_ctrl(pc), CTRL_RESET);
+          sweep_traffic(0, 6);
+          wait_idle();
+        end
+    check_events(0, "configuration sweep");
+    check_events(1, "configuration sweep");
+  endtask
+
+  // Counter command and result between aclk and clk_d2
+  task automatic sweep_counters();
+    logic [31:0] data;
+    logic [1:0] response;
+    int cycles;
+    int length;
+    align_access();
+    u_axi.read(reg_count(0, EV_DERR), data, response, cycles);
+    length = cycles + 6;
+    $display("counter read answered in %0d aclk cycles, swept over %0d", cycles, length);
+    for (int kind = 0; kind < 4; kind++)
+      for (int step = 0; step <= sweep_steps(kind, 2 * length); step++) begin
+        int pc = step % 2;
+        int index = step % 4 == 1 ? EV_ORPHAN_DERR : EV_DERR;
+        longint unsigned want;
+        string label = $sformatf("%s %0d steps into a pc%0d counter read", reset_name(kind), step, pc);
+        `AGENT(pc, orphan_left = 2);
+        wait_idle();
+        want = total(pc, index) - count_base[pc][index];
+        sweep_traffic(24, 24);
+        wait_cycles(20);
+        align_access();
+        fork
+          u_axi.read(reg_count(pc, index), data, response, cycles);
+          sweep_reset(kind, step);
+        join
+        if (cycles < 0) begin
+          if (kind == KIND_PHY || kind == KIND_DFI)
+            fail($sformatf("%s: read not answered", label));
+        end else if (response === RESP_SLVERR) begin
+          if (kind == KIND_DFI || kind == KIND_AXI || data !== 32'h0)
+            fail($sformatf("%s: read answered SLVERR with %h", label, data));
+        end else if (response !== RESP_OKAY || data !== 32'(want) || cycles > 24) begin
+          fail($sformatf("%s: read answered %b with %0d in %0d aclk cycles, expected %0d", label, response, data,
+                         cycles, want));
+        end
+        if (kind == KIND_AXI) begin
+          serve_read(reg_count(pc, index), RESP_OKAY, 24, data);
+          if (data !== 32'(want))
+            fail($sformatf("%s: counter read after the reset gives %0d, expected %0d", label, data, want));
+        end
+        sweep_settle(label);
+      end
+    check_events(0, "counter sweep");
+    check_events(1, "counter sweep");
+  endtask
+
+  // Ready and init_complete levels of the release sequence into aclk
+  task automatic sweep_release();
+    longint released_at;
+    int length;
+    set_rd_latency(1, 20);
+    phy_reset(16, 0.6);
+    released_at = cycle;
+    wait_init();
+    length = int'(cycle - released_at) + 8;
+    $display("dfi_init_complete %0d clk_phy cycles after the rst_phy_n release, swept over %0d",
+             cycle - released_at, length);
+    wait_idle();
+    for (int kind = 0; kind < 4; kind++)
+      for (int step = 0; step <= sweep_steps(kind, length); step++) begin
+        string label = $sformatf("%s %0d steps after a rst_phy_n release", reset_name(kind), step);
+        sweep_traffic(24, 24);
+        wait_cycles(30);
+        phy_reset(16, 0.6);
+        sweep_reset(kind, step);
+        if (kind == KIND_PHY || kind == KIND_DFI)
+          wait_init();
+        sweep_settle(label);
+        reg_expect(REG_STATUS, 32'h1, 32'h3);
+        reg_expect(reg_rd_latency(1), kind == KIND_AXI || kind == KIND_ALL ? RD_LATENCY_RESET : 32'd20);
+        sweep_traffic(6, 6);
+        wait_idle();
+        if (kind == KIND_AXI || kind == KIND_ALL)
+          set_rd_latency(1, 20);
+      end
+    check_events(0, "release sweep");
+    check_events(1, "release sweep");
+  endtask
+
+  // Write and read data between dfi_clk and clk_phy
+  task automatic sweep_data();
+    int length;
+    set_rd_latency(0, RD_LATENCY_MIN);
+    set_rd_latency(1, RD_LATENCY_MIN);
+    length = RD_LATENCY_MIN + 2 + READ_PATH_LIMIT + 4;
+    for (int kind = 0; kind < 4; kind++)
+      for (int step = 0; step <= sweep_steps(kind, length); step++) begin
+        string label = $sformatf("%s %0d steps after a write and read", reset_name(kind), step);
+        sweep_traffic(16, 16);
+        wait_cycles(24);
+        wait_dfi_edges(1);
+        for (int pc = 0; pc < 2; pc++)
+          `AGENT(pc, push_command(2'b11, 2'b00, 2'b11));
+        wait_dfi_edges(2);
+        sweep_reset(kind, step);
+        if (kind == KIND_AXI || kind == KIND_ALL) begin
+          set_rd_latency(0, RD_LATENCY_MIN);
+          set_rd_latency(1, RD_LATENCY_MIN);
+        end
+        sweep_settle(label);
+      end
+    check_events(0, "data sweep");
+    check_events(1, "data sweep");
+  endtask
+
+  task automatic test_reset_sweep();
+    sweep_config();
+    pass($sformatf("configuration sweep: %0d cases", sweep_cases));
+    sweep_counters();
+    pass($sformatf("counter sweep: %0d cases in all", sweep_cases));
+    sweep_release();
+    pass($sformatf("release sweep: %0d cases in all", sweep_cases));
+    sweep_data();
+    pass($sformatf("data sweep: %0d cases in all", sweep_cases));
+  endtask
+
   // CASES: REGISTERS
   task automatic test_registers();
     phy_burst_t none = '0;
@@ -2116,8 +2425,8 @@ module gbx_tb;
   // Each test runs in its own process, which keeps the compiled bench small
   logic started = 1'b0;
   logic finished = 1'b0;
-  string tests [9] = '{"workload", "ecc", "replay", "readpath", "reset_phy", "reset_dfi", "reset_axi",
-                       "reset_random", "registers"};
+  string tests [10] = '{"workload", "ecc", "replay", "readpath", "reset_phy", "reset_dfi", "reset_axi",
+                        "reset_random", "reset_sweep", "registers"};
 
   initial begin
     wait (started);
@@ -2179,6 +2488,14 @@ module gbx_tb;
     wait (started);
     if (test_name == "reset_random") begin
       test_reset_random();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
       finished = 1'b1;
     end
   end
