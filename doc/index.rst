@@ -10,5 +10,6 @@ The documents are plain reStructuredText and read in this order:
 * ``interface.rst``: what is seen at every port and register
 * ``constraints.rst``: the constraints of both modes and their reasons
 * ``integration.rst``: integration notes for the chip team
+* ``crossing_skew.rst``: clock skew at the registers of every crossing, at SS and FF
 * ``design_review.rst``: findings of the design review and what covers them
 * ``replay_model.rst``: the Murphi models of the replay protocol

@@ -278,6 +278,29 @@ clock-skew-bad:
 	    echo "CHECK clock-skew-bad FAIL (failed without the expected message)"; exit 1; \
 	  else echo "CHECK clock-skew-bad PASS (failed as expected: $$message)"; fi
 
+# The crossing skew document, from a skew folder, its run and the commit
+# at which the skew script ran
+CROSSING_DOC = $(GBX_ROOT)/doc/crossing_skew.rst
+CROSSING_DOC_BAD_DIR = $(SKEW_DIR)-doc-bad
+CROSSING_DOC_BAD_MESSAGE = crossing_skew_doc: FAIL line 5: not understood
+
+.PHONY: crossing-skew-doc crossing-skew-doc-bad
+crossing-skew-doc:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "crossing-skew-doc: give RUN and COMMIT"; exit 1; }
+	@python3 $(GBX_ROOT)/scripts/crossing_skew_doc.py $(SKEW_DIR) --run $(RUN) --commit $(COMMIT) --output $(CROSSING_DOC)
+
+# a line that the generator does not know, in a copy of a good folder
+crossing-skew-doc-bad:
+	@rm -rf $(CROSSING_DOC_BAD_DIR) && mkdir -p $(CROSSING_DOC_BAD_DIR) && cp $(SKEW_DIR)/*.txt $(CROSSING_DOC_BAD_DIR)/ && \
+	  sed -i '5i func slow clk_phy 10429 310.9' $(CROSSING_DOC_BAD_DIR)/report.txt && \
+	  output=$$(python3 $(GBX_ROOT)/scripts/crossing_skew_doc.py $(CROSSING_DOC_BAD_DIR) --run bad --commit bad \
+	    --output $(CROSSING_DOC_BAD_DIR)/crossing_skew.rst 2>&1); status=$$?; \
+	  message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(CROSSING_DOC_BAD_MESSAGE)'); \
+	  if [ $$status -eq 0 ]; then echo "CHECK crossing-skew-doc-bad FAIL (the generator took the bad report)"; exit 1; \
+	  elif [ -z "$$message" ]; then printf '%s\n' "$$output" | tail -n 3; \
+	    echo "CHECK crossing-skew-doc-bad FAIL (failed without the expected message)"; exit 1; \
+	  else echo "CHECK crossing-skew-doc-bad PASS (failed as expected: $$message)"; fi
+
 # SCAN FLUSH
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_DB ?= $(FLOW_DIR)/6_final.odb
@@ -304,22 +327,29 @@ scan-flush-bad:
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF for each corner, and the
-# constraints as written and as resolved on the layout.
+# constraints as written and as resolved on the extracted wires.
+# handoff-views writes them from an existing final database, for instance
+# FLOW_DIR of an earlier run, without building it.
 HANDOFF_DIR = $(GBX_ROOT)/build/handoff
-handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) NUM_CORES=4 \
-  $(OPENROAD) $(GBX_ROOT)/flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$(1)_$(2)_$(3).log 2>&1
+HANDOFF_CORES = 4
+handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
+  NUM_CORES=$(HANDOFF_CORES) $(OPENROAD) $(GBX_ROOT)/flow/handoff.tcl > $(HANDOFF_DIR)/logs/handoff_$(1)_$(2)_$(3).log 2>&1
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 handoff: final
-	@mkdir -p $(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory handoff-views
+
+# The constraint sessions read the SPEF that the model sessions write.
+handoff-views:
+	@mkdir -p $(HANDOFF_DIR)/logs
 	@grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/func.sdc > $(HANDOFF_DIR)/model_func.sdc
 	@cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/
 	@cp $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
 	@$(call handoff_session,model,slow,func) & $(call handoff_session,model,fast,func) & wait; \
-	  $(call handoff_session,sdc,slow,func) && $(call handoff_session,sdc,slow,shift) && \
+	  $(call handoff_session,sdc,both,func) && $(call handoff_session,sdc,both,shift) && \
 	  for view in $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_slow.spef \
 	      $(DESIGN_NAME)_fast.spef $(DESIGN_NAME).lef $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc; do \
-	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written, see $(FLOW_DIR)/logs"; exit 1; }; \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written, see $(HANDOFF_DIR)/logs"; exit 1; }; \
 	  done
 	@ls -l $(HANDOFF_DIR)
 
