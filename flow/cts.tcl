@@ -149,10 +149,15 @@ lappend generator [lindex $dividers 2]
 replace_cell [get_cells [$port_buffer getName]] $::env(CLOCK_PORT_BUFFER)
 
 # The generator's own muxes and buffers keep their size and take the fast
-# threshold of the rest of the clock network.
+# threshold of the rest of the clock network. The buffers behind the
+# dividers are larger, since the divider register, its inverter and this
+# buffer delay the divided clocks in the functional mode only.
 foreach inst [get_cells {u_clock_gen.u_mux_*.u_cell u_clock_gen.u_buf_*.u_cell}] {
   set master [get_full_name [get_lib_cells -of_objects $inst]]
   replace_cell $inst [regsub {_ASAP7_75t_R$} [file tail $master] _ASAP7_75t_SL]
+}
+foreach divided {d2 d4} {
+  replace_cell [get_cells u_clock_gen.u_buf_$divided.u_cell] $::env(CLOCK_GENERATOR_BUFFER)
 }
 
 # scan_clk crosses the strip to the generator from its pin on the north

@@ -28,9 +28,9 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports scan_en]
 }
 source $::env(RC_FILE)
-# The SPEF is read back: extraction alone leaves every wire ideal in timing.
-source $::env(GBX_ROOT)/flow/extract_wires.tcl
-extract_wires $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
+source $::env(GBX_ROOT)/flow/estimated_wires.tcl
+global_route -start_incremental
+read_wires $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
 
 # Each net's pins and their places, to find the nets that the edits touch.
 proc pin_places {} {
@@ -53,7 +53,6 @@ set worst_before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_
 # EDITS
 # Cells that are already placed stay where they are; only the new and the
 # resized ones are legalized.
-global_route -start_incremental
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -90,10 +89,8 @@ if {$violations > 0} {
 global_connect
 
 # ROUTING OF THE TOUCHED NETS
-# The touched nets lose their wires and are routed globally. Later sessions
-# extract no wire for them, so they time them without wire parasitics,
-# which is slightly optimistic for hold; the fix stage times the routed
-# result again.
+# The touched nets lose their wires and are routed globally; later sessions
+# estimate them from these routes.
 set after [pin_places]
 set touched 0
 dict for {name pins} $after {
@@ -112,7 +109,7 @@ dict for {name pins} $after {
 # macros' pin edges past the global router's capacity. The detailed route
 # of the next stage decides.
 global_route -end_incremental -allow_congestion
-puts "eco $mode $corner: $touched nets to route again"
+puts "eco $mode $corner: $touched nets to route again, timed on estimated wires until then"
 write_db $::env(FLOW_DIR)/$::env(ECO_OUTPUT).odb
 puts [format "eco %s %s %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $mode $corner $::env(ECO_STEPS) \
   [lindex $worst_before 0] [sta::time_sta_ui [sta::worst_slack_cmd max]] \

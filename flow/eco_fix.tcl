@@ -20,8 +20,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set ::clock_tree_built 1
 read_sdc $::env(GBX_ROOT)/constraints/func.sdc
 source $::env(RC_FILE)
-# Nets that an earlier session added have no parasitics in the SPEF.
-read_spef $::env(FLOW_DIR)/$::env(FIX_SPEF).spef
+source $::env(GBX_ROOT)/flow/estimated_wires.tcl
+global_route -start_incremental
+read_wires $::env(FLOW_DIR)/$::env(FIX_INPUT).spef
 
 proc pin_places {} {
   set places [dict create]
@@ -46,13 +47,11 @@ set fixed [lmap inst [$block getInsts] {
 # SLEW OR HOLD
 # The test inputs are free while slew is repaired, since the resizer leaves
 # nets under case analysis alone, and scan_en feeds every clock gate's SE.
-global_route -start_incremental
 if {$corner eq "slow"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  # Setup in the functional mode, on the same extracted wires. The nets that
-  # the slew repair added have no parasitics in the SPEF.
+  # Setup in the functional mode, on the same wires
   repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -skip_buffer_removal
 } else {
   unset_dont_use [get_lib_cells */HB*]
@@ -94,7 +93,7 @@ dict for {name pins} $after {
   }
 }
 global_route -end_incremental -allow_congestion
-puts "fix $corner: $touched nets to route again"
-# Each session writes its placed and globally routed result; fix_route.tcl
-# routes it in detail.
+puts "fix $corner: $touched nets to route again, timed on estimated wires until then"
+# Each session writes its placed and globally routed result;
+# incremental_route.tcl routes it in detail.
 write_db $::env(FLOW_DIR)/$::env(FIX_OUTPUT).odb

@@ -122,8 +122,8 @@ place-image: place
 	  IMAGE_FILE=$(FLOW_DIR)/3_place.png klayout -zz -r $(GBX_ROOT)/scripts/layout_image.py
 
 # CLOCK TREE
-cts_settings = $(library_settings) MACRO_HALO SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  MAX_ROUTING_LAYER CLOCK_PORT_BUFFER CLOCK_DIVIDER_REGISTER CLOCK_DIVIDER_INVERTER CLOCK_LOGIC_BUFFER \
+cts_settings = $(library_settings) MACRO_HALO SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  MAX_ROUTING_LAYER CLOCK_PORT_BUFFER CLOCK_DIVIDER_REGISTER CLOCK_DIVIDER_INVERTER CLOCK_GENERATOR_BUFFER CLOCK_LOGIC_BUFFER \
   CLOCK_TRUNK_BUFFER CLOCK_PHY_TAP_STAGES CLOCK_DIVIDED_TRUNK_BUFFER CLOCK_MACRO_BUFFER CLOCK_GATE \
   CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SINKS CLOCK_LEAF_BUFFER CLOCK_LEAF_SINKS CLOCK_TREE_BUFFERS \
   SCAN_CLOCK_DIVIDED_BUFFER SCAN_CLOCK_DIVIDED_STAGES DFI_CLOCK_STAGES
@@ -167,7 +167,7 @@ cts: place
 
 # GLOBAL ROUTING
 global_route_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
-  ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+  ROUTING_LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 
 .PHONY: global_route
 global_route: cts
@@ -176,7 +176,7 @@ global_route: cts
 	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \
 	  $(stage_scripts), \
 	  $(OPENROAD) $(GBX_ROOT)/flow/global_route.tcl && \
-	  $(call repair,5_1_1_grt,5_1_2_func_slow,func,slow,setup hold,global_route) && \
+	  $(call repair,5_1_1_grt,5_1_2_func_slow,func,slow,design setup hold,global_route) && \
 	  $(call repair,5_1_2_func_slow,5_1_3_func_fast,func,fast,hold,global_route) && \
 	  $(call repair,5_1_3_func_fast,5_1_4_shift_fast,shift,fast,hold,global_route) && \
 	  $(call repair,5_1_4_shift_fast,5_1_grt,func,slow,setup_kept,global_route) && \
@@ -194,42 +194,46 @@ route: global_route
 	  $(call timing_reports,route,5_2_route,extracted))
 
 # ECO ON THE ROUTED DESIGN
-# Hold repair on extracted wires, one corner a session: $(1) input,
-# $(2) output, $(3) mode, $(4) corner, $(5) steps. Then the design is
-# routed again in detail.
-eco_session = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_STEPS="$(5)" \
+# Hold repair, one corner a session: $(1) input, $(2) output, $(3) mode,
+# $(4) corner, $(5) steps. Each session's input is extracted first by a
+# session of its own, and the nets that earlier sessions changed are
+# estimated from their global routes. The design keeps its wires, and the
+# changed nets are routed in detail at the end.
+extract_session = EXTRACT_INPUT=$(1) $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl > $(FLOW_DIR)/logs/$(1)_extract.log 2>&1
+eco_session = $(call extract_session,$(1)) && \
+  ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_STEPS="$(5)" \
   $(OPENROAD) $(GBX_ROOT)/flow/eco.tcl
+incremental_route = ROUTE_NAME=$(1) ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) $(GBX_ROOT)/flow/incremental_route.sh
 eco_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN \
   ECO_HOLD_MARGIN
+eco_scripts = $(GBX_ROOT)/flow/estimated_wires.tcl $(GBX_ROOT)/flow/incremental_route.tcl \
+  $(GBX_ROOT)/flow/incremental_route.sh $(report_scripts) $(GBX_ROOT)/constraints/func.sdc \
+  $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts)
 
 .PHONY: eco
 eco: route
 	@$(call run_stage,eco,$(eco_settings),$(FLOW_DIR)/5_3_eco.odb, \
-	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/eco.tcl $(GBX_ROOT)/flow/extract_wires.tcl $(GBX_ROOT)/flow/eco_route.tcl \
-	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
+	  $(FLOW_DIR)/route.stamp $(GBX_ROOT)/flow/eco.tcl $(eco_scripts), \
 	  $(call eco_session,5_2_route,5_3_1_func_fast,func,fast,hold) && \
 	  $(call eco_session,5_3_1_func_fast,5_3_2_shift_fast,shift,fast,hold) && \
 	  $(call eco_session,5_3_2_shift_fast,5_3_3_shift_slow,shift,slow,hold) && \
-	  ECO_INPUT=5_3_3_shift_slow $(OPENROAD) $(GBX_ROOT)/flow/eco_route.tcl && \
+	  $(call incremental_route,eco,5_3_3_shift_slow,5_3_eco) && \
 	  $(call timing_reports,eco,5_3_eco,extracted))
 
 # SLEW AND HOLD FIX ON THE ROUTED DESIGN
-# A small repair on the ECO's database, routed incrementally: the database
-# keeps its wires, and the parasitics come from a SPEF that a session of
-# its own extracts.
-fix_settings = $(eco_settings) FIX_SLEW_MARGIN FIX_SETUP_MARGIN
+# A small repair on the ECO's database in the same way: slew and setup at
+# SS, then hold at FF.
+fix_settings = $(eco_settings) SLEW_MARGIN FIX_SETUP_MARGIN
+fix_session = $(call extract_session,$(1)) && \
+  FIX_INPUT=$(1) FIX_OUTPUT=$(2) FIX_CORNER=$(3) $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl
 
 .PHONY: fix
 fix: eco
 	@$(call run_stage,fix,$(fix_settings),$(FLOW_DIR)/5_4_fix.odb, \
-	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl $(GBX_ROOT)/flow/fix_route.tcl $(GBX_ROOT)/flow/fix_route.sh \
-	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts), \
-	  EXTRACT_INPUT=5_3_eco $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl && \
-	  FIX_INPUT=5_3_eco FIX_SPEF=5_3_eco FIX_CORNER=slow FIX_OUTPUT=5_4_1_slew \
-	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
-	  FIX_INPUT=5_4_1_slew FIX_SPEF=5_3_eco FIX_CORNER=fast FIX_OUTPUT=5_4_2_hold \
-	    $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl && \
-	  FIX_ROUTE_INPUT=5_4_2_hold FIX_ROUTE_OUTPUT=5_4_fix $(GBX_ROOT)/flow/fix_route.sh && \
+	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl $(eco_scripts), \
+	  $(call fix_session,5_3_eco,5_4_1_slew,slow) && \
+	  $(call fix_session,5_4_1_slew,5_4_2_hold,fast) && \
+	  $(call incremental_route,fix,5_4_2_hold,5_4_fix) && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
 # FILL, FINAL VIEWS AND GDS

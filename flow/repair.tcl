@@ -52,9 +52,11 @@ foreach step $::env(REPAIR_STEPS) {
   switch $step {
     design {
       # The resizer leaves nets under case analysis alone, so the test
-      # inputs are free while slew, load and fanout are repaired.
+      # inputs are free while slew, load and fanout are repaired. The slew
+      # margin is the routed fix stage's, so that long enable and scan
+      # enable nets are buffered before any wire is drawn.
       unset_case_analysis [get_ports {test_mode scan_en}]
-      repair_design
+      repair_design -slew_margin $::env(SLEW_MARGIN)
       if {$mode eq "func"} {
         set_case_analysis 0 [get_ports {test_mode scan_en}]
       } else {
