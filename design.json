@@ -89,7 +89,8 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=reset_sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=register_traffic"
     ]
   },
   "spec": "doc/specification.rst",

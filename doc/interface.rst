@@ -681,13 +681,49 @@ register and sends the pseudo-channel's configuration to the datapath. The
 response comes once the datapath has taken it, or at once if the datapath is in
 reset (the value is sent when the reset ends). Then:
 
-* ENABLE and REPLAY_EN take effect at once for transfers and DERRs that come
-  after the response. Transfers already accepted complete.
+* ENABLE and REPLAY_EN change once, at one clk_phy edge after the aclk edge
+  that takes the write's address and data and before the response. Every
+  request before that edge sees the old value and every request after it the
+  new one, and both bits of one write change at the same edge. Since aclk is
+  asynchronous, the edge is free within that window. Transfers and DERRs that
+  come after the response see the new value. The outcome of each change is
+  given below.
 * RD_LATENCY takes effect once no read is unexpired, within four clk_phy
   cycles of the last expiry. A read uses the latency in force when it was
   requested, so no read is shifted.
 * DERR_LATENCY takes effect at the first clk_phy cycle with no burst launched in
   the last 32 cycles, so no DERR is matched to a wrong burst.
+
+ENABLE is sampled with the DFI requests at a dfi_clk edge, so both write
+slots and both read slots of one cycle see the same value. REPLAY_EN is
+applied where a DERR captured at ``X`` is written to the queue, at ``X + 2``.
+Under traffic a change gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - requests before the change
+     - requests after the change
+   * - ENABLE 1 to 0
+     - accepted bursts are sent with their indices, their DERRs are handled
+       and accepted reads return their data
+     - write and read slots are ignored and take no index; a marked slot is
+       not served and its entry stays queued and offered
+   * - ENABLE 0 to 1
+     - slots are ignored
+     - slots are accepted, the first with the next burst index
+   * - REPLAY_EN 1 to 0
+     - DERRs are queued and offered
+     - DERRs are counted but not queued or offered; entries already queued are
+       offered and served by marked slots as before
+   * - REPLAY_EN 0 to 1
+     - DERRs are counted but not queued
+     - DERRs are queued and offered
+
+With aclk at 500 MHz, ENABLE changes at a dfi_clk edge 6 to 10 clk_phy cycles
+after the aclk edge that takes the write, and the response comes about 16
+cycles after that edge.
 
 
 Throughput and latency summary

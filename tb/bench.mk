@@ -2,7 +2,7 @@
 BENCH_DIR     := build/bench
 BENCH_BIN     := $(BENCH_DIR)/gbx_tb
 BENCH_PERIOD  := 1.0
-BENCH_RUNS    := workload ecc replay readpath reset_phy reset_dfi reset_axi reset_random_1 reset_random_2 reset_sweep registers
+BENCH_RUNS    := workload ecc replay readpath reset_phy reset_dfi reset_axi reset_random_1 reset_random_2 reset_sweep registers register_traffic
 BENCH_SOURCES := tb/gbx_ref_pkg.sv tb/gbx_axi_master.sv tb/gbx_channel_agent.sv tb/fakeram_256x64.sv tb/gbx_tb.sv
 BENCH_RTL     := rtl/gbx_pkg.sv $(filter-out rtl/gbx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

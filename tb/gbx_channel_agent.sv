@@ -41,7 +41,13 @@ module gbx_channel_agent
     logic [1:0]   marked;
     logic [1:0]   read;
     logic [511:0] data;
+    logic         forced;   // driven while an ENABLE change is open
   } command_t;
+
+  typedef struct {
+    longint   edge_number;
+    command_t command;
+  } deferred_t;
 
   typedef struct {
     int     seq;
@@ -81,6 +87,14 @@ module gbx_channel_agent
   int   next_derr_latency = -1;    // written, waiting for 32 cycles with no burst launched
   longint last_launch = -1000;
 
+  // CONFIGURATION CHANGES UNDER TRAFFIC
+  // While an ENABLE change is open the controller writes and reads in both
+  // slots of every cycle. A cycle is modelled once slot 0's beat 0 shows
+  // whether it was taken.
+  config_change enable_change = new();
+  config_change replay_change = new();
+  deferred_t    deferred [$];
+
   // MODELS
   replay_model replay = new();
   read_model   reads = new(8);
@@ -105,6 +119,7 @@ module gbx_channel_agent
   // DERR STIMULUS
   int       derr_hold [int];     // seq of a burst to flag, with its reissue distance
   int       derr_every_left = 0;     // flag the next new bursts
+  int       derr_spacing = 0;        // flag every burst whose number is a multiple of this
   int       derr_percent = 0;        // flag new bursts at random
   logic     derr_next_marked = 1'b0;
   logic     derr_at [longint];
@@ -217,7 +232,7 @@ module gbx_channel_agent
     return commands.size() == 0 && writes_left == 0 && reads_left == 0 && pending.size() == 0
            && expected.size() == 0 && !in_burst && reads.outstanding() == 0
            && beats.size() == 0 && derr_at.size() == 0 && driven.write == 0 && driven.read == 0
-           && orphan_left == 0 && next_rd_latency < 0 && next_derr_latency < 0;
+           && orphan_left == 0 && next_rd_latency < 0 && next_derr_latency < 0 && deferred.size() == 0;
   endfunction
 
   function automatic longint next_dfi_edge_from(longint edge_number);
@@ -289,6 +304,7 @@ module gbx_channel_agent
     have_beat0 = 1'b0;
     lanes_shown = '0;
     commands.delete();
+    deferred.delete();
   end
 
   function automatic void dfi_reset_begin();
@@ -301,6 +317,7 @@ module gbx_channel_agent
     derr_at.delete();
     have_beat0 = 1'b0;
     lanes_shown = '0;
+    deferred.delete();
   endfunction
 
   // WRITE CHECK
@@ -365,7 +382,9 @@ module gbx_channel_agent
     if (launch_seq.exists(t - derr_latency))
       seq = launch_seq[t - derr_latency];
     leaving = dfi_edge && enable && init_before && driven.marked[0] && replay.head_present(t + 1);
-    replay.derr(seq, t, next_dfi_edge_from(t + 3), leaving);
+    replay.derr(seq, t, next_dfi_edge_from(t + 3), leaving, replay_change.open && seq >= 0);
+    if (replay.undecided)
+      fail("bench stimulus fills the replay queue while REPLAY_EN changes");
   endfunction
 
   // READ ARRIVALS AND EXPIRY
@@ -393,10 +412,10 @@ module gbx_channel_agent
   endfunction
 
   // DFI CAPTURE
-  function automatic void capture_dfi(longint t);
+  function automatic void capture_dfi(longint t, command_t command);
     for (int s = 0; s < 2; s++) begin
-      if (driven.write[s]) begin
-        sent_t sent = replay.send(dfi_slot(driven.data, s), driven.marked[s], t, s);
+      if (command.write[s]) begin
+        sent_t sent = replay.send(dfi_slot(command.data, s), command.marked[s], t, s);
         expected_t item;
         item.seq = sent.seq;
         item.launch = t + 5 + 2 * s;
@@ -411,7 +430,7 @@ module gbx_channel_agent
         history.push_back(item);
         if (history.size() > 1000)
           void'(history.pop_front());
-        if (request_derr(sent, driven.marked[s])) begin
+        if (request_derr(sent, command.marked[s])) begin
           pending_t flagged;
           flagged.seq = sent.seq;
           flagged.derr_edge = item.launch + derr_latency;
@@ -420,7 +439,7 @@ module gbx_channel_agent
           pending.push_back(flagged);
         end
       end
-      if (driven.read[s]) begin
+      if (command.read[s]) begin
         longint expire = t + 2 * s + rd_latency;
         void'(reads.request(expire));
         answer_read(expire);
@@ -437,6 +456,8 @@ module gbx_channel_agent
     end
     if (marked)
       return 1'b0;
+    if (derr_spacing > 0 && sent.seq % derr_spacing == 0)
+      return 1'b1;
     if (derr_every_left > 0) begin
       derr_every_left--;
       return 1'b1;
@@ -461,6 +482,7 @@ module gbx_channel_agent
 
     if (dfi_rpl_valid == 2'b10)
       fail("dfi_rpl_valid[1] without [0]");
+    settle_replay(t);
     replay.offer_candidates(t, required, optional);
 
     for (int choice = 0; choice < (1 << optional.size()) && !matched; choice++) begin
@@ -500,6 +522,39 @@ module gbx_channel_agent
                      dfi_rpl_valid, dfi_rpl_index[7:0], dfi_rpl_index[15:8], want));
     end else begin
       lanes_shown = dfi_rpl_valid;
+    end
+  endfunction
+
+  // A DERR reported while REPLAY_EN changes shows at its first offer whether
+  // it was queued. The controller drops the index that it was never offered.
+  function automatic void settle_replay(longint t);
+    replay_entry_t entries [$] = replay.listed;
+    foreach (entries[i]) begin
+      logic shown;
+      logic queued;
+      if (!entries[i].tentative || entries[i].first_offer > t)
+        continue;
+      if (!replay_change.open) begin
+        queued = replay.replay_enable;
+      end else begin
+        shown = 1'b0;
+        for (int lane = 0; lane < 2; lane++)
+          if (dfi_rpl_valid[lane] && dfi_rpl_index[8*lane +: 8] == 8'(entries[i].seq))
+            shown = 1'b1;
+        queued = shown;
+        if (!replay_change.observe(entries[i].derr_edge, queued != replay_change.old_value))
+          fail($sformatf("DERR at edge %0d after the CTRL response still saw the old REPLAY_EN %b",
+                         entries[i].derr_edge, replay_change.old_value));
+        if (!replay_change.open)
+          replay.replay_enable = replay_change.new_value;
+      end
+      replay.settle(entries[i].id, queued);
+      if (!queued)
+        foreach (pending[k])
+          if (pending[k].seq == entries[i].seq) begin
+            pending.delete(k);
+            break;
+          end
     end
   endfunction
 
@@ -548,9 +603,16 @@ module gbx_channel_agent
   endfunction
 
   // CONTROLLER DECISION
+  // An index reported while REPLAY_EN changes is reissued only once its
+  // offer has shown that it was queued
   function automatic logic replay_due(longint edge_number, int s, int seq);
-    return auto_replay && pending.size() != 0 && edge_number + 2 * s >= pending[0].derr_edge + 7
-           && seq >= pending[0].min_seq;
+    if (!auto_replay || pending.size() == 0 || edge_number + 2 * s < pending[0].derr_edge + 7
+        || seq < pending[0].min_seq)
+      return 1'b0;
+    foreach (replay.listed[i])
+      if (replay.listed[i].tentative && replay.listed[i].seq == pending[0].seq)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic command_t decide(longint next_edge);
@@ -559,6 +621,13 @@ module gbx_channel_agent
     logic scripted = commands.size() != 0;
     if (!dfi_init_complete)
       return command;
+    if (enable_change.open) begin
+      command.write = 2'b11;
+      command.read = 2'b11;
+      command.data = random_word();
+      command.forced = 1'b1;
+      return command;
+    end
     if (scripted)
       command = commands.pop_front();
     else
@@ -582,11 +651,55 @@ module gbx_channel_agent
     return command;
   endfunction
 
+  // Slot 0's beat 0 of a deferred cycle sampled at E is launched at E + 5
+  // if the cycle was taken. Once a cycle shows the new ENABLE, every later
+  // one is modelled with it.
+  function automatic void settle_enable(longint t);
+    while (deferred.size() != 0 && deferred[0].edge_number + 5 <= t) begin
+      deferred_t item = deferred.pop_front();
+      logic taken = phy_wr_valid;
+      if (item.edge_number + 5 != t)
+        fail($sformatf("cycle at edge %0d settled late", item.edge_number));
+      if (!enable_change.observe(item.edge_number, taken != enable_change.old_value))
+        fail($sformatf("transfer at edge %0d after the CTRL response still saw the old ENABLE %b",
+                       item.edge_number, enable_change.old_value));
+      if (taken)
+        capture_dfi(item.edge_number, item.command);
+      if (!enable_change.open) begin
+        enable = enable_change.new_value;
+        while (deferred.size() != 0) begin
+          item = deferred.pop_front();
+          if (enable)
+            capture_dfi(item.edge_number, item.command);
+        end
+      end
+    end
+  endfunction
+
+  // Closes both changes once their last requests have settled. A change that
+  // no later request showed is taken as made.
+  function automatic void end_changes();
+    if (deferred.size() != 0)
+      fail("cycles sampled during an ENABLE change were never settled");
+    foreach (replay.listed[i])
+      if (replay.listed[i].tentative)
+        fail($sformatf("DERR at edge %0d during a REPLAY_EN change was never settled", replay.listed[i].derr_edge));
+    if (enable_change.open) begin
+      enable_change.open = 1'b0;
+      enable = enable_change.new_value;
+    end
+    if (replay_change.open) begin
+      replay_change.open = 1'b0;
+      replay.replay_enable = replay_change.new_value;
+    end
+  endfunction
+
   // MAIN STEP
   // Runs shortly after every clk_phy edge t: outputs launched at t are checked,
   // inputs captured at t are modelled, and the inputs for later edges driven.
   task automatic step();
     longint t = cycle;
+    settle_enable(t);
     check_write_beats(t);
     capture_derr(t);
     step_reads(t);
@@ -620,8 +733,10 @@ module gbx_channel_agent
                          dfi_rddata_valid, dfi_rpl_valid));
         lanes_shown = '0;
       end else begin
-        if (enable && init_before)
-          capture_dfi(t);
+        if (init_before && driven.forced && enable_change.open)
+          deferred.push_back('{t, driven});
+        else if (enable && init_before)
+          capture_dfi(t, driven);
         check_sideband(t);
         check_read_data(t);
       end

@@ -335,6 +335,7 @@ package gbx_ref_pkg;
     longint first_offer;    // the dfi_clk edge Q0
     longint accepted_edge;  // -1 while not accepted
     longint consumed_edge;  // dfi_clk edge of the marked slot, -1 while queued
+    logic   tentative;      // reported while REPLAY_EN changes, queued until its offer shows otherwise
   } replay_entry_t;
 
   typedef struct {
@@ -430,10 +431,15 @@ package gbx_ref_pkg;
 
     // seq is -1 for an orphan. The queue write at X + 2 counts the entries
     // held before that edge, so a take at X + 2 itself still counts, and one
-    // at X + 1 that the model has not made yet (leaving) does not.
-    function void derr(int seq, longint edge_number, longint first_offer, logic leaving);
+    // at X + 1 that the model has not made yet (leaving) does not. A full
+    // queue while REPLAY_EN changes leaves QUEUE_FULL undecided.
+    logic undecided;
+
+    function void derr(int seq, longint edge_number, longint first_offer, logic leaving,
+                       logic tentative = 1'b0);
       replay_entry_t entry;
       int held = queue.size() - int'(leaving);
+      undecided = 1'b0;
       while (take_edges.size() != 0 && take_edges[0] < edge_number)
         void'(take_edges.pop_front());
       foreach (take_edges[i])
@@ -444,10 +450,12 @@ package gbx_ref_pkg;
         count(EV_ORPHAN_DERR);
         return;
       end
-      if (!replay_enable)
+      if (!replay_enable && !tentative)
         return;
       if (held >= QUEUE_DEPTH) begin
-        count(EV_QUEUE_FULL);
+        undecided = tentative;
+        if (!tentative)
+          count(EV_QUEUE_FULL);
         return;
       end
       entry.id = next_id++;
@@ -456,8 +464,28 @@ package gbx_ref_pkg;
       entry.first_offer = first_offer;
       entry.accepted_edge = -1;
       entry.consumed_edge = -1;
+      entry.tentative = tentative;
       queue.push_back(entry);
       listed.push_back(entry);
+    endfunction
+
+    // A tentative entry is kept if it was queued, else it is removed as if
+    // never reported
+    function void settle(int id, logic queued);
+      for (int i = queue.size() - 1; i >= 0; i--)
+        if (queue[i].id == id) begin
+          if (queued)
+            queue[i].tentative = 1'b0;
+          else
+            queue.delete(i);
+        end
+      for (int i = listed.size() - 1; i >= 0; i--)
+        if (listed[i].id == id) begin
+          if (queued)
+            listed[i].tentative = 1'b0;
+          else
+            listed.delete(i);
+        end
     endfunction
 
     function void accept(int id, longint edge_number);
@@ -485,6 +513,50 @@ package gbx_ref_pkg;
         else
           required.push_back(listed[i]);
       end
+    endfunction
+  endclass
+
+  // CONFIGURATION CHANGE
+  // ENABLE or REPLAY_EN written under traffic reaches the datapath at one
+  // clk_phy edge between the write and its response. Requests before it see
+  // the old value and those after it the new one, and requests after the
+  // response must see the new one. The edge is free, so the model takes it
+  // from the first request that shows the new value.
+  class config_change;
+    logic   old_value;
+    logic   new_value;
+    logic   open = 1'b0;       // the write is in flight and no request has shown the new value
+    longint due_edge = -1;     // requests from this edge on must see the new value
+    longint change_edge = -1;  // the first request that showed it
+
+    function void start(logic from, logic to);
+      old_value = from;
+      new_value = to;
+      open = 1'b1;
+      due_edge = -1;
+      change_edge = -1;
+    endfunction
+
+    // Returns 0 for a request after the response that still saw the old
+    // value. The change is then taken as made, so that the model goes on.
+    function logic observe(longint edge_number, logic seen_new);
+      if (!open)
+        return 1'b1;
+      if (seen_new) begin
+        open = 1'b0;
+        change_edge = edge_number;
+        return 1'b1;
+      end
+      if (due_edge >= 0 && edge_number >= due_edge) begin
+        open = 1'b0;
+        change_edge = edge_number;
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function logic value();
+      return open ? old_value : new_value;
     endfunction
   endclass
 

@@ -2204,6 +2204,116 @@ module gbx_tb;
     pass($sformatf("data sweep: %0d cases in all", sweep_cases));
   endtask
 
+  // CASES: REGISTER WRITES UNDER TRAFFIC
+  // Waits for an aclk edge in clk_phy cycle phase of the dfi_clk period, in
+  // the early or late half of that cycle. aclk is moved by half a clk_phy
+  // cycle until an edge matches.
+  task automatic align_aclk(int phase, int late);
+    int tries = 0;
+    forever begin
+      realtime since;
+      int whole;
+      @(posedge aclk);
+      since = $realtime - dfi_rise_time;
+      whole = int'($floor(since / period_ns));
+      if (whole == phase && int'(since - whole * period_ns >= 0.5 * period_ns) == late)
+        break;
+      tries++;
+      if (tries > 40) begin
+        fail($sformatf("no aclk edge in clk_phy cycle %0d of the dfi_clk period", phase));
+        break;
+      end
+      // A stretch set after the falling edge lengthens the next high phase
+      if (tries % 2 == 0) begin
+        @(negedge aclk);
+        aclk_stretch = 0.5 * period_ns;
+      end
+    end
+    #0.2;
+    u_axi.aligned_time = $realtime;
+  endtask
+
+  function automatic string ctrl_name(logic [1:0] value);
+    return $sformatf("ENABLE %0d REPLAY_EN %0d", value[0], value[1]);
+  endfunction
+
+  task automatic ctrl_change_case(int pc, logic [1:0] from, logic [1:0] to, int phase, int late);
+    logic [1:0] response;
+    int cycles;
+    longint written;
+    longint answered;
+    longint enable_edge;
+    longint replay_edge;
+    string label = $sformatf("pc%0d %s to %s, write driven in cycle %0d%s", pc, ctrl_name(from), ctrl_name(to),
+                             phase, late ? " late" : "");
+    // A transaction reset empties the queue that ENABLE 0 left behind
+    wait_dfi_edges(1);
+    dfi_rst_n = 1'b0;
+    release_dfi_reset_after(40);
+    set_ctrl(pc, 32'(from));
+    for (int other = 0; other < 2; other++) begin
+      traffic(other, 600, 600);
+      `AGENT(other, auto_replay = 1'b1);
+      `AGENT(other, ready_percent = 100);
+      `AGENT(other, error_percent = other == pc ? 0 : 5);
+      `AGENT(other, derr_percent = other == pc ? 0 : 3);
+    end
+    `AGENT(pc, derr_spacing = 4);
+    wait_cycles(80);
+
+    // Change, with forced cycles in place before the write starts
+    if (from[0] != to[0])
+      `AGENT(pc, enable_change.start(from[0], to[0]));
+    if (from[1] != to[1])
+      `AGENT(pc, replay_change.start(from[1], to[1]));
+    wait_dfi_edges(3);
+    align_aclk(phase, late);
+    written = cycle;
+    u_axi.write(reg_ctrl(pc), 32'(to), 4'hF, response, cycles);
+    answered = cycle;
+    if (cycles < 0 || response !== RESP_OKAY)
+      fail($sformatf("%s: CTRL write answered %b after %0d aclk cycles", label, response, cycles));
+    `AGENT(pc, enable_change.due_edge = cycle + 1);
+    `AGENT(pc, replay_change.due_edge = cycle + 1);
+    wait_cycles(40);
+
+    for (int other = 0; other < 2; other++)
+      traffic(other, 0, 0);
+    `AGENT(pc, derr_spacing = 0);
+    wait_idle();
+    enable_edge = pc == 0 ? u_pc0.enable_change.change_edge : u_pc1.enable_change.change_edge;
+    replay_edge = pc == 0 ? u_pc0.replay_change.change_edge : u_pc1.replay_change.change_edge;
+    `AGENT(pc, end_changes());
+    $display("%s: answered at +%0d%s%s", label, answered - written,
+             from[0] != to[0] ? $sformatf(", ENABLE changed at the dfi_clk edge at +%0d", enable_edge - written) : "",
+             from[1] == to[1] ? "" : replay_edge < 0 ? ", no DERR showed the REPLAY_EN change"
+             : $sformatf(", first DERR with the new REPLAY_EN at +%0d", replay_edge - written));
+    if (from[0] != to[0] && (enable_edge <= written || enable_edge > answered + 4))
+      fail($sformatf("%s: ENABLE changed at edge %0d, outside the write at %0d to %0d", label, enable_edge,
+                     written, answered));
+    if (from[1] != to[1] && replay_edge >= 0 && replay_edge <= written)
+      fail($sformatf("%s: REPLAY_EN changed at edge %0d, before the write at %0d", label, replay_edge, written));
+    reg_expect(reg_ctrl(pc), 32'(to));
+    check_events(pc, label);
+  endtask
+
+  task automatic test_register_traffic();
+    logic [1:0] changes [6][2] = '{'{2'b11, 2'b10}, '{2'b10, 2'b11}, '{2'b11, 2'b01}, '{2'b01, 2'b11},
+                                   '{2'b11, 2'b00}, '{2'b00, 2'b11}};
+    int count = 0;
+    for (int change = 0; change < 6; change++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int late = 0; late < 2; late++) begin
+          ctrl_change_case(count % 2, changes[change][0], changes[change][1], phase, late);
+          count++;
+        end
+    for (int pc = 0; pc < 2; pc++) begin
+      set_ctrl(pc, CTRL_RESET);
+      check_events(pc, "after the CTRL changes");
+    end
+    pass($sformatf("%0d CTRL writes under traffic", count));
+  endtask
+
   // CASES: REGISTERS
   task automatic test_registers();
     phy_burst_t none = '0;
@@ -2425,8 +2535,8 @@ module gbx_tb;
   // Each test runs in its own process, which keeps the compiled bench small
   logic started = 1'b0;
   logic finished = 1'b0;
-  string tests [10] = '{"workload", "ecc", "replay", "readpath", "reset_phy", "reset_dfi", "reset_axi",
-                        "reset_random", "reset_sweep", "registers"};
+  string tests [11] = '{"workload", "ecc", "replay", "readpath", "reset_phy", "reset_dfi", "reset_axi",
+                        "reset_random", "reset_sweep", "registers", "register_traffic"};
 
   initial begin
     wait (started);
@@ -2504,6 +2614,14 @@ module gbx_tb;
     wait (started);
     if (test_name == "registers") begin
       test_registers();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "register_traffic") begin
+      test_register_traffic();
       finished = 1'b1;
     end
   end
