@@ -708,22 +708,22 @@ Under traffic a change gives:
    * - ENABLE 1 to 0
      - accepted bursts are sent with their indices, their DERRs are handled
        and accepted reads return their data
-     - write and read slots are ignored and take no index; a marked slot is
-       not served and its entry stays queued and offered
+     - write and read slots are ignored and take no index. A marked slot is
+       not served, and its entry stays queued and offered
    * - ENABLE 0 to 1
      - slots are ignored
      - slots are accepted, the first with the next burst index
    * - REPLAY_EN 1 to 0
      - DERRs are queued and offered
-     - DERRs are counted but not queued or offered; entries already queued are
+     - DERRs are counted but not queued or offered. Entries already queued are
        offered and served by marked slots as before
    * - REPLAY_EN 0 to 1
      - DERRs are counted but not queued
      - DERRs are queued and offered
 
-With aclk at 500 MHz, ENABLE changes at a dfi_clk edge 6 to 10 clk_phy cycles
-after the aclk edge that takes the write, and the response comes about 16
-cycles after that edge.
+In the bench run register_traffic, with aclk at 500 MHz, ENABLE changed at a
+dfi_clk edge 6 to 10 clk_phy cycles after the aclk edge that took the write,
+and the response came about 16 cycles after that edge.
 
 
 Throughput and latency summary
