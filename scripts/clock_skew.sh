@@ -22,6 +22,7 @@ rm -f "$out_dir"/*.txt
 session() {
   CLOCK_SKEW_DB=$database CLOCK_SKEW_MODE=$1 CLOCK_SKEW_CORNER=$2 CLOCK_SKEW_EDIT=$edit \
     CLOCK_SKEW_RESULTS=$out_dir/$1_$2.txt CLOCK_SKEW_PAIRS=$out_dir/pairs_$2.txt \
+    CLOCK_SKEW_FANIN=$out_dir/fanin_$2.txt \
     openroad -no_init -no_splash -threads 1 -exit "$root/scripts/clock_skew.tcl" > "$out_dir/$1_$2.log" 2>&1
 }
 for mode in func shift; do

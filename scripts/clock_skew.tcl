@@ -146,6 +146,7 @@ foreach domain $domains {
   foreach name $register_pins($domain) {
     lassign [arrival $name] time late
     set time_of([plain $name]) $time
+    set domain_of([plain $name]) $domain
     lappend middle $time
     set latest [expr {max($latest, $late)}]
     set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
@@ -190,11 +191,16 @@ if {$mode eq "func"} {
 # The register pairs of each crossing come from the functional paths and
 # are measured again with the shift clocks. Several paths can join the same
 # two registers, so each pair is kept once. An endpoint whose search stops
-# at the path cap may have launch registers that no path reached.
+# at the path cap may have launch registers that no path reached. Those are
+# taken from its fan-in, which is structural and can hold pairs that case
+# analysis disables, so the range over them is reported as an outer bound
+# and is not judged.
 set pairs_file $::env(CLOCK_SKEW_PAIRS)
+set fanin_file $::env(CLOCK_SKEW_FANIN)
 set path_cap 64
 if {$mode eq "func"} {
   set pairs [open $pairs_file w]
+  set fanin [open $fanin_file w]
   foreach from $domains {
     foreach to $domains {
       if {$from eq $to} {
@@ -205,6 +211,7 @@ if {$mode eq "func"} {
       set count 0
       array unset seen
       array unset paths_to
+      array unset capture_at
       foreach path $paths {
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
@@ -219,24 +226,47 @@ if {$mode eq "func"} {
           continue
         }
         set seen($launch,$capture) 1
+        set capture_at([get_full_name $end]) $capture
         puts $pairs [list $from $to $launch $capture]
         incr count
       }
       if {$count == 0} {
         fail "no register pair found from $from to $to"
       }
+
       set capped 0
+      set added 0
       foreach name [array names paths_to] {
-        if {$paths_to($name) >= $path_cap} {
-          incr capped
+        if {$paths_to($name) < $path_cap} {
+          continue
+        }
+        incr capped
+        if {![info exists capture_at($name)]} {
+          continue
+        }
+        set capture $capture_at($name)
+        foreach start [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+          if {[get_property $start is_port]} {
+            continue
+          }
+          set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
+          if {![info exists domain_of($launch)] || $domain_of($launch) ne $from
+              || [info exists seen($launch,$capture)]} {
+            continue
+          }
+          set seen($launch,$capture) 1
+          puts $fanin [list $from $to $launch $capture]
+          incr added
         }
       }
-      record search $from $to paths [llength $paths] endpoints [array size paths_to] capped $capped cap $path_cap
+      record search $from $to paths [llength $paths] endpoints [array size paths_to] capped $capped cap $path_cap \
+        added $added
     }
   }
   close $pairs
-} elseif {![file exists $pairs_file]} {
-  fail "no crossing pairs in $pairs_file; run the functional mode first"
+  close $fanin
+} elseif {![file exists $pairs_file] || ![file exists $fanin_file]} {
+  fail "no crossing pairs in $pairs_file or $fanin_file; run the functional mode first"
 }
 
 set pairs [open $pairs_file]
@@ -256,10 +286,25 @@ while {[gets $pairs line] >= 0} {
   incr crossing_count($key)
 }
 close $pairs
+
+foreach key [array names crossing_low] {
+  set bound_low($key) $crossing_low($key)
+  set bound_high($key) $crossing_high($key)
+}
+set fanin [open $fanin_file]
+while {[gets $fanin line] >= 0} {
+  lassign $line from to launch capture
+  set skew [expr {$time_of($capture) - $time_of($launch)}]
+  set key $from,$to
+  set bound_low($key) [expr {min($bound_low($key), $skew)}]
+  set bound_high($key) [expr {max($bound_high($key), $skew)}]
+}
+close $fanin
+
 foreach key [lsort [array names crossing_low]] {
   lassign [split $key ,] from to
   record crossing $from $to pairs $crossing_count($key) low $crossing_low($key) high $crossing_high($key) \
-    mean [expr {$crossing_sum($key) / $crossing_count($key)}]
+    mean [expr {$crossing_sum($key) / $crossing_count($key)}] bound_low $bound_low($key) bound_high $bound_high($key)
 }
 close $output
 puts "CLOCK_SKEW DONE $mode $corner"

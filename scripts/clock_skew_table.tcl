@@ -134,10 +134,10 @@ foreach mode {func shift} {
 
 # PATH SEARCH
 puts ""
-puts "Setup paths searched in func for the register pairs, and endpoints whose search"
-puts "stopped at the path cap"
+puts "Setup paths searched in func for the register pairs, endpoints whose search stopped"
+puts "at the path cap, and pairs added from the fan-in of those endpoints"
 puts ""
-puts [format "%-5s %-18s %8s %9s %7s %4s" corner crossing paths endpoints capped cap]
+puts [format "%-5s %-18s %8s %9s %7s %4s %7s" corner crossing paths endpoints capped cap added]
 foreach corner {slow fast} {
   set searched 0
   foreach record $records(func,$corner) {
@@ -146,13 +146,37 @@ foreach corner {slow fast} {
     }
     lassign $record - from to
     set fields [lrange $record 3 end]
-    puts [format "%-5s %-18s %8d %9d %7d %4d" $corner $from->$to [dict get $fields paths] [dict get $fields endpoints] \
-      [dict get $fields capped] [dict get $fields cap]]
+    puts [format "%-5s %-18s %8d %9d %7d %4d %7d" $corner $from->$to [dict get $fields paths] [dict get $fields endpoints] \
+      [dict get $fields capped] [dict get $fields cap] [dict get $fields added]]
     incr searched
   }
   if {$searched != 6} {
     puts "CHECK clock-skew FAIL func $corner: $searched of 6 crossings have a path search record"
     exit 1
+  }
+}
+
+# FAN-IN BOUND
+# Reported beside the crossing skew and not judged, since the fan-in is
+# structural.
+puts ""
+puts "Skew over the pairs found and the pairs added from the fan-in, an outer bound, ps"
+puts ""
+puts [format "%-6s %-5s %-18s %8s %8s %6s %7s" mode corner crossing lowest highest limit margin]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    foreach record $records($mode,$corner) {
+      if {[lindex $record 0] ne "crossing"} {
+        continue
+      }
+      lassign $record - from to
+      set fields [lrange $record 3 end]
+      set low [dict get $fields bound_low]
+      set high [dict get $fields bound_high]
+      set margin [expr {$skew_limit - max(-$low, $high)}]
+      puts [format "%-6s %-5s %-18s %8.1f %8.1f %6d %7.1f" $mode $corner $from->$to $low $high $skew_limit $margin]
+      lappend figures "FIGURE crossing_skew_${mode}_${corner}_${from}_${to}_bound_margin_ps [format %.1f $margin]"
+    }
   }
 }
 
