@@ -15,6 +15,7 @@ TAPS = list(range(8))
 
 SESSION_FILES = [f"{mode}_{corner}.txt" for mode in MODES for corner in CORNERS]
 PAIRS_FILES = {corner: f"pairs_{corner}.txt" for corner in CORNERS}
+FANIN_FILES = {corner: f"fanin_{corner}.txt" for corner in CORNERS}
 RECORD_KINDS = {"domain", "taps", "tap_cells", "macro", "port", "crossing", "search"}
 
 NUMBER = r"-?\d+(?:\.\d+)?"
@@ -24,7 +25,8 @@ DOMAIN_ROW = re.compile(rf"^{KEY} {DOMAIN} (\d+) ({NUMBER}) (\d+) ({NUMBER}) ({N
 PORT_ROW = re.compile(rf"^{KEY} dfi_clk - - - ({NUMBER}) \(arrival at the pin's driver\)$")
 TAP_ROW = re.compile(rf"^{KEY} {DOMAIN} ([0-7]) (\d+) ({NUMBER}) ({NUMBER})$")
 CROSSING_ROW = re.compile(rf"^{KEY} {DOMAIN}->{DOMAIN} (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER})$")
-SEARCH_ROW = re.compile(rf"^(slow|fast) {DOMAIN}->{DOMAIN} (\d+) (\d+) (\d+) (\d+)$")
+SEARCH_ROW = re.compile(rf"^(slow|fast) {DOMAIN}->{DOMAIN} (\d+) (\d+) (\d+) (\d+) (\d+)$")
+BOUND_ROW = re.compile(rf"^{KEY} {DOMAIN}->{DOMAIN} ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER})$")
 PAIR_LINE = re.compile(rf"^{DOMAIN} {DOMAIN} (\{{[^{{}}]*\}}|\S+) (\{{[^{{}}]*\}}|\S+)$")
 FIGURE_LINE = re.compile(rf"^FIGURE \w+ {NUMBER}$")
 MISS_LINE = re.compile(r"^MISS (.+)$")
@@ -40,9 +42,11 @@ FIXED_LINES = {
     "mode corner domain tap cells arrival offset",
     "Skew at the registers of each crossing: capture arrival minus launch arrival, ps",
     "mode corner crossing pairs lowest highest mean limit margin",
-    "Setup paths searched in func for the register pairs, and endpoints whose search",
-    "stopped at the path cap",
-    "corner crossing paths endpoints capped cap",
+    "Setup paths searched in func for the register pairs, endpoints whose search stopped",
+    "at the path cap, and pairs added from the fan-in of those endpoints",
+    "corner crossing paths endpoints capped cap added",
+    "Skew over the pairs found and the pairs added from the fan-in, an outer bound, ps",
+    "mode corner crossing lowest highest limit margin",
 }
 
 
@@ -62,6 +66,7 @@ def read_report(path):
     taps = {}
     crossings = {}
     searches = {}
+    bounds = {}
     misses = []
     verdict = None
 
@@ -107,9 +112,17 @@ def read_report(path):
         match = SEARCH_ROW.match(line)
         if match:
             corner, source, target = match.group(1, 2, 3)
-            paths, endpoints, capped, cap = (int(value) for value in match.groups()[3:])
+            paths, endpoints, capped, cap, added = (int(value) for value in match.groups()[3:])
             put(searches, (corner, source, target),
-                {"paths": paths, "endpoints": endpoints, "capped": capped, "cap": cap}, line_number)
+                {"paths": paths, "endpoints": endpoints, "capped": capped, "cap": cap, "added": added}, line_number)
+            continue
+
+        match = BOUND_ROW.match(line)
+        if match:
+            mode, corner, source, target = match.group(1, 2, 3, 4)
+            low, high, limit, margin = match.groups()[4:]
+            put(bounds, (mode, corner, source, target),
+                {"low": float(low), "high": float(high), "limit": int(limit), "margin": float(margin)}, line_number)
             continue
 
         match = MISS_LINE.match(line)
@@ -141,6 +154,8 @@ def read_report(path):
                     raise ReportError(f"no {source}->{target} crossing row for {mode} at {corner}")
                 if (corner, source, target) not in searches:
                     raise ReportError(f"no {source}->{target} path search row at {corner}")
+                if (mode, corner, source, target) not in bounds:
+                    raise ReportError(f"no {source}->{target} fan-in bound row for {mode} at {corner}")
     for corner in CORNERS:
         if ("func", corner) not in ports:
             raise ReportError(f"no dfi_clk row for func at {corner}")
@@ -152,23 +167,35 @@ def read_report(path):
             if len(counts) != 1:
                 raise ReportError(f"{domain} tap {tap} has different cell counts in the sessions: {sorted(counts)}")
 
-    return domains, ports, taps, crossings, searches, misses, verdict
+    return domains, ports, taps, crossings, searches, bounds, misses, verdict
 
 
-def check_sessions(skew_dir, crossings):
+def count_pairs(path):
+    counts = {crossing: 0 for crossing in CROSSINGS}
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        match = PAIR_LINE.match(line)
+        if not match or match.group(1) == match.group(2):
+            raise ReportError(f"{path.name} line {line_number}: not understood: {line}")
+        counts[match.group(1, 2)] += 1
+    return counts
+
+
+def check_sessions(skew_dir, crossings, searches):
     for name in SESSION_FILES:
         for line_number, line in enumerate((skew_dir / name).read_text().splitlines(), 1):
             if not line.split() or line.split()[0] not in RECORD_KINDS:
                 raise ReportError(f"{name} line {line_number}: not understood: {line}")
 
     # the report's pair counts must be those of the pair lists beside it
-    for corner, name in PAIRS_FILES.items():
-        counts = {crossing: 0 for crossing in CROSSINGS}
-        for line_number, line in enumerate((skew_dir / name).read_text().splitlines(), 1):
-            match = PAIR_LINE.match(line)
-            if not match or match.group(1) == match.group(2):
-                raise ReportError(f"{name} line {line_number}: not understood: {line}")
-            counts[match.group(1, 2)] += 1
+    for corner in CORNERS:
+        added = count_pairs(skew_dir / FANIN_FILES[corner])
+        for source, target in CROSSINGS:
+            reported = searches[(corner, source, target)]["added"]
+            if reported != added[(source, target)]:
+                raise ReportError(f"at {corner}: the report adds {reported} {source}->{target} pairs from the fan-in, "
+                                  f"{FANIN_FILES[corner]} holds {added[(source, target)]}")
+        name = PAIRS_FILES[corner]
+        counts = count_pairs(skew_dir / name)
         for mode in MODES:
             for source, target in CROSSINGS:
                 reported = crossings[(mode, corner, source, target)]["pairs"]
@@ -193,7 +220,7 @@ def signed(value):
     return f"{value:+.1f}"
 
 
-def write_document(domains, ports, taps, crossings, searches, misses, verdict, run, commit):
+def write_document(domains, ports, taps, crossings, searches, bounds, misses, verdict, run, commit):
     limit = crossings[("func", "slow", "clk_phy", "clk_d2")]["limit"]
     caps = {search["cap"] for search in searches.values()}
     if len(caps) != 1:
@@ -252,6 +279,9 @@ def write_document(domains, ports, taps, crossings, searches, misses, verdict, r
         f"  mode, up to {cap} paths to each endpoint. A pair joined by several paths is",
         "  counted once. The same pairs are measured again in shift. The path search",
         "  runs at each corner, so the pair counts at SS and FF can differ slightly.",
+        "  The crossing tables and the check's verdict are over these pairs. The",
+        "  section Pairs beyond the path cap covers the endpoints where the search",
+        "  stopped early.",
         f"* The margin is the limit of {limit} ps less the larger magnitude of the lowest and",
         "  the highest skew.",
         "",
@@ -341,19 +371,21 @@ def write_document(domains, ports, taps, crossings, searches, misses, verdict, r
             rows.append(row)
         out += list_table(["tap", "cells", "func SS", "func FF", "shift SS", "shift FF"], rows)
 
+    widest = min(bounds, key=lambda key: bounds[key]["margin"])
+    wide_mode, wide_corner, wide_source, wide_target = widest
     out += [
-        "What is not covered",
-        "-------------------",
+        "Pairs beyond the path cap",
+        "-------------------------",
         "",
-        "* Paths that start or end at a port or at a replay buffer macro are left out.",
-        "* The arrival midway between early and late leaves out the on-chip variation",
-        "  derate, which the sign-off timing checks apply to each path.",
-        f"* The path search keeps at most {cap} setup paths to each endpoint, and several",
-        "  paths often join the same two registers. Where the search stops at the cap,",
-        "  some launch registers of that endpoint may not be measured, and its skew can",
-        "  then lie outside the range shown. The crossing figures are the skew over the",
-        "  pairs found, not a bound. The table below gives the endpoints whose search",
-        "  stopped at the cap.",
+        f"The path search keeps at most {cap} setup paths to each endpoint, and several",
+        "paths often join the same two registers. Where the search stops at the cap,",
+        "some launch registers of that endpoint may be missed. For those endpoints the",
+        "skew script also takes every register of the launch clock in the endpoint's",
+        "fan-in. The fan-in is structural and can hold pairs that case analysis",
+        "disables, so the range over it is an outer bound. The check does not judge it.",
+        "",
+        f"Over the pairs found and the fan-in, the smallest margin is {bounds[widest]['margin']:.1f} ps, from",
+        f"{wide_source} to {wide_target} in the {MODE_NAMES[wide_mode]} at {CORNER_NAMES[wide_corner]}.",
         "",
     ]
     rows = []
@@ -361,8 +393,29 @@ def write_document(domains, ports, taps, crossings, searches, misses, verdict, r
         for corner in CORNERS:
             search = searches[(corner, source, target)]
             rows.append([source, target, CORNER_NAMES[corner], f"{search['paths']:,}", f"{search['endpoints']:,}",
-                         f"{search['capped']:,}"])
-    out += list_table(["launch", "capture", "corner", "paths", "endpoints", f"endpoints at {cap} paths"], rows)
+                         f"{search['capped']:,}", f"{search['added']:,}"])
+    out += list_table(["launch", "capture", "corner", "paths", "endpoints", f"endpoints at {cap} paths",
+                       "pairs added"], rows)
+    out += ["The range over the pairs found and the pairs added, in ps:", ""]
+    rows = []
+    for source, target in CROSSINGS:
+        for mode in MODES:
+            for corner in CORNERS:
+                bound = bounds[(mode, corner, source, target)]
+                rows.append([source, target, mode, CORNER_NAMES[corner], signed(bound["low"]), signed(bound["high"]),
+                             f"{bound['margin']:.1f}"])
+    out += list_table(["launch", "capture", "mode", "corner", "lowest", "highest", "margin"], rows)
+
+    out += [
+        "What is not covered",
+        "-------------------",
+        "",
+        "* Paths that start or end at a port or at a replay buffer macro are left out.",
+        "* The arrival midway between early and late leaves out the on-chip variation",
+        "  derate, which the sign-off timing checks apply to each path.",
+        "* Whether the pairs added from the fan-in are timed paths is not checked.",
+        "",
+    ]
     return "\n".join(out)
 
 
@@ -375,11 +428,11 @@ def main():
     args = parser.parse_args()
 
     try:
-        for name in SESSION_FILES + list(PAIRS_FILES.values()) + ["report.txt"]:
+        for name in SESSION_FILES + list(PAIRS_FILES.values()) + list(FANIN_FILES.values()) + ["report.txt"]:
             if not (args.skew_dir / name).is_file():
                 raise ReportError(f"no {args.skew_dir / name}")
         tables = read_report(args.skew_dir / "report.txt")
-        check_sessions(args.skew_dir, tables[3])
+        check_sessions(args.skew_dir, tables[3], tables[4])
         text = write_document(*tables, args.run, args.commit)
     except ReportError as error:
         print(f"crossing_skew_doc: FAIL {error}", file=sys.stderr)
