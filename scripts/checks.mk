@@ -79,3 +79,41 @@ latency: bench-replay bench-readpath
 # A replay loop one cycle over its target
 latency-bad:
 	@$(call expect_failure,latency,$(LATENCY_BAD_MESSAGE),scripts/latency_check.sh tests/cases/latency_bad)
+
+# HOLD CELLS BY SESSION AND CLASS
+# The stage databases of one run, and the worst hold path through each hold
+# cell of its final database at FF in both modes
+HOLD_FLOW_DIR ?= $(FLOW_DIR)
+HOLD_DIR ?= $(CHECK_DIR)/hold-classes
+HOLD_BAD_MESSAGE := paths_func_fast.txt line 1 unparsed
+
+.PHONY: hold-classes hold-classes-bad
+hold-classes:
+	@scripts/hold_classes.sh $(HOLD_FLOW_DIR) $(HOLD_DIR)
+
+# The results of hold-classes with the first path record cut short, as a
+# session that stops while writing leaves it
+hold-classes-bad:
+	@rm -rf $(HOLD_DIR)-bad && mkdir -p $(HOLD_DIR)-bad
+	@cp -r $(HOLD_DIR)/names $(HOLD_DIR)/paths_func_fast.txt $(HOLD_DIR)/paths_shift_fast.txt $(HOLD_DIR)-bad/ \
+	  || { echo "CHECK hold-classes-bad FAIL (no results in $(HOLD_DIR); run hold-classes first)"; exit 1; }
+	@sed -i '1s/ [^ ]* [^ ]* [^ ]*$$//' $(HOLD_DIR)-bad/paths_func_fast.txt
+	@$(call expect_failure,hold-classes,$(HOLD_BAD_MESSAGE),python3 scripts/hold_classes.py $(HOLD_DIR)-bad)
+
+# WORST PATHS
+# Ten worst setup endpoints at SS and ten worst hold endpoints at SS and FF
+# in both modes, on a final database and its SPEF
+WORST_DB ?= $(FLOW_DIR)/6_final.odb
+WORST_SPEF ?= $(basename $(WORST_DB)).spef
+WORST_DIR ?= $(CHECK_DIR)/worst-paths
+WORST_BAD_MESSAGE := loaded drivers unannotated by
+
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	@scripts/worst_paths.sh $(WORST_DB) $(WORST_SPEF) $(WORST_DIR)
+
+# The routed design's SPEF, from before the hold ECO, against the final
+# database
+worst-paths-bad:
+	@$(call expect_failure,worst-paths,$(WORST_BAD_MESSAGE),scripts/worst_paths.sh $(WORST_DB) \
+	  $(dir $(WORST_DB))5_2_route.spef $(WORST_DIR)-bad)
