@@ -44,6 +44,39 @@ foreach corner {slow fast} {
 read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
 write_sdc -no_timestamp $handoff/${design}_$mode.sdc
 puts "handoff: $mode constraints written"
-if {$mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+if {$mode ne "func"} {
+  exit
 }
+
+# ABSTRACT AND NETLIST WITH SUPPLIES
+write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $handoff/${design}_pg.v
+
+# PIN ORDER
+# Read from the final database, so that the list is the layout's and not
+# the floorplan's intent.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_height [[$block getDieArea] yMax]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set edge [expr {[$box yMin] == 0 ? "south" : ([$box yMax] == $die_height ? "north" : "")}]
+  if {$edge eq ""} {
+    puts "ERROR: pin [$bterm getName] is on neither long edge"
+    exit 1
+  }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  lappend pins [list $edge [$bterm getName] $layer [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]]
+}
+set output [open $handoff/pin_order.txt w]
+foreach edge {south north} {
+  foreach pin [lsort -real -index 3 [lsearch -all -inline -index 0 $pins $edge]] {
+    puts $output [format "%-5s %-24s %-3s %9.3f" {*}$pin]
+  }
+}
+close $output
+puts "handoff: abstract, netlist with supplies and pin order written"

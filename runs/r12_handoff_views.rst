@@ -84,3 +84,172 @@ covers a different set of registers. We have not found the cause. The shift
 budget is 3 ns on a 10 ns clock, so the offset does not threaten the shift
 ports, but the hand-off shift SDC does not yet state exactly what sign-off
 timed.
+
+
+Views and their check
+---------------------
+
+``make handoff`` now depends on ``final`` and then runs ``handoff-views``,
+which writes every view into ``build/handoff`` (or ``HANDOFF_DIR``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - GDS
+     - ``6_final.gds``
+     - the final stage, copied
+   * - netlist
+     - ``6_final.v``
+     - the final stage, copied
+   * - netlist with supplies
+     - ``shannon_gbx_pg.v``
+     - ``write_verilog -include_pwr_gnd``, fill cells removed
+   * - LEF abstract
+     - ``shannon_gbx.lef``
+     - ``write_abstract_lef``
+   * - Liberty at SS and FF
+     - ``shannon_gbx_slow.lib``, ``shannon_gbx_fast.lib``
+     - ``write_timing_model``, one corner a session
+   * - SPEF at SS and FF
+     - ``shannon_gbx_slow.spef``, ``shannon_gbx_fast.spef``
+     - ``extract_parasitics``, one corner a session
+   * - SDC per mode, resolved
+     - ``shannon_gbx_func.sdc``, ``shannon_gbx_shift.sdc``
+     - ``write_sdc`` on the SPEF, both corners
+   * - pin order
+     - ``pin_order.txt``
+     - read from the pins of the final database
+
+The pin order in the documents had been copied by hand from the floorplan
+stage's report, with a header that named that stage. It is now made from the
+final database, and ``make pin-order`` copies it into the documents with a
+header that names the run and the flow's commit. On r11 the two lists are
+equal line for line (2,897 pins). ASAP7 has one set of extraction rules, so
+the SS and FF SPEF files are the same extraction.
+
+``make handoff-check`` (``scripts/handoff_check.sh``) reads every view once,
+in sessions of its own, and took 67 s on r11 with two threads:
+
+* The netlist, the netlist with supplies, the LEF and both Liberty files
+  must name the same 2,897 signal ports, and the LEF must be 400.14 by
+  66.69 um with VDD and VSS.
+* KLayout reads the GDS, which must have ``shannon_gbx`` as its only top
+  cell and the die as its bounding box.
+* The committed pin order must equal the database's.
+* A flat session reads the netlist, the SPEF and the resolved func SDC at
+  each corner, and a shift session the shift SDC at SS. An SDC object that
+  is not found stops the session.
+* A top with the block's ports wired to its own (written from the netlist)
+  is linked against the LEF and the Liberty and timed with
+  ``tests/cases/handoff_top.sdc``, the func budgets with two outside clocks
+  per interface at the reference register's early and late arrival from the
+  flat session. The worst setup and hold slack at every port, through the
+  Liberty, is compared with the flat slack at a tolerance of 5 ps.
+
+The run on the r11 views::
+
+    CHECK lef shannon_gbx.lef: SIZE 400.14 BY 66.69 um, 2897 signal pins, supplies VDD VSS
+    CHECK ports: 2897 names over the LEF, the netlist, the slow Liberty, the fast Liberty
+    CHECK pin order: 2897 pins, the committed list matches the database
+    CHECK gds: top cells shannon_gbx, dbu 0.00025 um
+    CHECK gds: bounding box (0.000, 0.000) to (400.140, 66.690), 400.140 x 66.690 um
+    CHECK flat func slow: setup 20.5 ps, hold 27.1 ps
+    CHECK flat func fast: setup 364.2 ps, hold 5.0 ps
+    CHECK flat shift slow: setup 1593.7 ps, hold 5.6 ps
+    CHECK abstract slow: setup 222.2 ps, hold 42.9 ps
+    CHECK abstract fast: setup 410.7 ps, hold 12.7 ps
+    CHECK handoff FAIL (see the MISS lines)
+
+The GDS has 36 layer and datatype pairs. The flat sessions read the same
+setup at SS (+20.5 ps) and func hold at FF (+5.0 ps) as the r11 sign-off.
+The comparison at the ports, worst slack in ps (setup, hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS flat
+     - SS Liberty
+     - FF flat
+     - FF Liberty
+     - largest difference SS / FF
+   * - PHY inputs (324)
+     - +285.7, +55.3
+     - +311.5, +74.6
+     - +465.3, +12.7
+     - +479.8, +25.0
+     - 26.5 / 14.8
+   * - PHY outputs (306)
+     - +227.0, +104.5
+     - +222.2, +133.2
+     - +413.3, +41.6
+     - +410.7, +55.8
+     - 87.0 / 48.8
+   * - AXI4-Lite inputs (66)
+     - +527.4, +30.6
+     - +550.0, +43.0
+     - +724.7, +6.0
+     - +737.1, +12.7
+     - 22.6 / 12.4
+   * - AXI4-Lite outputs (42)
+     - +452.4, +235.2
+     - +440.6, +271.0
+     - +711.9, +109.9
+     - +705.8, +126.9
+     - 146.1 / 70.9
+   * - scan inputs (16)
+     - +238.5, +27.1
+     - +264.9, +44.2
+     - +407.5, +14.4
+     - +423.4, +25.2
+     - 27.2 / 15.9
+   * - DFI inputs and outputs (2,120)
+     - +1357.3, +64.0
+     - no arcs
+     - +1696.3, +24.6
+     - no arcs
+     - not compared
+
+The check fails, and each miss is a property of the Liberty view:
+
+* The DFI ports (1,039 inputs and 1,073 outputs that the flat design times)
+  and 15 of the 16 ``scan_out`` bits have no timing arc in the Liberty. The
+  DFI ports are timed against dfi_clk, a clock generated on an output port,
+  and ``write_timing_model`` wrote arcs only against the clock input pins.
+  We have not traced which clock launches the 15 ``scan_out`` bits.
+  ``scan_out[8]`` has an arc, and its setup slack differs by 909 ps. The
+  integrator must time the DFI interface flat, on our netlist, SPEF and SDC,
+  until the view carries it.
+* The Liberty is optimistic at the inputs by up to 26.5 ps at SS, in setup
+  and in hold. Its setup and hold arcs are checks, which the top's 5% derate
+  does not touch, while the flat design derates the data path and the
+  capturing clock.
+* Setup at the PHY outputs agrees within 4.8 ps, but hold at the outputs is
+  optimistic by up to 87 ps (PHY) and 146 ps (AXI4-Lite ready outputs) at
+  SS. Each arc has one delay table, which the top uses for the early and the
+  late path alike, so the fastest path to a port is not represented.
+* ``rst_phy_n`` reads 153 ps more slack through the Liberty. Its bound
+  ignores clock latency in the flat design. We have not traced how the
+  model's arc for it is built.
+
+The slacks through the Liberty are all positive. Because the view is
+optimistic where it differs, the block's hold figures at the ports must be
+taken from the flat timing (our SPEF and SDC), not from the Liberty, until
+the view is improved.
+
+``make handoff-check-bad`` links the same views with ``phy0_derr`` removed
+from the slow Liberty. OpenROAD only warns at link (ORD-2001, STA-0201), and
+the check fails as expected::
+
+    CHECK handoff-check-bad PASS (failed as expected: MISS ports: phy0_derr is in the LEF, the netlist, the fast Liberty but not in the slow Liberty)
+
+``scripts/own_checks.sh`` runs ``handoff-check`` after the scan flush, so
+``make signoff`` builds the views and then checks them. Its bad input is run
+by ``make handoff-check-bad`` alone, because it repeats the whole check.
+
+Not checked: the netlist with supplies is compared by its ports only and
+was not run through LVS. The shift SDC is read and timed at SS only, and
+no view was read by a tool other than OpenROAD and KLayout.
