@@ -136,6 +136,14 @@ foreach divided {d2 d4} {
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $others 0]] -filter "direction == output"]
     lappend generator [$block findInst [get_full_name [get_cells -of_objects $driver]]]
   }
+  # The scan input gets a buffer of its own. The register becomes
+  # untouchable below, and repair cannot buffer a chain net that reaches one
+  # of its pins (RSZ-3006 once the chains were ordered by domain).
+  set scan_in [get_pins [$register getName]/SI]
+  insert_buffer -buffer_cell $::env(CLOCK_LOGIC_BUFFER) -load_pins $scan_in \
+    -buffer_name ${divided}_scan_in -net_name ${divided}_scan_in
+  set driver [get_pins -of_objects [get_nets -of_objects $scan_in] -filter "direction == output"]
+  lappend generator [$block findInst [get_full_name [get_cells -of_objects $driver]]]
   replace_cell [get_cells [$register getName]] $::env(CLOCK_DIVIDER_REGISTER)
   replace_cell [get_cells [$inverter getName]] $::env(CLOCK_DIVIDER_INVERTER)
   lappend generator $register $inverter

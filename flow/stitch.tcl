@@ -6,9 +6,49 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 
-# CHAINS BY LOCATION
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the clock mux at the root of its clock net, found
+# through clock gates and buffers.
+array set domain_rank {u_mux_d4 0 u_mux_d2 1 u_mux_phy 2 u_mux_aclk 3}
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set name [[$driver getInst] getName]
+    if {[regexp {^u_clock_gen\.(u_mux_[a-z0-9]+)\.u_cell$} $name -> mux]} {
+      return $mux
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set iterm [[$driver getInst] findITerm $input]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    set net [$iterm getNet]
+  }
+  stop "no clock mux found at the root of [$inst getName]/CLK"
+}
+
+# CHAINS BY LOCATION AND DOMAIN
 # The strip is cut into as many slices as there are chains, each with the
-# same number of flops. A chain snakes through its slice in 2.7 um bands.
+# same number of flops. A chain snakes through its slice in 2.7 um bands,
+# one clock domain after the other: clk_d4, clk_d2, clk_phy, aclk. The SI
+# pin has a hold check in the functional mode too, and a hop into a domain
+# whose tree ends later needed hold buffers on every such link (about 1,600
+# in r11). In this order each chain hops at most three times, and from the
+# later tree to the earlier one in the functional mode.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -28,9 +68,9 @@ for {set chain 0} {$chain < $count} {incr chain} {
   foreach flop [lrange $flops $first $last] {
     lassign $flop inst x y
     set row [expr {$y / $band}]
-    lappend slice [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    lappend slice [list $inst $row [expr {$row % 2 ? -$x : $x}] $domain_rank([clock_domain $inst])]
   }
-  set slice [lsort -integer -index 1 [lsort -real -index 2 $slice]]
+  set slice [lsort -integer -index 3 [lsort -integer -index 1 [lsort -real -index 2 $slice]]]
   lappend chains [lmap flop $slice {lindex $flop 0}]
 }
 
@@ -65,15 +105,6 @@ proc port_buffer {name bterm} {
   $inst setLocation [$box xMin] [expr {[$box yMin] > 0 ? [$box yMin] - $inside : $inside}]
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 set report [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
