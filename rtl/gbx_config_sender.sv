@@ -8,6 +8,7 @@ module gbx_config_sender (
   output logic                     taken,            // the latest word is in the datapath
   input  logic                     clk_phy,
   input  logic                     phy_rst,
+  input  logic                     load_edge,        // the next clk_phy edge is odd
   output gbx_pkg::channel_config_t cfg,
   output logic                     loaded            // a word arrived since phy_rst ended
 );
@@ -69,12 +70,15 @@ module gbx_config_sender (
   );
 
   // CLK_PHY SIDE
+  // The word is loaded at odd edges only, where no divided clock rises, so
+  // that every clk_d2 and clk_d4 register takes the new value at the same
+  // edge in a simulation without delays too.
   always_ff @(posedge clk_phy) begin
     if (phy_rst) begin
       acknowledge_q <= 1'b0;
       loaded <= 1'b0;
       cfg <= gbx_pkg::CONFIG_RESET;
-    end else if (request_sync && !acknowledge_q) begin
+    end else if (request_sync && !acknowledge_q && load_edge) begin
       acknowledge_q <= 1'b1;
       loaded <= 1'b1;
       cfg <= word_q;

@@ -26,6 +26,7 @@ module gbx_register_block #(
   input  logic                         clk_d2,
   input  logic                         rst_phy_n,
   input  logic                         phy_rst,
+  input  logic                         phy_odd_edge,  // the next clk_phy edge is odd
   input  logic                         d2_rst,
   input  logic                         init_complete,
   output gbx_pkg::channel_config_t     cfg0,
@@ -159,6 +160,7 @@ module gbx_register_block #(
     .taken          (config_taken[0]),
     .clk_phy        (clk_phy),
     .phy_rst        (phy_rst),
+    .load_edge      (phy_odd_edge),
     .cfg            (cfg0),
     .loaded         (loaded[0])
   );
@@ -172,6 +174,7 @@ module gbx_register_block #(
     .taken          (config_taken[1]),
     .clk_phy        (clk_phy),
     .phy_rst        (phy_rst),
+    .load_edge      (phy_odd_edge),
     .cfg            (cfg1),
     .loaded         (loaded[1])
   );

@@ -261,6 +261,7 @@ module shannon_gbx #(
     .clk_d2        (clk_d2_root),
     .rst_phy_n     (rst_phy_n),
     .phy_rst       (phy_rst),
+    .phy_odd_edge  (~phy_phase[0]),
     .d2_rst        (d2_rst),
     .init_complete (init_complete),
     .cfg0          (cfg0),

@@ -2237,9 +2237,6 @@ module gbx_tb;
     return $sformatf("ENABLE %0d REPLAY_EN %0d", value[0], value[1]);
   endfunction
 
-  // On netlists without delays, ENABLE 0 to 1 written in cycle 3 fails: the
-  // word lands on a clk_d4 edge, the DFI valid flops take the new value there
-  // and the clock gates of the data registers the old one.
   task automatic ctrl_change_case(int pc, logic [1:0] from, logic [1:0] to, int phase, int late);
     logic [1:0] response;
     int cycles;
