@@ -14,8 +14,29 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # router prints the database's names, brackets escaped, and a Tcl list
 # would drop the escapes.
 set pins [regexp -all -inline {\S+} [expr {[info exists ::env(ROUTE_REROUTE_PINS)] ? $::env(ROUTE_REROUTE_PINS) : ""}]]
+global_route -start_incremental
+
+# SCAN ENABLE NETS
+# Each stop so far (r11 fix, r12 ECO) was on the SE pin of a scan flop whose
+# scan-enable net had kept its wires, in the router's third pass, with no
+# cell near the pin moved or resized. The scan-enable nets are therefore
+# routed again with the repaired nets.
+set scan_enable_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr scan_enable_nets
+      break
+    }
+  }
+}
+puts "$name routing: $scan_enable_nets scan-enable nets routed again"
+
 if {[llength $pins] > 0} {
-  global_route -start_incremental
   foreach pin $pins {
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
@@ -36,8 +57,8 @@ if {[llength $pins] > 0} {
     }
     puts "$name routing: net [$net getName] of pin $pin routed again"
   }
-  global_route -end_incremental -allow_congestion
 }
+global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTING
 set unrouted 0
