@@ -722,7 +722,7 @@ Under traffic a change gives:
      - DERRs are queued and offered
 
 In the bench run register_traffic, with aclk at 500 MHz, ENABLE changed at a
-dfi_clk edge 6 to 10 clk_phy cycles after the aclk edge that took the write,
+dfi_clk edge 7 to 11 clk_phy cycles after the aclk edge that took the write,
 and the response came about 16 cycles after that edge.
 
 
