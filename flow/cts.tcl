@@ -154,6 +154,17 @@ foreach divided {d2 d4} {
   set_dont_touch [get_nets [list [$q_net getName] [$qn_net getName]]]
 }
 lappend generator [lindex $dividers 2]
+
+# The reset controller's phase register drives a net of about a hundred
+# loads in both pseudo-channels, and from the smallest scan flop it started
+# r11's worst setup path (+20.5 ps). It takes the dividers' register.
+set phase_registers [get_cells -quiet {u_reset_ctrl.phy_phase*_reg}]
+if {[llength $phase_registers] != 2} {
+  stop "found [llength $phase_registers] phase registers in the reset controller, not 2"
+}
+foreach inst $phase_registers {
+  replace_cell $inst $::env(CLOCK_DIVIDER_REGISTER)
+}
 replace_cell [get_cells [$port_buffer getName]] $::env(CLOCK_PORT_BUFFER)
 
 # The generator's own muxes and buffers keep their size and take the fast
