@@ -60,6 +60,59 @@ divider-phase-bad:
 	  $(CHECK_DIR)/divider-phase-bad/rtl $(CHECK_DIR)/divider-phase-bad $(CHECK_SECONDS) divider_phase_tb \
 	  $(DIVIDER_BENCH) -- +resets=$(DIVIDER_RESETS) +seed=$(DIVIDER_SEED))
 
+# On the final netlist, with zero delay and with the SDF at each corner
+DIVIDER_NETLIST         ?= build/flow/6_final.v
+DIVIDER_DB              ?= build/flow/6_final.odb
+DIVIDER_SPEF            ?= build/flow/6_final.spef
+DIVIDER_RUN             ?= r11
+DIVIDER_COMMIT          ?= $(shell git rev-parse --short HEAD)
+DIVIDER_NETLIST_RESETS  ?= 250
+DIVIDER_SDF_RESETS      ?= 100
+DIVIDER_NETLIST_SECONDS := 900
+DIVIDER_SDF_SECONDS     := 600
+DIVIDER_NETLIST_DIR     := $(CHECK_DIR)/divider-phase-netlist
+DIVIDER_NETLIST_RUN     := scripts/divider_phase_netlist.sh
+DIVIDER_NETLIST_ARGS    := +resets=$(DIVIDER_NETLIST_RESETS) +seed=$(DIVIDER_SEED) +unknown_power_up
+
+# The SDF edges land up to a clk_phy cycle after the port edge, so the
+# pattern is sampled just before the next one.
+DIVIDER_SDF_ARGS = +resets=$(DIVIDER_SDF_RESETS) +seed=$(DIVIDER_SEED) +unknown_power_up +settle_ns=0.95 \
+  +edge_window_ns=0.9 +width_tolerance_ns=0.05
+
+.PHONY: divider-phase-netlist divider-phase-netlist-bad divider-phase-sdf divider-phase-doc
+
+divider-phase-netlist:
+	@$(DIVIDER_NETLIST_RUN) divider-phase-netlist $(DIVIDER_NETLIST) $(DIVIDER_NETLIST_DIR) $(DIVIDER_NETLIST_SECONDS) \
+	  none -- $(DIVIDER_NETLIST_ARGS)
+
+# clk_d4 taken one clk_phy cycle after the divide-by-4 register
+divider-phase-netlist-bad:
+	@mkdir -p $(DIVIDER_NETLIST_DIR)-bad
+	@python3 tests/cases/divider_phase_netlist_bad.py $(DIVIDER_NETLIST) $(DIVIDER_NETLIST_DIR)-bad/netlist.v \
+	  > $(DIVIDER_NETLIST_DIR)-bad/edit.log 2>&1 \
+	  || { cat $(DIVIDER_NETLIST_DIR)-bad/edit.log; echo "CHECK divider-phase-netlist-bad FAIL (the bad netlist was not written)"; exit 1; }
+	@$(call expect_failure,divider-phase-netlist,$(DIVIDER_BAD_MESSAGE),$(DIVIDER_NETLIST_RUN) divider-phase-netlist \
+	  $(DIVIDER_NETLIST_DIR)-bad/netlist.v $(DIVIDER_NETLIST_DIR)-bad $(DIVIDER_NETLIST_SECONDS) none -- \
+	  $(DIVIDER_NETLIST_ARGS))
+
+# One OpenROAD session per corner writes the SDF from the database and its
+# SPEF, and the simulation annotates it.
+divider-phase-sdf:
+	@for corner in slow fast; do \
+	  mkdir -p $(DIVIDER_NETLIST_DIR)-$$corner; \
+	  SDF_CORNER=$$corner SDF_DB=$(DIVIDER_DB) SDF_SPEF=$(DIVIDER_SPEF) SDF_FILE=$(DIVIDER_NETLIST_DIR)-$$corner/design.sdf \
+	    GBX_ROOT=$(CURDIR) openroad -no_init -no_splash -exit scripts/divider_phase_sdf.tcl \
+	    > $(DIVIDER_NETLIST_DIR)-$$corner/sdf.log 2>&1 \
+	    || { tail -3 $(DIVIDER_NETLIST_DIR)-$$corner/sdf.log; echo "CHECK divider-phase-sdf FAIL (no SDF at $$corner)"; exit 1; }; \
+	  $(DIVIDER_NETLIST_RUN) divider-phase-sdf-$$corner $(DIVIDER_NETLIST) $(DIVIDER_NETLIST_DIR)-$$corner \
+	    $(DIVIDER_SDF_SECONDS) $(DIVIDER_NETLIST_DIR)-$$corner/design.sdf -- $(DIVIDER_SDF_ARGS) +corner=$$corner \
+	    || exit 1; \
+	done
+
+divider-phase-doc: divider-phase-netlist
+	@python3 scripts/divider_phase_doc.py --log $(DIVIDER_NETLIST_DIR)/run.log --run $(DIVIDER_RUN) \
+	  --commit $(DIVIDER_COMMIT) --netlist $(DIVIDER_NETLIST) --output doc/divider_phase.rst
+
 # SLVT SHARE
 slvt-share:
 	@python3 scripts/slvt_share.py $(NETLIST) --limit $(SLVT_LIMIT_PCT)
