@@ -11,5 +11,6 @@ The documents are plain reStructuredText and read in this order:
 * ``constraints.rst``: the constraints of both modes and their reasons
 * ``integration.rst``: integration notes for the chip team
 * ``crossing_skew.rst``: clock skew at the registers of every crossing, at SS and FF
+* ``divider_phase.rst``: the divider phase after every reset, on the final netlist
 * ``design_review.rst``: findings of the design review and what covers them
 * ``replay_model.rst``: the Murphi models of the replay protocol

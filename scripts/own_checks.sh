@@ -41,6 +41,8 @@ check clock-skew clock-skew SKEW_DB=$final_db
 check clock-skew-bad clock-skew-bad SKEW_DB=$final_db
 check scan-flush scan-flush
 check scan-flush-bad scan-flush-bad
+check divider-phase-netlist divider-phase-netlist
+check divider-phase-netlist-bad divider-phase-netlist-bad
 check handoff handoff-check
 
 [ -n "$misses" ] && echo "failed:$misses"
