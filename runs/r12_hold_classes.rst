@@ -238,8 +238,13 @@ macro inputs (skew -4.8 to +2.7 ps, the macro's hold time, every one
 needed), 51 on output ports in shift and 8 from scan_in. 162 cells have no
 hold path in func; they are on shift paths only.
 
-820 cells are spare in both modes at FF. SS was not timed per cell, and
-4_2 inserted 1,011 cells at SS, so this is no count of cells that can go.
+820 cells are spare in both modes at FF. Two more sessions of the path step
+of ``scripts/hold_classes.tcl`` timed every hold cell at SS in both modes, on
+the same database and SPEF, outside the make target. Every hold cell's worst path keeps at least 51.0 ps (func)
+and 32.8 ps (shift) at SS, and the same 820 cells are spare there as well.
+Each was judged alone, and 511 of them share a path with another hold
+cell, so only the 309 that are alone on their paths can go without a
+second look.
 
 Proposed fixes
 --------------
@@ -271,8 +276,8 @@ up.
        (``flow/cts.tcl``). aclk's functional clock path does not change.
      - 209
    * - A removal pass after the fix stage for cells that are spare at SS
-       and FF in both modes.
-     - up to 820, not yet checked at SS
+       and FF in both modes, one cell at a time with the paths timed again.
+     - 820, of which 309 are alone on their paths
 
 We do not propose closing the trunk offset. It costs 817 cells on clk_phy
 to clk_d2 and clk_d2 to clk_d4 data, but moving the divided trees earlier by
@@ -396,6 +401,7 @@ does not parse. Each failed on its bad input:
   against the final database stopped with ``1312 loaded drivers
   unannotated``, the first ``hold11208/Y``.
 
-Each hold cell was timed at FF only, and only its own worst path. A cell on
-several paths is counted once, in the class of the worst. Per-cell
-spare counts assume one cell is removed at a time.
+The class tables time each hold cell at FF only, and only its own worst
+path. The make target does not run the two SS sessions above. A cell on
+several paths is counted once, in the class of the worst. The spare counts
+assume one cell is removed at a time.
