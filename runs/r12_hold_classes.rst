@@ -239,12 +239,12 @@ needed), 51 on output ports in shift and 8 from scan_in. 162 cells have no
 hold path in func; they are on shift paths only.
 
 820 cells are spare in both modes at FF. Two more sessions of the path step
-of ``scripts/hold_classes.tcl`` timed every hold cell at SS in both modes, on
-the same database and SPEF, outside the make target. Every hold cell's worst path keeps at least 51.0 ps (func)
-and 32.8 ps (shift) at SS, and the same 820 cells are spare there as well.
-Each was judged alone, and 511 of them share a path with another hold
-cell, so only the 309 that are alone on their paths can go without a
-second look.
+of ``scripts/hold_classes.tcl`` timed every hold cell at SS in both modes,
+on the same database and SPEF, outside the make target. Every hold cell's
+worst path keeps at least 51.0 ps (func) and 32.8 ps (shift) at SS, and the
+same 820 cells are spare there as well. Each was judged alone, and 511 of
+them share a path with another hold cell, so only the 309 that are alone on
+their paths can go without a second look.
 
 Proposed fixes
 --------------
