@@ -234,7 +234,7 @@ Results
 -------
 
 The figures below are from ``make divider-phase-netlist`` on the netlist of
-run {run} (``{arguments.netlist}``), built at commit {commit}, and this part
+run {run} (``{pathlib.Path(arguments.netlist).name}``), built at commit {commit}, and this part
 was written from its log by ``scripts/divider_phase_doc.py``.
 """)
 
