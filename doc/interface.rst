@@ -233,6 +233,14 @@ AXI4-Lite and test (north edge):
 In functional operation ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is
 driven by the chains that are stitched during layout, and is 0 in the RTL.
 
+Shifting leaves every flop, the dividers and the phase flop among them, in
+the state that the chains put there. After ``test_mode`` falls the block does
+not restart on its own: ``rst_phy_n``, ``dfi_rst_n`` and ``axi_rst_n`` must
+each be asserted for their minimum length before functional use, and only
+then are the dividers and the phase flop in step. The divider phase
+simulation checks the phase after that ``rst_phy_n`` on the RTL and on the
+final netlist.
+
 
 Burst format and codes
 ----------------------
