@@ -197,13 +197,14 @@ route: global_route
 # Hold repair, one corner a session: $(1) input, $(2) output, $(3) mode,
 # $(4) corner, $(5) steps. Each session's input is extracted first by a
 # session of its own, and the nets that earlier sessions changed are
-# estimated from their global routes. The design keeps its wires, and the
-# changed nets are routed in detail at the end.
+# estimated from their global routes. At the end every signal wire is
+# routed again from the guides, since routing a thousand changed nets beside
+# the kept wires stopped on pins without access points (DRT-1231).
 extract_session = EXTRACT_INPUT=$(1) $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl > $(FLOW_DIR)/logs/$(1)_extract.log 2>&1
 eco_session = $(call extract_session,$(1)) && \
   ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_STEPS="$(5)" \
   $(OPENROAD) $(GBX_ROOT)/flow/eco.tcl
-incremental_route = ROUTE_NAME=$(1) ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) $(GBX_ROOT)/flow/incremental_route.sh
+incremental_route = ROUTE_NAME=$(1) ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_FULL=$(4) $(GBX_ROOT)/flow/incremental_route.sh
 eco_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN \
   ECO_HOLD_MARGIN
 eco_scripts = $(GBX_ROOT)/flow/estimated_wires.tcl $(GBX_ROOT)/flow/incremental_route.tcl \
@@ -217,12 +218,13 @@ eco: route
 	  $(call eco_session,5_2_route,5_3_1_func_fast,func,fast,hold) && \
 	  $(call eco_session,5_3_1_func_fast,5_3_2_shift_fast,shift,fast,hold) && \
 	  $(call eco_session,5_3_2_shift_fast,5_3_3_shift_slow,shift,slow,hold) && \
-	  $(call incremental_route,eco,5_3_3_shift_slow,5_3_eco) && \
+	  $(call incremental_route,eco,5_3_3_shift_slow,5_3_eco,1) && \
 	  $(call timing_reports,eco,5_3_eco,extracted))
 
 # SLEW AND HOLD FIX ON THE ROUTED DESIGN
 # A small repair on the ECO's database in the same way: slew and setup at
-# SS, then hold at FF.
+# SS, then hold at FF. The changed nets are routed beside the kept wires,
+# and the whole design again if that stops.
 fix_settings = $(eco_settings) SLEW_MARGIN FIX_SETUP_MARGIN
 fix_session = $(call extract_session,$(1)) && \
   FIX_INPUT=$(1) FIX_OUTPUT=$(2) FIX_CORNER=$(3) $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl
@@ -233,7 +235,7 @@ fix: eco
 	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl $(eco_scripts), \
 	  $(call fix_session,5_3_eco,5_4_1_slew,slow) && \
 	  $(call fix_session,5_4_1_slew,5_4_2_hold,fast) && \
-	  $(call incremental_route,fix,5_4_2_hold,5_4_fix) && \
+	  $(call incremental_route,fix,5_4_2_hold,5_4_fix,0) && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
 # FILL, FINAL VIEWS AND GDS

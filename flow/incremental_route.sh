@@ -1,29 +1,24 @@
 #!/bin/bash
-# Detailed routing of a repaired database that keeps its wires:
-# flow/incremental_route.tcl, run again with each pin that the router
-# finds without an access point (DRT-1231) added to the nets to route
-# again, at most four times. Any other failure ends it.
+# Detailed routing of a repaired database: flow/incremental_route.tcl. With
+# ROUTE_FULL=1 every signal wire is removed first and the design is routed
+# again from its guides; otherwise the repaired nets are routed beside the
+# kept wires, and a stop with DRT-1231 (a pin without access point) is
+# followed by one full route. Any other failure ends it.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-name=$ROUTE_NAME
-log=$FLOW_DIR/logs/${name}_route.log
-pins=""
-for attempt in 1 2 3 4; do
-  if ROUTE_REROUTE_PINS="$pins" openroad -no_init -no_splash -exit "$root/flow/incremental_route.tcl" > "$log.$attempt" 2>&1; then
+log=$FLOW_DIR/logs/${ROUTE_NAME}_route.log
+full=${ROUTE_FULL:-0}
+for attempt in 1 2; do
+  if ROUTE_ALL=$full openroad -no_init -no_splash -exit "$root/flow/incremental_route.tcl" > "$log.$attempt" 2>&1; then
     cat "$log.$attempt"
-    if [ $attempt -gt 1 ]; then
-      echo "ROUTE RETRY $name: routed at attempt $attempt, after rerouting the nets of$pins"
-    fi
     exit 0
   fi
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log.$attempt" | head -n 1)
-  if [ -z "$pin" ]; then
+  pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log.$attempt" | tr '\n' ' ')
+  if [ -z "$pins" ] || [ "$full" = 1 ]; then
     tail -n 20 "$log.$attempt"
-    echo "$name routing: failed, see $log.$attempt"
+    echo "$ROUTE_NAME routing: failed, see $log.$attempt"
     exit 1
   fi
-  echo "ROUTE RETRY $name: attempt $attempt stopped at $pin without an access point"
-  pins="$pins $pin"
+  echo "ROUTE RETRY $ROUTE_NAME: attempt $attempt stopped at $pins without an access point; routing every net again"
+  full=1
 done
-echo "$name routing: still failing after four attempts, see $log.4"
-exit 1
