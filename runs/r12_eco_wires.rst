@@ -49,9 +49,9 @@ the timer reported 216 drivers without parasitics on the fix stage's input;
 with the estimates 83 remain, every one a driver without loads (unconnected
 outputs and unread inputs).
 
-Both the ECO and the fix stage now keep the routed wires and route the
-changed nets incrementally (``flow/incremental_route.sh``), so the full
-reroute of the ECO stage is gone.
+The fix stage keeps the routed wires and routes the
+changed nets incrementally (``flow/incremental_route.sh``); the ECO stage
+still routes every wire again (below).
 
 DRT-1231
 --------
@@ -84,10 +84,25 @@ Changes (e7feb1c, 469bd0b):
 * Slew is repaired with the fix stage's 20 ps margin in the first repair
   session after the tree and at global route (``SLEW_MARGIN``), so that the
   long enable and scan-enable nets are buffered before any wire is drawn.
-* Every scan-enable net is routed again with the repaired nets, since both
-  stops were on such nets.
-* ``incremental_route.sh`` still reroutes a net past a DRT-1231 and tries
-  again, up to four times, and logs each use with ``ROUTE RETRY``.
+* Every scan-enable net was routed again with the repaired nets, since both
+  stops had been on such nets.
 
-Whether the router now finishes on the first attempt is measured in the
-release run, r13.
+That was not the cause. In the release run r13 at d6c8203 the ECO's
+incremental route (1,678 nets without wires, 263 of them the scan-enable
+nets) stopped in its third pass again, now on D pins of kept nets::
+
+    [ERROR DRT-1231] Pin u_pc1.u_read_path.u_fifo.release_q\[38\]_reg/D does not have access point
+
+and, with that net routed again, on
+``u_pc0.u_read_path.u_fifo.entry_q\[2721\]_reg/D`` and
+``u_pc0.enc_data\[167\]_reg/D``. Each attempt took about 20 minutes. We
+did not find what takes the access point away; the placement around the
+pins is unchanged, and it happens only when many changed nets are routed
+beside kept wires.
+
+So the ECO stage, with about 1,700 changed nets, now removes every signal
+wire and routes from the guides, as r10 and r11 did (0852a2c). Its sessions
+still time on extracted and estimated wires as above. The fix stage routes
+its changed nets beside the kept wires and, if the router stops with
+DRT-1231, routes every net once more; ``incremental_route.sh`` logs that
+with ``ROUTE RETRY``. r13 was resumed from the ECO stage at 0852a2c.
