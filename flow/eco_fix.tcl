@@ -20,9 +20,33 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set ::clock_tree_built 1
 read_sdc $::env(GBX_ROOT)/constraints/func.sdc
 source $::env(RC_FILE)
-source $::env(GBX_ROOT)/flow/estimated_wires.tcl
 global_route -start_incremental
-read_wires $::env(FLOW_DIR)/$::env(FIX_INPUT).spef
+
+# WIRES
+# Nets with wires take the SPEF that a session of its own extracted; the
+# others, and the nets that this session changes, are estimated from the
+# placement. After the ECO's full reroute the guides of some nets no longer
+# reach every pin, and the resizer stopped on them when it estimated from
+# global routes (RSZ-0074 on net5951 in r13).
+set extracted 0
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr extracted
+  } else {
+    incr estimated
+  }
+}
+set spef $::env(FLOW_DIR)/$::env(FIX_INPUT).spef
+if {![file exists $spef]} {
+  stop "no SPEF $spef"
+}
+estimate_parasitics -placement
+read_spef $spef
+puts "wires: $extracted nets extracted ([file tail $spef]), $estimated nets estimated from the placement"
 
 proc pin_places {} {
   set places [dict create]
