@@ -55,13 +55,18 @@ module gbx_axi_master (
   // exception is a read whose data is ready at the edge that first samples
   // axi_rst_n low: it gets no response, and its data is loaded and then
   // held. Values are read at the edge, before the slave's registers change.
+  // Before the first axi_rst_n the flops hold their power-up state, which
+  // is no response.
+  logic        reset_seen = 1'b0;
   logic        response_seen = 1'b0;
   logic [31:0] response_data;
   logic        read_waiting = 1'b0;     // a read address was taken and its response is due
   logic        reset_before = 1'b1;
   logic        cut_read_edge = 1'b0;
   always @(posedge aclk) begin
-    if (axi_rvalid === 1'b1) begin
+    if (!axi_rst_n)
+      reset_seen <= 1'b1;
+    if (axi_rvalid === 1'b1 && reset_seen) begin
       response_seen <= 1'b1;
       response_data <= axi_rdata;
     end else if (response_seen && axi_rdata !== response_data) begin
