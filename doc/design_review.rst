@@ -4,7 +4,8 @@ Shannon-GBX design review
 The plan was reviewed against the requirements before design work began. Each
 finding below came with a failing case, and the plan now carries its fix.
 Rows R1 to R12 are the findings of the design review, and rows S1 to S3 those
-of a second review of the plan. Bench runs and scripts are named as in the
+of a second review of the plan. Rows C1 to C7 are findings from closing the
+layout, each from the run records named. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -73,7 +74,9 @@ Shannon-GBX specification, section Verification.
      - high
      - The divided trunks are built about 35 ps faster, so the offset is about
        +35 ps in func and -35 ps in shift. Nothing is added to the clk_phy
-       root.
+       root. As built (C1): the divided trunks have two stages to clk_phy's
+       six, stand-in buffers replace the dividers in shift, and the offsets
+       measured in r13 at SS are +13 ps (clk_d2) and +31 ps (clk_d4) in func and -1 and +16 ps in shift.
      - skew script at SS and FF in both modes, sign-off timing checks
    * - R7
      - A linear spine with taps every 50 um reaches its far taps three or four
@@ -144,3 +147,70 @@ Shannon-GBX specification, section Verification.
        completed their high phases and are both low.
      - reset_phy (``dfi_clk`` pulse widths), reset_random, divider phase
        simulation
+   * - C1
+     - r11 passed with the clk_d4 to clk_phy crossing at -79.8 ps against
+       80 ps (func, SS). clk_d4 ran 20 ps behind clk_d2 (its registers sit
+       behind clock gates, whose leaf stage is slower, and its generator
+       stages are slower), and the divider path was 40 to 46 ps longer than
+       the stand-ins that replace it in shift.
+     - high
+     - A fourth buffer at each clk_phy tap, a fourth stand-in on scan_clk
+       and larger cells behind the dividers. Worst crossing in r13, on extracted wires: -60.9 ps (clk_d4 to clk_phy, func, SS), 19.1 ps inside 80 ps; clk_phy insertion 327.0 ps (func) and 340.3 ps (shift).
+     - r12 (tree attempts), r13, skew script at SS and FF in both modes
+   * - C2
+     - 5,453 hold cells in r11, 1,687 of them on scan links between domain
+       trees, which the SI pin's unconditional hold check times in func with
+       the func offsets.
+     - medium
+     - Chains ordered by domain within each slice (at most three hops, each
+       from the later tree to the earlier one in func). r13 has no hold cell on a link between trees (1,687 in r11) and 4,474 hold cells in all (5,453). The 1,820
+       cells on DFI inputs (mostly needed in shift only) and the aclk
+       tree's lead on scan_clk were left as they are.
+     - r12 (classes of r11), r13 (classes of the release run)
+   * - C3
+     - The incremental detailed route after a repair stopped with DRT-1231
+       (a pin of a kept net without an access point) in r11's fix stage and
+       twice in r13's ECO stage, 20 minutes an attempt.
+     - medium
+     - Not found at its source: no cell near the pins moved, and routing the
+       scan-enable nets again did not help. The ECO stage routes every wire
+       again from the guides; the fix stage falls back to that and logs
+       ``ROUTE RETRY``. r13's fix stage routed at the first attempt.
+     - r12 ECO record, r13
+   * - C4
+     - ECO sessions after the first timed the nets that an earlier session
+       had changed as ideal wires (shift FF read -44.0 ps where the wires
+       gave -1.2 ps), and extraction in the session that wrote the database
+       dropped the router's patches.
+     - medium
+     - Each session's input is extracted by a session of its own, nets
+       without wires are estimated from their global routes, and the log
+       gives the split.
+     - r12 ECO record, r13
+   * - C5
+     - The hand-off SDC resolved the port references on placement estimates
+       (clk_phy mean 325.1 ps at SS where the SPEF gives 265.6 ps).
+     - low
+     - Resolved on the handed-over SPEF, one read per corner; the chosen
+       registers move by under 3 ps. In shift our session sees the clock at
+       only 2,371 of 14,675 registers, most likely because OpenSTA passes no
+       edge through a clock gate whose SE is held at 1, so the shift
+       reference is not the one sign-off picks (+20.2 ps at SS). Open.
+     - r12 hand-off record
+   * - C6
+     - r11's worst setup path started at the reset controller's phase flop,
+       an SDFHx1 driving about a hundred loads (+20.5 ps at SS).
+     - low
+     - The two phase registers take the dividers' SDFHx4. The path is at +51.0 ps in r13, and the worst setup endpoint (+32.8 ps) now lies in the read path timer.
+     - r12 hold and path record, r13
+   * - C7
+     - The configuration registers are clk_phy sources of clk_d4 paths and
+       were loaded at any clk_phy edge; the bench run register_traffic failed
+       on both netlists (4 of 48 cases), with the DFI valid flops and the
+       data clock gates taking different values at one clk_d4 edge.
+     - high
+     - The word is loaded at odd edges only, as the specification's rule for
+       such sources asks (b2b516a). gatesim passes on both netlists. The
+       mutant that holds the new enable at 1 survives in RTL simulation,
+       where it gives the same results.
+     - register_traffic on RTL and netlists (gatesim), r13

@@ -44,8 +44,8 @@ statement are given in the Shannon-GBX constraints.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures are from run r11, our clock skew report on the routed design in
-func, and will be replaced by those of the release run. Insertion is the
+The figures are from run r13, our clock skew report on the routed design in
+func. Insertion is the
 latest arrival at a register, counted from the ``clk_phy`` pin for the three
 datapath clocks. The mean is taken midway between early and late arrival,
 over every register of the clock.
@@ -62,38 +62,38 @@ over every register of the clock.
      - target insertion (ps)
    * - clk_phy
      - 10,429
-     - 310.9
-     - 265.7
-     - 205.4
-     - 172.0
+     - 327.0
+     - 280.4
+     - 218.5
+     - 182.4
      - 350
    * - clk_d2
      - 1,864
-     - 341.4
-     - 298.9
-     - 219.5
-     - 193.2
+     - 336.8
+     - 293.6
+     - 222.6
+     - 189.9
      - 420
    * - clk_d4
      - 2,112
-     - 360.0
-     - 318.6
-     - 241.2
-     - 209.1
+     - 354.0
+     - 311.2
+     - 236.2
+     - 203.6
      - 420
    * - dfi_clk, at its output buffer
      - 
-     - 351.5
+     - 343.9
      - 
-     - 214.7
+     - 209.0
      - 
      - 
 
-The skew within each domain is at most 42.7 ps at SS and 35.3 ps at FF,
+The skew within each domain is at most 43.3 ps at SS and 34.0 ps at FF,
 against 80 ps. What the chip balances to:
 
-* **PHY.** Its registers on our PHY ports must see clk_phy 265.7 ps after our
-  ``clk_phy`` pin at SS and 172.0 ps after it at FF. Our 631 PHY port
+* **PHY.** Its registers on our PHY ports must see clk_phy 280.4 ps after our
+  ``clk_phy`` pin at SS and 182.4 ps after it at FF (r13). Our 631 PHY port
   registers lie within 17.9 ps of that mean at SS and 13.6 ps at FF
   (sign-off port skew), which our share of the budget already covers.
 * **Controller.** It balances to ``dfi_clk`` as it receives it, and to

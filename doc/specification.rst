@@ -834,6 +834,36 @@ Budgets at SS, in ps:
   Insertion delay does not use any of it, because the budget counts from the
   mean clock arrival at the port registers.
 
+As built, the divided trunks have two buffer stages and the clk_phy trunk
+six, and in shift four buffers on ``scan_clk`` stand in for the dividers.
+Measured on the routed design of run r13, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clk_phy
+     - clk_d2
+     - clk_d4
+   * - insertion delay, func
+     - 327.0
+     - 336.8
+     - 354.0
+   * - mean register arrival, func
+     - 280.4
+     - 293.6
+     - 311.2
+   * - mean register arrival, shift
+     - 293.1
+     - 292.6
+     - 309.4
+
+* The crossing offsets are +13 and +31 ps in func and -1 and +16 ps in
+  shift. clk_d4 ends about 18 ps after clk_d2, since nearly all its
+  registers sit behind clock gates.
+* The widest crossing skew is -60.9 ps (clk_d4 to clk_phy, func), so every
+  crossing stays at least 15 ps inside the 80 ps.
+
 Static IR drop budget
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -100,6 +100,26 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 52,040
      - 9,377
+   * - r12 clock tree attempts and scan chain order on r11's placement,
+       ECO sessions on r11's routed database
+     - clock tree and global route (own reports)
+     - +1.4 (tree stage), -0.4 (global route)
+     - 
+     - +4.1 (tree stage, shift FF)
+     - 0
+     - not routed
+     - 54,930 after the tree stage
+     - 
+   * - r13 release run: new trees, chains by domain, ECO on estimated wires,
+       configuration loaded at odd edges
+     - GDS; SIGNOFF FAIL (gatesim, crossings), then @@R13V@@
+     - +32.8 (signoff)
+     - 0
+     - +4.7 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 51,132
+     - 9,288
 
 Records:
 
@@ -114,3 +134,8 @@ Records:
 * ``r09_signoff.rst``
 * ``r10_clean_run.rst``
 * ``r11_eco_on_wires.rst``
+* ``r12_clock_offsets.rst``
+* ``r12_eco_wires.rst``
+* ``r12_hold_classes.rst``
+* ``r12_handoff_views.rst``
+* ``r13_release.rst``
