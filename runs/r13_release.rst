@@ -59,7 +59,7 @@ Both fixes are in bc59130; ``signoff run --only gatesim,crossings`` on r13's
 build then passed (24 of 24, 8 of 8). ``signoff run --release`` at 17fdd3d
 (the record below, on the same build) gave::
 
-    @@RELEASE_LINE@@
+    SIGNOFF PASS shannon_gbx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------

@@ -112,7 +112,7 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 
    * - r13 release run: new trees, chains by domain, ECO on estimated wires,
        configuration loaded at odd edges
-     - GDS; SIGNOFF FAIL (gatesim, crossings), then @@R13V@@
+     - GDS; SIGNOFF FAIL (gatesim, crossings), then SIGNOFF PASS with --release at 17fdd3d
      - +32.8 (signoff)
      - 0
      - +4.7 (signoff)
