@@ -348,12 +348,23 @@ handoff: final
 # The constraint sessions read the SPEF that the model sessions write.
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/func.sdc > $(HANDOFF_DIR)/model_func.sdc
+	@grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/func.sdc | \
+	  sed 's/\[at_mean_arrival \([a-z_0-9]*\)\]/[list -clock \1]/' > $(HANDOFF_DIR)/model_func.sdc
+	@test $$(grep -c 'list -clock' $(HANDOFF_DIR)/model_func.sdc) -eq $$(grep -c 'at_mean_arrival [a-z]' $(GBX_ROOT)/constraints/func.sdc) || \
+	  { echo "handoff: model_func.sdc kept a reference register"; exit 1; }
 	@cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/
 	@cp $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
+	@rm -f $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/ports_*.tsv
 	@$(call handoff_session,model,slow,func) & $(call handoff_session,model,fast,func) & wait; \
+	  for corner in slow fast; do \
+	    test -s $(HANDOFF_DIR)/ports_$$corner.tsv || { echo "handoff: no port table at $$corner, see $(HANDOFF_DIR)/logs"; exit 1; }; \
+	    python3 $(GBX_ROOT)/flow/handoff_liberty.py --model $(HANDOFF_DIR)/timing_model_$$corner.lib \
+	      --ports $(HANDOFF_DIR)/ports_$$corner.tsv --name $(DESIGN_NAME)_$$corner --out $(HANDOFF_DIR) \
+	      --source "the final database in $(FLOW_DIR), flow at $$(git -C $(GBX_ROOT) rev-parse --short HEAD)" || exit 1; \
+	  done; \
 	  $(call handoff_session,sdc,both,func) && $(call handoff_session,sdc,both,shift) && \
-	  for view in $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_slow.spef \
+	  for view in $(DESIGN_NAME)_slow_max.lib $(DESIGN_NAME)_slow_min.lib $(DESIGN_NAME)_fast_max.lib \
+	      $(DESIGN_NAME)_fast_min.lib $(DESIGN_NAME)_slow.spef \
 	      $(DESIGN_NAME)_fast.spef $(DESIGN_NAME).lef $(DESIGN_NAME)_pg.v $(DESIGN_NAME)_func.sdc \
 	      $(DESIGN_NAME)_shift.sdc pin_order.txt; do \
 	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written, see $(HANDOFF_DIR)/logs"; exit 1; }; \
@@ -373,19 +384,19 @@ pin-order:
 
 # HAND-OFF CHECK
 HANDOFF_CHECK_DIR = $(GBX_ROOT)/build/checks/handoff
-HANDOFF_BAD_MESSAGE = MISS ports: phy0_derr is in the LEF, the netlist, the fast Liberty but not in the slow Liberty
+HANDOFF_BAD_MESSAGE = MISS ports: phy0_derr is in the LEF, the netlist, the slow min Liberty, the fast max Liberty, the fast min Liberty but not in the slow max Liberty
 
 .PHONY: handoff-check handoff-check-bad
 handoff-check:
 	@$(GBX_ROOT)/scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
-# the views with phy0_derr taken out of the slow Liberty
+# the views with phy0_derr taken out of the slow late Liberty
 handoff-check-bad:
 	@rm -rf $(HANDOFF_CHECK_DIR)-bad && mkdir -p $(HANDOFF_CHECK_DIR)-bad/views
 	@for view in $(HANDOFF_DIR)/*; do ln -s $$view $(HANDOFF_CHECK_DIR)-bad/views/; done
-	@rm $(HANDOFF_CHECK_DIR)-bad/views/$(DESIGN_NAME)_slow.lib
+	@rm $(HANDOFF_CHECK_DIR)-bad/views/$(DESIGN_NAME)_slow_max.lib
 	@awk '/^    pin\("phy0_derr"\)/ {skip = 1} !skip {print} skip && /^    }$$/ {skip = 0}' \
-	  $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib > $(HANDOFF_CHECK_DIR)-bad/views/$(DESIGN_NAME)_slow.lib
+	  $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_max.lib > $(HANDOFF_CHECK_DIR)-bad/views/$(DESIGN_NAME)_slow_max.lib
 	@$(call expect_failure,handoff-check,$(HANDOFF_BAD_MESSAGE),$(GBX_ROOT)/scripts/handoff_check.sh \
 	  $(HANDOFF_CHECK_DIR)-bad/views $(HANDOFF_CHECK_DIR)-bad)
 

@@ -9,7 +9,10 @@ if {$view eq "model"} {
   # One corner per session: with several loaded, the fast view takes the
   # slow corner's clock-to-output. The model is written from the functional
   # SDC without its driving cells, so that the integrator's own drivers
-  # apply at the boundary.
+  # apply at the boundary, and with the port budgets counted from each
+  # clock at its port. Only its pins and their capacitances go into the
+  # views: flow/handoff_model.tcl measures the arcs and
+  # flow/handoff_liberty.py writes the late and early Liberty.
   set corner $::env(HANDOFF_CORNER)
   foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
     read_liberty $library
@@ -19,8 +22,12 @@ if {$view eq "model"} {
   source $::env(GBX_ROOT)/flow/extract_wires.tcl
   extract_wires $handoff/${design}_$corner.spef
   read_sdc $handoff/model_func.sdc
-  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+  # The functional SDC propagates its clocks where it measures the mean
+  # arrival, which this copy does not.
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/timing_model_$corner.lib
   puts "handoff: model $corner written"
+  source $::env(GBX_ROOT)/flow/handoff_model.tcl
   exit
 }
 
@@ -42,6 +49,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $handoff/${design}_$corner.spef
 }
 read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
+puts "handoff: $mode reference registers: [lsort [array names ::clock_arrival::chosen]]"
 write_sdc -no_timestamp $handoff/${design}_$mode.sdc
 puts "handoff: $mode constraints written"
 if {$mode ne "func"} {

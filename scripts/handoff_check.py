@@ -85,7 +85,8 @@ def check_views(options):
 
     views_by_name = {"the LEF": lef_signals, "the netlist": signals}
     for corner in ("slow", "fast"):
-        views_by_name[f"the {corner} Liberty"] = liberty_pins(views / f"{DESIGN}_{corner}.lib")
+        for side in ("max", "min"):
+            views_by_name[f"the {corner} {side} Liberty"] = liberty_pins(views / f"{DESIGN}_{corner}_{side}.lib")
     every = set().union(*views_by_name.values())
     for name in sorted(every):
         holders = [view for view, names in views_by_name.items() if name in names]
@@ -158,6 +159,10 @@ def group(port):
     return name
 
 
+def row_name(port):
+    return group(port).split()[0].lower()
+
+
 def check_timing(options):
     tolerance = options.tolerance
     for corner in ("slow", "fast"):
@@ -181,6 +186,9 @@ def check_timing(options):
                     row["top"][index] = top_value if row["top"][index] is None else min(row["top"][index], top_value)
                 if flat_value is not None and top_value is None:
                     unmodelled = True
+                    if row_name(port) == "scan":
+                        row["scan"] = row.get("scan", 0) + 1
+                        unmodelled = False
                 elif flat_value is None and top_value is not None:
                     miss(f"timing {corner}: {port} is timed through the Liberty but not in the flat design")
                 elif flat_value is not None:
@@ -199,6 +207,9 @@ def check_timing(options):
             if row["over"]:
                 miss(f"timing {corner}: {row['over']} {name} {direction} ports differ by more than {tolerance} ps "
                      f"(up to {row['worst']:.1f} ps)")
+            if row.get("scan"):
+                print(f"CHECK   {name:10s} {direction:6s} not compared: {row['scan']} arcs timed flat are left out of "
+                      f"the functional Liberty by design (scan ports, handed over as netlist, SPEF and shift SDC)")
             if row["unmodelled"]:
                 miss(f"timing {corner}: {row['unmodelled']} {name} {direction} ports are timed flat but have "
                      f"no timing arc in the Liberty")

@@ -10,7 +10,7 @@ mkdir -p $out
 rm -f $out/*.tsv $out/arrivals_*.txt $out/*.log
 status=0
 
-for view in 6_final.gds 6_final.v ${DESIGN_NAME}_pg.v ${DESIGN_NAME}.lef ${DESIGN_NAME}_slow.lib ${DESIGN_NAME}_fast.lib \
+for view in 6_final.gds 6_final.v ${DESIGN_NAME}_pg.v ${DESIGN_NAME}.lef ${DESIGN_NAME}_slow_max.lib ${DESIGN_NAME}_slow_min.lib ${DESIGN_NAME}_fast_max.lib ${DESIGN_NAME}_fast_min.lib \
     ${DESIGN_NAME}_slow.spef ${DESIGN_NAME}_fast.spef ${DESIGN_NAME}_func.sdc ${DESIGN_NAME}_shift.sdc pin_order.txt; do
   if [ ! -s $views/$view ]; then
     echo "MISS views: $view is missing or empty in $views"

@@ -61,14 +61,15 @@ if {$session eq "top"} {
   # ABSTRACT IN A WRAPPER
   read_lef $::env(TECH_LEF_FILE)
   read_lef $views/$design.lef
-  read_liberty $views/${design}_$corner.lib
+  read_liberty -max $views/${design}_${corner}_max.lib
+  read_liberty -min $views/${design}_${corner}_min.lib
   read_verilog $out/handoff_top.v
   link_design handoff_top
   set master [[[ord::get_db_block] findInst u_gbx] getMaster]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  puts [format "CHECK abstract %s: %s from the LEF, %.3f x %.3f um, %d pins; Liberty %s" $corner [$master getName] \
+  puts [format "CHECK abstract %s: %s from the LEF, %.3f x %.3f um, %d pins; Liberty cells %s" $corner [$master getName] \
     [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}] \
-    [llength [$master getMTerms]] [get_name [get_lib_cells */$design]]]
+    [llength [$master getMTerms]] [join [lmap cell [get_lib_cells */$design] {get_full_name $cell}] ", "]]
   read_constraints $::env(GBX_ROOT)/tests/cases/handoff_top.sdc
   port_slacks $out/top_$corner.tsv
   puts "CHECK abstract $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\

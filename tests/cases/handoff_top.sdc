@@ -43,12 +43,14 @@ set_load 10 [all_outputs]
 set_load 4 [get_ports -filter "direction == output" {phy0_* phy1_*}]
 
 # DERATES
-# As the block's own, on the block's delay arcs too. Its setup and hold
-# arcs are checks and take none.
+# As the block's own. The block's views were measured with them, so its
+# arcs take none again.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 1.0 [get_cells u_gbx]
+set_timing_derate -late -cell_delay 1.0 [get_cells u_gbx]
 
 # PHY INTERFACE AND SCAN PORTS
 set phy_inputs [get_ports {phy0_rd_* phy0_derr phy1_rd_* phy1_derr scan_in*}]
