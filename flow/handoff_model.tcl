@@ -16,7 +16,7 @@
 #   output  late delay = period - setup slack, early delay = hold slack
 #   dfi_clk late and early arrival of its rise and fall, from clk_phy
 #
-# Each is measured at five output loads and five input transitions, the
+# Each is measured at three output loads and three input transitions, the
 # same transition at every input, clocks included.
 #
 # rst_phy_n has no clock: it keeps its 2 ns bound, and its setup constraint
@@ -28,8 +28,8 @@
 # is handed over as the netlist, the SPEF and the shift SDC.
 
 set model_table $::env(HANDOFF_DIR)/ports_$::env(HANDOFF_CORNER).tsv
-set model_loads {2 4 10 20 40}
-set model_slews {5 10 20 40 80}
+set model_loads {2 10 40}
+set model_slews {5 20 80}
 
 proc model_stop {message} {
   puts "ERROR: handoff model: $message"
@@ -93,35 +93,26 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] 
 }
 
 source /opt/signoff/sdc.tcl
-set table [open $model_table w]
-puts $table "# kind\tport\tdirection\tclock\tslew_ps\tload_fF\tperiod_ps\tsetup_slack\thold_slack\tslew_max\tslew_min"
-foreach slew $model_slews {
- # every input, clocks too, at one transition
- set_input_transition $slew [all_inputs]
- foreach load $model_loads {
+# A point: the data outputs at one load and dfi_clk at its own. OpenSTA
+# keeps a generated clock's source latency from the first timing update
+# (seen on a two-cell test: 300 ps at a load where the arc gives 310), so
+# every delay is computed again at each point.
+proc model_point {slew load dfi_clk_load} {
   set_load $load [all_outputs]
-  foreach entry $model_ports {
-    lassign $entry port name direction clock
-    set period [expr {$clock eq "reset" ? 2000 : [get_property [get_clocks $clock] period]}]
-    set row [list port $name $direction $clock $slew $load $period [model_slack $port max] \
-      [expr {$clock eq "reset" ? "none" : [model_slack $port min]}]]
-    if {$direction eq "output"} {
-      lappend row [format %.3f [get_property $port slew_max]] [format %.3f [get_property $port slew_min]]
-    } else {
-      lappend row - -
-    }
-    puts $table [join $row \t]
-  }
-  # dfi_clk as it leaves the block, counted from the clk_phy edge at its port
+  set_load $dfi_clk_load [get_ports dfi_clk]
+  sta::delays_invalid
+  puts "handoff: model point $slew ps, $load fF, dfi_clk $dfi_clk_load fF at [clock format [clock seconds] -format %T]"
+}
+
+# dfi_clk as it leaves the block, counted from the clk_phy edge at its port
+proc model_clock_row {table slew load} {
   set vertex [lindex [[sta::get_port_pin [get_ports dfi_clk]] vertices] 0]
   set row [list clock dfi_clk output clk_phy $slew $load [get_property [get_clocks clk_phy] period]]
+  sta::worst_slack_cmd max
   foreach side {max min} {
-    set found [::clock_arrival::edges $vertex rise $side]
     foreach edge {rise fall} {
+      set found [::clock_arrival::edges $vertex $edge $side]
       set key [list dfi_clk default $edge]
-      if {![dict exists $found $key]} {
-        set found [::clock_arrival::edges $vertex fall $side]
-      }
       if {![dict exists $found $key]} {
         model_stop "no $side $edge arrival of dfi_clk at its port"
       }
@@ -129,7 +120,43 @@ foreach slew $model_slews {
     }
   }
   puts $table [join $row \t]
- }
+}
+
+# The DFI ports count from dfi_clk, whose arrival at its port follows its
+# own load while the registers inside do not. A Liberty constraint cannot
+# follow another pin's load, so the ports are measured with dfi_clk at the
+# 10 fF of constraints/func.sdc, and dfi_clk's arc alone over its load.
+set model_dfi_clk_load 10
+if {$model_dfi_clk_load ni $model_loads} {
+  model_stop "the dfi_clk load $model_dfi_clk_load fF is not one of the loads $model_loads"
+}
+set table [open $model_table w]
+puts $table "# kind\tport\tdirection\tclock\tslew_ps\tload_fF\tperiod_ps\tsetup_slack\thold_slack\tslew_max\tslew_min"
+foreach slew $model_slews {
+  # every input, clocks too, at one transition
+  set_input_transition $slew [all_inputs]
+  foreach load $model_loads {
+    model_point $slew $load $model_dfi_clk_load
+    foreach entry $model_ports {
+      lassign $entry port name direction clock
+      set period [expr {$clock eq "reset" ? 2000 : [get_property [get_clocks $clock] period]}]
+      set row [list port $name $direction $clock $slew $load $period [model_slack $port max] \
+        [expr {$clock eq "reset" ? "none" : [model_slack $port min]}]]
+      if {$direction eq "output"} {
+        lappend row [format %.3f [get_property $port slew_max]] [format %.3f [get_property $port slew_min]]
+      } else {
+        lappend row - -
+      }
+      puts $table [join $row \t]
+    }
+  }
+  model_clock_row $table $slew $model_dfi_clk_load
+  foreach load $model_loads {
+    if {$load != $model_dfi_clk_load} {
+      model_point $slew $load $load
+      model_clock_row $table $slew $load
+    }
+  }
 }
 close $table
 puts "handoff: ports of [llength $model_ports] characterized at input transitions $model_slews ps and loads $model_loads fF into $model_table"
