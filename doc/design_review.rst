@@ -155,18 +155,18 @@ Shannon-GBX specification, section Verification.
        the stand-ins that replace it in shift.
      - high
      - A fourth buffer at each clk_phy tap, a fourth stand-in on scan_clk
-       and larger cells behind the dividers. Worst crossing in r13, on extracted wires: -60.9 ps (clk_d4 to clk_phy, func, SS), 19.1 ps inside 80 ps; clk_phy insertion 327.0 ps (func) and 340.3 ps (shift).
-     - r12 (tree attempts), r13, skew script at SS and FF in both modes
+       and larger cells behind the dividers. Worst crossing in r14, the clean run, on extracted wires: -61.8 ps (clk_d4 to clk_phy, func, SS), 18.2 ps inside 80 ps (r13: -60.9 ps); clk_phy insertion 327.6 ps (func) and 341.3 ps (shift).
+     - r12 (tree attempts), r13, r14, skew script at SS and FF in both modes
    * - C2
      - 5,453 hold cells in r11, 1,687 of them on scan links between domain
        trees, which the SI pin's unconditional hold check times in func with
        the func offsets.
      - medium
      - Chains ordered by domain within each slice (at most three hops, each
-       from the later tree to the earlier one in func). r13 has no hold cell on a link between trees (1,687 in r11) and 4,474 hold cells in all (5,453). The 1,820
+       from the later tree to the earlier one in func). r13 and r14 have no hold cell on a link between trees (1,687 in r11); hold cells in all: 5,453 (r11), 4,474 (r13), 4,593 (r14). The 1,820
        cells on DFI inputs (mostly needed in shift only) and the aclk
        tree's lead on scan_clk were left as they are.
-     - r12 (classes of r11), r13 (classes of the release run)
+     - r12 (classes of r11), r13, r14 (classes of the release runs)
    * - C3
      - The incremental detailed route after a repair stopped with DRT-1231
        (a pin of a kept net without an access point) in r11's fix stage and
@@ -175,8 +175,10 @@ Shannon-GBX specification, section Verification.
      - Not found at its source: no cell near the pins moved, and routing the
        scan-enable nets again did not help. The ECO stage routes every wire
        again from the guides; the fix stage falls back to that and logs
-       ``ROUTE RETRY``. r13's fix stage routed at the first attempt.
-     - r12 ECO record, r13
+       ``ROUTE RETRY``. r13's fix stage routed at the first attempt; r14's
+       stopped once on an SE pin and the guard routed every net again (31
+       minutes), after which hold read 3.1 ps, under the 5 ps repair margin.
+     - r12 ECO record, r13, r14
    * - C4
      - ECO sessions after the first timed the nets that an earlier session
        had changed as ideal wires (shift FF read -44.0 ps where the wires
@@ -186,7 +188,7 @@ Shannon-GBX specification, section Verification.
      - Each session's input is extracted by a session of its own, nets
        without wires are estimated from their global routes, and the log
        gives the split.
-     - r12 ECO record, r13
+     - r12 ECO record, r13, r14
    * - C5
      - The hand-off SDC resolved the port references on placement estimates
        (clk_phy mean 325.1 ps at SS where the SPEF gives 265.6 ps).
@@ -195,14 +197,17 @@ Shannon-GBX specification, section Verification.
        registers move by under 3 ps. In shift our session sees the clock at
        only 2,371 of 14,675 registers, most likely because OpenSTA passes no
        edge through a clock gate whose SE is held at 1, so the shift
-       reference is not the one sign-off picks (+20.2 ps at SS). Open.
-     - r12 hand-off record
+       reference is not the one sign-off picks (+20.2 ps at SS). With
+       scan_en left free the reference falls behind a gate and a session
+       that holds scan_en at 1 then times no shift port, so the ungated
+       reference stays. Open.
+     - r12 hand-off record, r14 hand-off Liberty record
    * - C6
      - r11's worst setup path started at the reset controller's phase flop,
        an SDFHx1 driving about a hundred loads (+20.5 ps at SS).
      - low
-     - The two phase registers take the dividers' SDFHx4. The path is at +51.0 ps in r13, and the worst setup endpoint (+32.8 ps) now lies in the read path timer.
-     - r12 hold and path record, r13
+     - The two phase registers take the dividers' SDFHx4. The path is at +51.0 ps in r13, and the worst setup endpoint (+32.8 ps in r13, +31.9 ps in r14) now lies in the read path timer.
+     - r12 hold and path record, r13, r14
    * - C7
      - The configuration registers are clk_phy sources of clk_d4 paths and
        were loaded at any clk_phy edge; the bench run register_traffic failed
@@ -214,3 +219,15 @@ Shannon-GBX specification, section Verification.
        mutant that holds the new enable at 1 survives in RTL simulation,
        where it gives the same results.
      - register_traffic on RTL and netlists (gatesim), r13
+   * - C8
+     - The hand-off check failed in r13 on the Liberty views from
+       ``write_timing_model``: one (late) delay per arc, so hold at the
+       outputs read up to 130.4 ps optimistic, no arcs for the 2,112 DFI
+       ports, and up to 150.3 ps off flat timing at ``rst_phy_n``.
+     - medium
+     - Views measured at the ports of the routed design on its SPEF, late
+       and early per corner, over input transition and load, with DFI arcs
+       on the ``dfi_clk`` output. In r14 every port group is within 2.4 ps
+       of flat timing (tolerance 5 ps). Scan ports have no arcs, and the DFI
+       arcs hold for 10 fF on ``dfi_clk``.
+     - r14 hand-off Liberty record, hand-off check in r14

@@ -44,7 +44,7 @@ statement are given in the Shannon-GBX constraints.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures are from run r13, our clock skew report on the routed design in
+The figures are from run r14, our clock skew report on the routed design in
 func. Insertion is the
 latest arrival at a register, counted from the ``clk_phy`` pin for the three
 datapath clocks. The mean is taken midway between early and late arrival,
@@ -62,51 +62,53 @@ over every register of the clock.
      - target insertion (ps)
    * - clk_phy
      - 10,429
-     - 327.0
+     - 327.6
      - 280.4
-     - 218.5
-     - 182.4
+     - 216.8
+     - 182.6
      - 350
    * - clk_d2
      - 1,864
-     - 336.8
-     - 293.6
-     - 222.6
-     - 189.9
+     - 338.2
+     - 293.7
+     - 223.7
+     - 190.1
      - 420
    * - clk_d4
      - 2,112
-     - 354.0
-     - 311.2
-     - 236.2
-     - 203.6
+     - 355.2
+     - 311.8
+     - 237.0
+     - 203.8
      - 420
    * - dfi_clk, at its output buffer
      - 
-     - 343.9
+     - 344.6
      - 
-     - 209.0
+     - 209.3
      - 
      - 
 
-The skew within each domain is at most 43.3 ps at SS and 34.0 ps at FF,
-against 80 ps. What the chip balances to:
+The skew within each domain is at most 43.8 ps at SS and 34.7 ps at FF
+(clk_d4, r14), against 80 ps. What the chip balances to:
 
 * **PHY.** Its registers on our PHY ports must see clk_phy 280.4 ps after our
-  ``clk_phy`` pin at SS and 182.4 ps after it at FF (r13). Our 631 PHY port
-  registers lie within 17.9 ps of that mean at SS and 13.6 ps at FF
-  (sign-off port skew), which our share of the budget already covers.
+  ``clk_phy`` pin at SS and 182.6 ps after it at FF (r14). In r13 our 631 PHY
+  port registers lay within 17.9 ps of that mean at SS and 13.6 ps at FF
+  (sign-off port skew), which our share of the budget covers; this spread
+  was not read again for r14.
 * **Controller.** It balances to ``dfi_clk`` as it receives it, and to
   nothing inside our block. If the controller's logic behind its DFI
   registers runs on another clock from the same PLL, the crossing between
-  the two is the controller's. dfi_clk leaves its output buffer 351.5 ps
-  after clk_phy at our pin at SS and 214.7 ps after it at FF, and sign-off
-  reads 352.7 ps and 215.8 ps at the ``dfi_clk`` pin itself.
-* **AXI4-Lite master.** The mean aclk arrival at our registers is 145.2 ps
-  after the ``aclk`` pin at SS and 86.0 ps at FF (r11 sign-off report, since
+  the two is the controller's. With 10 fF on the pin and a 5 ps edge at
+  ``clk_phy``, the Liberty views of r14 give the rise of ``dfi_clk`` at its
+  pin 359.8 ps (late) and 312.2 ps (early) after clk_phy at our pin at SS,
+  and 220.2 ps and 191.9 ps at FF.
+* **AXI4-Lite master.** The mean aclk arrival at our registers is 139.8 ps
+  after the ``aclk`` pin at SS and 83.5 ps at FF (r14 sign-off report, since
   the skew report does not cover aclk).
 * **Tester.** In shift every port counts from the mean scan_clk arrival,
-  275.9 ps at SS and 182.9 ps at FF (r11 sign-off report).
+  293.0 ps at SS and 195.1 ps at FF (r14 sign-off report).
 
 
 Pin order
@@ -226,10 +228,22 @@ installed tools.
      - the abstract: outline, signal pins on M5 and M7, supply pins on the M7
        straps, obstructions on M1 to M7
    * - Liberty
-     - the block's timing model at SS and FF from the routed design on its
-       extracted parasitics, with the clock insertion delays; each corner is
-       written in a session of its own, from the functional SDC without
-       driving cells
+     - two views a corner, ``shannon_gbx_slow_max.lib`` and
+       ``shannon_gbx_slow_min.lib`` at SS, ``shannon_gbx_fast_max.lib`` and
+       ``shannon_gbx_fast_min.lib`` at FF, for ``read_liberty -max`` and
+       ``-min``:
+       late and early clock-to-output delays, the same setup and hold
+       constraints. They are measured at the ports of the routed design on
+       its SPEF, one corner a session, in functional mode, at three input
+       transitions and three loads, with the derates inside (time the cell
+       with a derate of 1.0). PHY ports count from ``clk_phy``, AXI4-Lite
+       ports from ``aclk``, DFI ports from the ``dfi_clk`` output, which has
+       an arc from ``clk_phy``; ``rst_phy_n`` has a setup arc from its 2 ns
+       bound and no hold. Scan ports have no arcs. The DFI arcs hold for
+       10 fF on ``dfi_clk``. The chip's SDC defines ``dfi_clk`` on the
+       instance's pin, as ``create_generated_clock -source`` the chip's
+       ``clk_phy`` port ``-divide_by 4``, and propagates it; the block's
+       clock tree is inside the arcs
    * - netlist
      - the final Verilog netlist with scan, after any ECO
    * - SPEF
@@ -245,19 +259,25 @@ specification names: the clock skew report at the crossings at SS and FF, and
 the divider phase simulation over many resets.
 
 The source constraints read the sign-off command's SDC helper for their port
-delays, so a chip flow without that helper takes the resolved copies. The
-copies of r11 were written in a session at SS with placement parasitics, so
-each port delay refers to the register nearest the mean arrival at SS. At FF
-that register can be off the mean by as much as the domain's skew (31.2 ps on
-clk_phy in r11). We have not measured the offset.
+delays, so a chip flow without that helper takes the resolved copies. Those
+of r14 were written in one session with both corners loaded and the
+handed-over SPEF read for each, so each port delay refers to the register
+nearest the mean arrival at SS and at FF together. In r12, against the
+registers that sign-off picks one corner at a time, the functional
+references were within 0.1 ps at each corner. In shift our sessions hold
+``scan_en`` at 1, where OpenSTA passes no rising edge through a clock gate,
+so the reference is chosen among the ungated registers, about 20 ps from
+sign-off's at SS (r12; a reference behind a gate was tried in r14 and left
+the shift ports untimed in such a session, see ``runs/r14_handoff_liberty.rst``).
 
 **Macro views.** ``fakeram_256x64`` has a typical-only Liberty view (0.70 V,
 25 C). We use it at SS and FF with a 10% derate on its delays. Its setup and
 hold requirements are used as given. Every figure that rests on it is an
 estimate:
 
-* the paths at the macro pins, with +147.0 ps of setup at SS and +5.0 ps of
-  hold at FF in r11, the latter the worst hold in func
+* the paths at the macro pins, with +199.1 ps of setup at SS and +3.6 ps of
+  hold at FF in r14 (worst path into the macros; out of them +635.7 ps and
+  +180.5 ps), the hold figure 0.5 ps from the block's worst hold in func
 * the one-cycle buffer read of the replay loop
 * the macros' power, and so the block's power and the IR drop
 
@@ -272,7 +292,7 @@ Power
   pitch of 10.8 um, running north to south across the block from
   y = 64.539 um to y = 2.151 um. The VSS straps start at x = 3.888 um and
   the VDD straps at x = 4.832 um. They are the block's only supply pins.
-* **Feeding.** The IR analysis of r11 feeds each net over the whole of its
+* **Feeding.** The IR analysis of r14 feeds each net over the whole of its
   37 straps as ideal sources. The chip's grid must therefore join every strap,
   and its own drop down to the straps and along them falls in the chip's
   share. The specification plans the analysis at the points where the chip's
@@ -282,10 +302,10 @@ Power
   drops add. Our 3% per rail covers our grid from the M7 supply pins down to
   the cells and macros. The chip's grid, from its supply down to our M7 pins,
   must fit in the chip's own share.
-* **IR drop in r11.** Static, at the typical supply of 0.70 V, the worst drop
-  is 5.55 mV (0.79%) on VSS at ``clk_phy_trunk_1`` (299.5, 10.8 um) and
-  3.67 mV (0.52%) on VDD at ``u_pc1.u_replay_buffer.u_lane2.u_ram_clock``
-  (331.5, 54.8 um), against 3% (21 mV).
+* **IR drop in r14.** Static, at the typical supply of 0.70 V, the worst drop
+  is 4.55 mV (0.65%) on VSS at ``clk_phy_trunk_1`` (299.2, 10.8 um) and
+  3.43 mV (0.49%) on VDD at a filler cell at (221.7, 32.7 um), against 3%
+  (21 mV).
 * **Macro power in the analysis.** The specification takes each active macro
   at 1.5 mW. Sign-off adds that 1.5 mW to each macro's own power on the
   workload from its typical view, 2.84 mW, so each macro draws 4.34 mW in the
@@ -293,7 +313,7 @@ Power
   so the drop at 1.5 mW a macro alone can only be lower. It has not been run
   on its own.
 
-Power on the bench workload in r11 (sustained traffic on both pseudo-channels
+Power on the bench workload in r14 (sustained traffic on both pseudo-channels
 in both directions, 6.9 us of it), at the typical corner (0.70 V, 25 C):
 
 .. list-table::
@@ -327,8 +347,8 @@ Not run
 * The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0), which is
   in neither mode.
 * Chip-level timing with our Liberty views and SPEF, together with the PHY
-  and the controller.
-* The offset of the reference registers in r11's resolved constraints from
-  the mean arrival at FF.
-* The current flow in one piece from a clean checkout. The hand-off views
-  are r11's, whose stages ran at two commits.
+  and the controller; our hand-off check times the views only in a wrapper
+  against the block's own port budgets.
+* The spread of the PHY port registers about the clk_phy mean in r14 (the
+  figure above is r13's).
+* The hand-off shift SDC with sign-off's own reference register (see above).

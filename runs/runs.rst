@@ -120,6 +120,16 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 51,132
      - 9,288
+   * - r14 release run: one clean make signoff of 3c45277, hand-off Liberty
+       measured at the ports
+     - GDS, hand-off views; SIGNOFF PASS, own checks 17 of 17
+     - +31.9 (signoff)
+     - 0
+     - +3.1 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 51,251
+     - 9,300
 
 Records:
 
@@ -139,3 +149,5 @@ Records:
 * ``r12_hold_classes.rst``
 * ``r12_handoff_views.rst``
 * ``r13_release.rst``
+* ``r14_handoff_liberty.rst``
+* ``r14_release.rst``

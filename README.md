@@ -4,37 +4,47 @@ Shannon-GBX is the HBM3 PHY-side data gearbox of one 64-DQ channel: two
 pseudo-channels at 4.0 Gb/s per pin, DFI 5.1 in 1:4 ratio on the controller
 side, SEC-DED (72,64) check bits on the ECC pins, data-bus parity for every UI,
 and a 256-burst replay buffer that reissues a write the device reports on DERR.
-It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 52,040
+It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 51,251
 cells after routing and eight `fakeram_256x64` macros. The RTL is SystemVerilog, synthesis
 runs through OpenROAD-flow-scripts, and our own Tcl stages do the rest.
 
-![routed layout, run r13](runs/r13_final.png)
+![routed layout, run r14](runs/r14_final.png)
 
-The picture is the routed design of run r13: the eight replay buffer macros
+The picture is the routed design of run r14: the eight replay buffer macros
 in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
 pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
-**Status: signed off by the command, not released.** On run r13's routed
-design, `signoff run --release` at commit 17fdd3d gave `SIGNOFF PASS` (29
-checks passed, the rest not applicable). Setup at SS has 32.8 ps to spare
-and hold 4.7 ps (FF, both modes); paths that touch the macros rest on their
-typical-only view, so those margins are estimates. Every clock crossing is
-at least 19.1 ps inside 80 ps at SS and FF in both modes. Release 1.0 is not
-declared: r13 did not run in one piece at one commit (below), its
-`make signoff` at 4d6d059 ended with `SIGNOFF FAIL` on gatesim and crossings
-(a bench monitor and a crossing entry, both fixed in bc59130), and of our
-own checks the hand-off check fails, since the Liberty timing model has no
-arcs for the DFI ports and differs from flat timing at the other ports by
-more than its 5 ps tolerance (`signoff/pending`). 16 of our 17 own checks
-pass.
+**Status: release 1.0 is commit a3d0b6f.** Its flow and RTL are those of
+3c45277, of which run r14 is one clean `make signoff` in a fresh clone, with
+an empty `build/` and an empty HOME, on 8 threads (`NUM_CORES` 8): every
+stage from synthesis to the hand-off views in one piece, 10,205 s (2 h 50
+min), ending with `SIGNOFF PASS` (28 passed, 6 not applicable) and 17 of 17
+own checks passing. a3d0b6f adds only `runs/signoff.csv`, which that run's
+`--record` wrote; `signoff run signoff/shannon_gbx.toml --release` at
+a3d0b6f on r14's build gave `SIGNOFF PASS` (29 passed, the lock and the
+record included, 1,291 s). `signoff/pending` is empty. Later
+commits change documents and records only. Setup at SS has 31.9 ps to spare
+and hold 3.1 ps (FF, both modes); paths that touch the macros rest on their
+typical-only view, so those margins are estimates. Every clock crossing is at
+least 18.2 ps inside 80 ps at SS and FF in both modes. The record is
+`runs/r14_release.rst`; the hand-off Liberty that made the hand-off check
+pass is in `runs/r14_handoff_liberty.rst`.
 
-**The run.** r13 did not run in one piece: synthesis to detailed routing ran
-at d6c8203 (2 h 36 min from the start, on 8 threads), the ECO stage at
-0852a2c after its incremental route had stopped twice with DRT-1231, and the
-fix stage onward at 4d6d059 after the fix session had stopped on RSZ-0074.
-Each resume reused the earlier stages, whose inputs had not changed. The
-record is `runs/r13_release.rst`.
+**The run.** The fix stage's incremental detailed route stopped once with
+DRT-1231 (no access point on `u_pc0.u_read_path.u_fifo.entry_q[3037]_reg/SE`)
+and the stage's guard routed every net again, as its log says (`ROUTE
+RETRY`); the cause of DRT-1231 is still not known. After that reroute hold
+reads 3.1 ps, under the flow's 5 ps repair margin, though no path fails.
+
+**Open.** Two mutants survive the bench, each analysed as reachable only
+outside the interface's rules or equal in RTL simulation
+(`rtl/shannon_gbx.sv:264`, design review row C7; `rtl/gbx_event_counters.sv:45`,
+record r04). The hand-off Liberty gives the scan ports no arcs and holds its DFI
+arcs for 10 fF on `dfi_clk`; the hand-off shift SDC refers its ports to an
+ungated register about 20 ps from the one sign-off picks. The constraints
+document still quotes r11's figures. The macros have a typical-only view,
+so every figure at their pins is an estimate.
 
 **RTL:** frozen at 3648e80 until b2b516a, which loads the configuration word
 at odd clk_phy edges only, for a bench run that failed on the netlists. The
@@ -43,46 +53,54 @@ core of 395.82 x 62.37 um (24,687 um2).
 
 ## Targets and results
 
-Figures are from run r13 on the routed design unless a row says otherwise;
+Figures are from run r14 on the routed design unless a row says otherwise;
 paths and power that touch the macros rest on their typical-only view and
 are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r13 |
-| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r13 |
-| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r13 |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30 of 30, control 19 of 20 | signoff, r13 |
-| cells | about 50,000 | 44,914 synthesized, 51,132 routed (4,474 hold cells) | r13 |
+| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r14 |
+| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r14 |
+| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r14 |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 29 of 30, control 19 of 20 | signoff, r14 |
+| cells | about 50,000 | 44,914 synthesized, 51,251 routed (4,593 hold cells) | r14 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
-| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.8% routed | r13 |
-| setup at SS, 5% OCV, extracted | no violation | +32.8 ps (func), +1611.0 ps (shift) | signoff, r13 |
-| hold at SS and FF, extracted | no violation | +4.7 ps worst (FF, func and shift) | signoff, r13 |
-| slew | Liberty limits | none over | signoff, r13 |
-| SLVT share | at most 28% | 2.32% | `make slvt-share`, r13 |
-| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; every chain flushed on the final netlist | `make check-floorplan`, `make scan-flush`, r13 |
-| clock skew per domain | 80 ps | at most 43.3 ps (clk_d4, SS) | `make clock-skew`, r13 |
-| clock skew at the crossings, SS and FF, both modes | 80 ps | -60.9 to +32.7 ps; closest clk_d4 to clk_phy at SS, 19.1 ps inside | `make clock-skew`, r13 |
-| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | clk_phy 327.0 (func), 340.3 (shift); clk_d2 336.8, clk_d4 354.0 | `make clock-skew`, r13 |
-| static IR drop | 3% per rail | 0.65% (4.5 mV), fed at the M7 pins | signoff, r13 |
-| power, bench workload | | 54.9 mW | signoff, r13 |
-| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r13 |
-| divider phase after every reset | same phase, no short pulse | RTL: 485 of 485 restarts aligned; final netlist: 242 of 242; dfi_clk pulses at least 2.0 ns | `make divider-phase`, `make divider-phase-netlist`, r13 |
+| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.9% routed | r14 |
+| setup at SS, 5% OCV, extracted | no violation | +31.9 ps (func), +1610.0 ps (shift) | signoff, r14 |
+| hold at SS and FF, extracted | no violation | +3.1 ps worst (FF, func and shift) | signoff, r14 |
+| slew | Liberty limits | none over | signoff, r14 |
+| SLVT share | at most 28% | 2.31% | `make slvt-share`, r14 |
+| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; every chain flushed on the final netlist | `make check-floorplan`, `make scan-flush`, r14 |
+| clock skew per domain | 80 ps | at most 43.8 ps (clk_d4, SS) | `make clock-skew`, r14 |
+| clock skew at the crossings, SS and FF, both modes | 80 ps | -61.8 to +34.2 ps; closest clk_d4 to clk_phy at SS, 18.2 ps inside | `make clock-skew`, r14 |
+| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | clk_phy 327.6 (func), 341.3 (shift); clk_d2 338.2, clk_d4 355.2 | `make clock-skew`, r14 |
+| static IR drop | 3% per rail | 0.65% (4.6 mV), fed at the M7 pins | signoff, r14 |
+| power, bench workload | | 54.9 mW | signoff, r14 |
+| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r14 |
+| divider phase after every reset | same phase, no short pulse | RTL: 485 of 485 restarts aligned; final netlist: 242 of 242; dfi_clk pulses at least 2.0 ns | `make divider-phase`, `make divider-phase-netlist`, r14 |
 | control outputs after reset, four-state | none unknown | 16 of 16 known | `make xcheck` |
 
 ## Hand-off
 
 `make handoff` writes into `build/handoff/`: the GDS, the LEF abstract,
-Liberty and SPEF at SS and FF, the final netlist and one with supply pins,
+Liberty views at SS and FF (late and early, `shannon_gbx_slow_max.lib`,
+`_slow_min.lib`, `_fast_max.lib`, `_fast_min.lib`, for `read_liberty -max`
+and `-min`), SPEF at SS and FF, the final netlist and one with supply pins,
 the SDC of each mode resolved on the extracted SPEF, and the pin order of
 both long edges (committed as `doc/handoff/pin_order.txt` by `make
-pin-order`). `make handoff-check` reads each view once as an integrator
-would (record `runs/r12_handoff_views.rst`). The two hand-off results are
-`doc/crossing_skew.rst` (`make crossing-skew-doc`) and
-`doc/divider_phase.rst` (`make divider-phase-doc`), both generated from
-run r13. The constraints and their reasons are in the Shannon-GBX
-constraints document, and the integration notes give what the chip must
-balance to.
+pin-order`). The Liberty views are measured at the ports of the routed
+design (`flow/handoff_model.tcl`, `flow/handoff_liberty.py`); they carry
+DFI arcs on the `dfi_clk` output, hold for 10 fF on `dfi_clk`, and give the
+scan ports no arcs. `make handoff-check` reads each view once as an
+integrator would and times a wrapper through the LEF and Liberty against the
+same port budgets: in r14 every port group is within 2.4 ps of flat timing
+on the SPEF at SS and FF, tolerance 5 ps (records `runs/r12_handoff_views.rst`,
+`runs/r14_handoff_liberty.rst`). The two hand-off results are
+`doc/crossing_skew.rst` (`make crossing-skew-doc RUN=r14 COMMIT=3c45277`)
+and `doc/divider_phase.rst` (`make divider-phase-doc DIVIDER_RUN=r14
+DIVIDER_COMMIT=3c45277`), both generated from run r14. The constraints and
+their reasons are in the Shannon-GBX constraints document, and the
+integration notes give what the chip must balance to.
 
 ## Tools
 
@@ -101,10 +119,10 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis through detailed placement into `build/flow/` |
-| `make final` | every stage to the GDS and final netlist, about 2.5 hours on 8 threads |
+| `make final` | every stage to the GDS and final netlist, about 2 h 35 min on 8 threads in r14 |
 | `make hold-classes`, `make worst-paths` | hold cells by session and class, and the worst setup and hold endpoints of a run |
-| `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at SS and FF, SDC |
-| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh` |
+| `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 7 minutes after `final` |
+| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 2 h 50 min on 8 threads in r14 |
 | `make model` | the two Murphi models of the replay protocol |
 | `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make clock-skew`, `make scan-flush`, `make handoff-check` | own checks, each with a `-bad` target that must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
