@@ -11,9 +11,10 @@ units of the ASAP7 libraries.
 
 The figures are the specification's (Shannon-GBX specification, section
 Clocks and modes), which takes them from the Shannon-GBX requirements,
-Targets. Measured figures below are from run r11, read from its sign-off
-report, on the constraints as they stand. Neither file has a multicycle path,
-a clock group or a full false path.
+Targets. Measured figures below are from run r14, read from its sign-off
+report unless another of its reports is named, on the constraints as they
+stand. Neither file has a multicycle path, a clock group or a full false
+path.
 
 
 Functional mode
@@ -63,27 +64,27 @@ specification gives them.
   on the buffer cell that follows each divider register, not on the register
   output, because the tree builder stops at a generated clock on a register
   output. From the ``clk_phy`` port the timer counts the divider register and
-  the buffer into each divided clock's latency. In r11 clk_d2 and clk_d4
-  leave their buffers 128 ps and 133 ps after ``clk_phy`` at the pin, at SS.
+  the buffer into each divided clock's latency. In r14 clk_d2 and clk_d4
+  both leave their buffers 124 ps after ``clk_phy`` at the pin, at SS.
 * **Edge alignment.** ``-divide_by`` from the ``clk_phy`` port puts the first
   rising edge of both divided clocks on a clk_phy rising edge. The dividers
   count so that clk_d2 and clk_d4 rise together on one clk_phy edge
   (specification, section Clock generator). The divider phase simulation
-  (``make divider-phase``) checks that this holds after every reset. In its
-  last recorded run all 483 restarts were aligned, with ``dfi_clk`` pulses
-  of at least 2.0 ns. The sign-off check of generated clocks found each one
-  reaching its master.
+  (``make divider-phase``) checks that this holds after every reset. In r14
+  all 485 restarts were aligned, with ``dfi_clk`` pulses of at least 2.0 ns.
+  The sign-off check of generated clocks found each one reaching its
+  master.
 * **dfi_clk** is a generated clock on its output port, so DFI data is timed
   against the clock that leaves the block with it. The
   ``set_output_delay 0 -clock clk_d4`` on the port sets no requirement. The
-  port carries a clock and no data path ends there (r11 timed no check to it
+  port carries a clock and no data path ends there (r14 timed no check to it
   in func), and the statement only keeps check_setup from reporting an
   output without delay.
 * **Synchronous crossings** among clk_phy, clk_d2 and clk_d4 carry no
   exception. They are timed at the nearest edge, 1 ns for each pair with
   clk_phy and 2 ns between clk_d2 and clk_d4 (specification, section
-  Crossings). The skew at their registers is within -79.8 to +67.1 ps in r11,
-  against 80 ps.
+  Crossings). The skew at their registers is within -61.8 to +34.2 ps in r14
+  (our clock skew report, SS and FF, both modes), against 80 ps.
 * **aclk** is asynchronous. The timer would relate it to clk_phy as if it were
   synchronous, so every path between aclk and the other clocks is bounded by
   the exceptions below.
@@ -125,9 +126,10 @@ The 10% is a rule, not a characterization. A real SRAM at 0.63 V and 100 C
 can be slower than 1.1 times its typical delay. The derate also acts on delay
 arcs only (``-cell_delay``), so the macro's own setup and hold requirements,
 50 ps each in its view, are used as given, without margin. Every path that
-starts or ends at a macro pin is an estimate. In r11 these paths had +147.0 ps
-of setup at SS, into ``ce_in``, and +5.0 ps of hold at FF, into ``wd_in``. The
-hold figure is the worst in func.
+starts or ends at a macro pin is an estimate. In r14 these paths had +199.1 ps
+of setup at SS, into ``addr_in``, and +3.6 ps of hold at FF, into ``wd_in``.
+The hold figure is 0.5 ps above the worst hold in func (+3.1 ps, on a scan
+link within clk_phy).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -138,49 +140,51 @@ Port budgets
    * - ports
      - clock, counted from
      - external delay, max and min (ps)
-     - r11 setup at SS (ps)
-     - r11 hold at FF (ps)
+     - r14 setup at SS (ps)
+     - r14 hold at FF (ps)
    * - PHY inputs (``phy<p>_rd_*``, ``phy<p>_derr``)
      - clk_phy, mean arrival
      - 350, 0
-     - +285.8
-     - +12.7
+     - +273.6
+     - +11.0
    * - PHY outputs (``phy<p>_wr_*``)
      - clk_phy, mean arrival
      - 350, 0
-     - +226.9
-     - +41.5
+     - +277.4
+     - +42.5
    * - DFI inputs, ``dfi_rst_n``
      - dfi_clk, at the ``dfi_clk`` pin
      - 1800, 0
-     - +1705.3
-     - +45.4
+     - +1319.0
+     - +51.3
    * - DFI outputs, ``dfi_init_complete``
      - dfi_clk, at the ``dfi_clk`` pin
      - 1800, 0
-     - +1759.3
-     - +24.6
+     - +1754.3
+     - +26.2
    * - AXI4-Lite inputs
      - aclk, mean arrival
      - 1000, 0
-     - +527.3
-     - +6.1
+     - +522.3
+     - +5.8
    * - AXI4-Lite outputs
      - aclk, mean arrival
      - 1000, 0
-     - +452.5
-     - +109.9
+     - +494.2
+     - +124.8
    * - ``scan_in``
      - clk_phy, mean arrival
      - 350, 0
-     - +238.6
-     - +14.4
+     - +207.6
+     - +8.0
    * - ``scan_out``
      - clk_phy, mean arrival
      - 350, 0
-     - +177.1
-     - +90.3
+     - +259.1
+     - +76.5
 
+The slacks are the worst at any port of the group in the flat timing of
+r14's hand-off check, on the resolved constraints and the handed-over SPEF.
 Hold at SS was larger than at FF for every group.
 
 * **PHY and AXI4-Lite.** The delays are given through ``at_mean_arrival``, the
@@ -194,12 +198,12 @@ Hold at SS was larger than at FF for every group.
   that mean arrival (see the Shannon-GBX integration notes). Counted from the
   pin, our insertion of about 300 ps would come out of those 650 ps
   (Shannon-GBX design review, row R12). Sign-off holds the port registers
-  near the mean, within 50 ps on clk_phy. In r11 they were within 17.9 ps on
-  clk_phy and 1.5 ps on aclk, at SS.
+  near the mean, within 50 ps on clk_phy. In r14 they were within 16.0 ps on
+  clk_phy and 1.7 ps on aclk, at SS.
 * **DFI.** The budget counts from the ``dfi_clk`` pin, where the controller
   takes its clock. The delays name ``-clock dfi_clk`` and no reference pin,
-  so the propagated latency of dfi_clk to its pin (352.7 ps at SS and
-  215.8 ps at FF in r11) enters every DFI path. Every DFI port thus gets the
+  so the propagated latency of dfi_clk to its pin (345.7 ps at SS and
+  210.4 ps at FF in r14) enters every DFI path. Every DFI port thus gets the
   clock that crosses the boundary with it.
 * **Scan ports.** The chains stay connected in func, where ``scan_in`` reaches
   only SI pins with ``scan_en`` at 0 and ``scan_out`` repeats the last flop of
@@ -215,7 +219,7 @@ Asynchronous reset
 ``rst_phy_n`` gets ``set_max_delay 2000 -ignore_clock_latency`` and
 ``set_false_path -hold``. It reaches only the asynchronous clears of five
 two-flop synchronizers (``gbx_sync`` with ``ASYNC_CLEAR``), which are 10 flops.
-The r11 exceptions cover exactly these 10 endpoints:
+The r14 exceptions cover exactly these 10 endpoints:
 
 * ``u_reset_ctrl.u_alive_sync``, ``u_phy_sync``, ``u_d2_sync`` and
   ``u_d4_sync`` in the reset controller
@@ -223,8 +227,8 @@ The r11 exceptions cover exactly these 10 endpoints:
 
 Assertion needs no timing. At release the recovery check is bounded by
 2.0 ns, the specification's bound on ``set_max_delay`` (section Crossings),
-which the sign-off limits also apply to asynchronous inputs. In r11 it had
-+1806.5 ps at SS. Removal is cut because the release has no relation to any
+which the sign-off limits also apply to asynchronous inputs. In r14 it had
++1797.7 ps at SS. Removal is cut because the release has no relation to any
 clock edge.
 
 This is safe for two reasons. When the clears lift, only ``u_alive_sync`` has
@@ -235,7 +239,7 @@ release requests stay low until the release sequence has started, so their
 release cannot go metastable. The sign-off crossing check confirms the
 structure (10 reset crossings). The bench runs ``reset_phy`` and
 ``reset_random`` assert and release ``rst_phy_n`` at a fraction of a cycle,
-and the divider phase simulation repeats it over 483 restarts. No assertion
+and the divider phase simulation repeats it over 485 restarts. No assertion
 or formal proof covers this path. A zero-delay simulation cannot show
 metastability, so the synchronizer structure is its only backing.
 
@@ -244,7 +248,7 @@ aclk crossings
 
 Paths from aclk to clk_phy and clk_d2, and back, get
 ``set_max_delay 2000 -ignore_clock_latency`` and ``set_false_path -hold``. In
-r11 they cover 559 endpoints from aclk and 86 towards it. The crossings
+r14 they cover 525 endpoints from aclk and 51 towards it. The crossings
 are:
 
 .. list-table::
@@ -291,20 +295,21 @@ for the counter result two aclk cycles after the acknowledge is first
 sampled, 4.0 ns. A 2.0 ns bound on every path, clock latency aside, keeps the
 data settled in each case. The configuration word is the tight case. The
 bound itself leaves only the request's own path delay as margin, less the
-skew between the synchronizer and the configuration register. In r11 the
-word paths had 1428 ps to spare within the bound at SS.
+skew between the synchronizer and the configuration register. In r14 the
+word paths had 1453 ps to spare within the bound at SS.
 
 **Why no hold.** The data changes only while the far side is idle, with the
 request low and the acknowledge fallen, so no capture edge can see it change.
 Hold has no meaning between asynchronous clocks.
 
 No functional path joins aclk and clk_d4, and the exceptions do not name
-clk_d4. Five scan chain links join the two domains (three from aclk, two
-towards it). They end on SI pins, so they carry nothing in func, and the
-timer treats them as synchronous paths. In r11 they met setup and had at
+clk_d4. In r14 no scan chain link joins the two domains either, and sign-off
+times no path between them in either direction. In r11 five scan links did
+(three from aclk, two towards it). They ended on SI pins, so they carried
+nothing in func, and the timer treated them as synchronous paths, with at
 least +20.4 ps of hold at FF.
 
-The sign-off crossing check confirms the structure of every crossing (3,435
+The sign-off crossing check confirms the structure of every crossing (3,436
 in all), namely that each synchronized signal enters a two-flop synchronizer
 and that each data path is qualified by a synchronized control. It does not
 check that the data is held stable, and no assertion in the RTL or the
@@ -313,13 +318,14 @@ protocol. Only the bench tests the handshakes, in the ``registers``,
 ``reset_axi`` and ``reset_random`` runs, the last with resets in each cycle of
 a transfer between clocks.
 
-**scan_out[8].** The last flop of chain 8 is an aclk register
-(``u_regs.u_axi_slave.read_address_q[7]``), and the path to ``scan_out[8]``,
-timed against clk_phy, falls under the same exception (+1225.4 ps in r11).
-No synchronizer, handshake, assertion or proof backs it. It is safe only
+**scan_out[7] and scan_out[8].** The last flops of chains 7 and 8 are aclk
+registers (``u_regs.access_wdata[6]`` and ``u_regs.access_wdata[10]``), and
+their paths to ``scan_out[7]`` and ``scan_out[8]``, timed against clk_phy,
+fall under the same exception (+1297.1 ps and +1213.4 ps in r14). No
+synchronizer, handshake, assertion or proof backs them. They are safe only
 because ``scan_out`` carries no data in func. The sign-off configuration lists
-the crossing with that reason, and sign-off reports it as listed and not
-verified. The integration notes pass the rule on to the chip.
+the two crossings with that reason, and sign-off reports them as listed and
+not verified. The integration notes pass the rule on to the chip.
 
 
 Shift mode
@@ -335,12 +341,12 @@ Every input except ``scan_clk``, and every output, has 3000 ps in and out
 against the mean scan_clk arrival, the specification's budget for every port
 in shift. There is only one clock, so the aclk and reset exceptions of func do
 not appear, and ``rst_phy_n`` is timed as a synchronous input with recovery
-and removal (+27.7 ps of removal at FF in r11).
+and removal (+30.8 ps of removal at FF in r14).
 
 In shift ``dfi_clk`` carries scan_clk through the clock muxes and its output
 buffer, and the timer treats it as a data output from the ``scan_clk`` port.
-It is the worst setup path of the mode, +1621.6 ps at SS, and its hold is
-+11.9 ps at FF. The registers on port paths lie within 151 ps of the mean
+It is the worst setup path of the mode, +1610.0 ps at SS, and its hold is
++15.9 ps at FF. The registers on port paths lie within 167 ps of the mean
 scan_clk arrival at SS, against the 500 ps that sign-off allows.
 
 
@@ -356,5 +362,5 @@ Open points
   request, and no simulation shows metastability. The aclk and reset
   exceptions rest on the synchronizer and handshake structure and on the
   bench.
-* The path from an aclk register to ``scan_out[8]`` has no backing beyond the
-  rule that ``scan_out`` is not read in func.
+* The paths from aclk registers to ``scan_out[7]`` and ``scan_out[8]`` have
+  no backing beyond the rule that ``scan_out`` is not read in func.

@@ -30,8 +30,8 @@ Clocks
 * **scan_clk** is used only in shift, with ``test_mode`` and ``scan_en`` high.
   In functional operation both are tied low. ``scan_in`` may then be held or
   driven, but ``scan_out`` must not be used. It repeats the last flop of each
-  chain, and ``scan_out[8]`` comes from an aclk register with no
-  synchronizer.
+  chain, and ``scan_out[7]`` and ``scan_out[8]`` come from aclk registers
+  with no synchronizer.
 * In func no input reaches an output through logic alone, so the chip times
   the controller and the PHY to our pins only. In shift ``scan_clk`` reaches
   ``dfi_clk`` through the clock muxes and the ``dfi_clk`` buffer.
@@ -93,10 +93,12 @@ The skew within each domain is at most 43.8 ps at SS and 34.7 ps at FF
 (clk_d4, r14), against 80 ps. What the chip balances to:
 
 * **PHY.** Its registers on our PHY ports must see clk_phy 280.4 ps after our
-  ``clk_phy`` pin at SS and 182.6 ps after it at FF (r14). In r13 our 631 PHY
-  port registers lay within 17.9 ps of that mean at SS and 13.6 ps at FF
-  (sign-off port skew), which our share of the budget covers; this spread
-  was not read again for r14.
+  ``clk_phy`` pin at SS and 182.6 ps after it at FF (r14). Our 631 PHY port
+  registers lie within 16.0 ps of that mean at SS and 10.6 ps at FF (r14
+  sign-off report, the latencies of its port registers), which our share of
+  the budget covers. Sign-off's port skew over all 645 clk_phy port
+  registers, the 14 that drive ``scan_out`` included, reads 16.0 ps at SS and
+  15.2 ps at FF.
 * **Controller.** It balances to ``dfi_clk`` as it receives it, and to
   nothing inside our block. If the controller's logic behind its DFI
   registers runs on another clock from the same PLL, the crossing between
@@ -349,6 +351,4 @@ Not run
 * Chip-level timing with our Liberty views and SPEF, together with the PHY
   and the controller; our hand-off check times the views only in a wrapper
   against the block's own port budgets.
-* The spread of the PHY port registers about the clk_phy mean in r14 (the
-  figure above is r13's).
 * The hand-off shift SDC with sign-off's own reference register (see above).
