@@ -528,6 +528,7 @@ package gbx_ref_pkg;
     logic   open = 1'b0;       // the write is in flight and no request has shown the new value
     longint due_edge = -1;     // requests from this edge on must see the new value
     longint change_edge = -1;  // the first request that showed it
+    longint last_old_edge = -1;  // the last request before it that showed the old value
 
     function void start(logic from, logic to);
       old_value = from;
@@ -535,6 +536,7 @@ package gbx_ref_pkg;
       open = 1'b1;
       due_edge = -1;
       change_edge = -1;
+      last_old_edge = -1;
     endfunction
 
     // Returns 0 for a request after the response that still saw the old
@@ -552,6 +554,7 @@ package gbx_ref_pkg;
         change_edge = edge_number;
         return 1'b0;
       end
+      last_old_edge = edge_number;
       return 1'b1;
     endfunction
 

@@ -2237,13 +2237,18 @@ module gbx_tb;
     return $sformatf("ENABLE %0d REPLAY_EN %0d", value[0], value[1]);
   endfunction
 
-  task automatic ctrl_change_case(int pc, logic [1:0] from, logic [1:0] to, int phase, int late);
+  task automatic ctrl_change_case(int pc, logic [1:0] from, logic [1:0] to, int phase, int late,
+                                  int derr_spacing = 4);
     logic [1:0] response;
     int cycles;
     longint written;
     longint answered;
     longint enable_edge;
     longint replay_edge;
+    longint enable_old;
+    longint replay_old;
+    longint last_old;
+    longint first_new;
     string label = $sformatf("pc%0d %s to %s, write driven in cycle %0d%s", pc, ctrl_name(from), ctrl_name(to),
                              phase, late ? " late" : "");
     // A transaction reset empties the queue that ENABLE 0 left behind
@@ -2258,7 +2263,7 @@ module gbx_tb;
       `AGENT(other, error_percent = other == pc ? 0 : 5);
       `AGENT(other, derr_percent = other == pc ? 0 : 3);
     end
-    `AGENT(pc, derr_spacing = 4);
+    `AGENT(pc, derr_spacing = derr_spacing);
     wait_cycles(80);
 
     // Change, with forced cycles in place before the write starts
@@ -2283,6 +2288,8 @@ module gbx_tb;
     wait_idle();
     enable_edge = pc == 0 ? u_pc0.enable_change.change_edge : u_pc1.enable_change.change_edge;
     replay_edge = pc == 0 ? u_pc0.replay_change.change_edge : u_pc1.replay_change.change_edge;
+    enable_old = pc == 0 ? u_pc0.enable_change.last_old_edge : u_pc1.enable_change.last_old_edge;
+    replay_old = pc == 0 ? u_pc0.replay_change.last_old_edge : u_pc1.replay_change.last_old_edge;
     `AGENT(pc, end_changes());
     $display("%s: answered at +%0d%s%s", label, answered - written,
              from[0] != to[0] ? $sformatf(", ENABLE changed at the dfi_clk edge at +%0d", enable_edge - written) : "",
@@ -2293,6 +2300,22 @@ module gbx_tb;
                      written, answered));
     if (from[1] != to[1] && replay_edge >= 0 && replay_edge <= written)
       fail($sformatf("%s: REPLAY_EN changed at edge %0d, before the write at %0d", label, replay_edge, written));
+
+    // Both bits of one write change at one clk_phy edge. ENABLE is taken at
+    // the dfi_clk edge of the request and REPLAY_EN at X + 2 for a DERR
+    // captured at X, so every such edge up to the change sees the old value
+    // and every later one the new value.
+    if (from[0] != to[0] && from[1] != to[1]) begin
+      last_old = enable_old;
+      if (replay_old >= 0 && replay_old + 2 > last_old)
+        last_old = replay_old + 2;
+      first_new = enable_edge;
+      if (replay_edge >= 0 && (first_new < 0 || replay_edge + 2 < first_new))
+        first_new = replay_edge + 2;
+      if (last_old >= 0 && first_new >= 0 && last_old >= first_new)
+        fail($sformatf("%s: ENABLE and REPLAY_EN changed at different edges, a request at +%0d saw the old value and one at +%0d the new",
+                       label, last_old - written, first_new - written));
+    end
     reg_expect(reg_ctrl(pc), 32'(to));
     check_events(pc, label);
   endtask
@@ -2307,6 +2330,21 @@ module gbx_tb;
           ctrl_change_case(count % 2, changes[change][0], changes[change][1], phase, late);
           count++;
         end
+
+    // ENABLE 1 to 0 with REPLAY_EN 0 to 1, a DERR on every burst and an odd
+    // DERR_LATENCY, so a DERR is applied at every even edge, the dfi_clk
+    // edges included. REPLAY_EN rises here, so the queue takes only the
+    // DERRs that come after the change.
+    for (int pc = 0; pc < 2; pc++)
+      set_derr_latency(pc, 5);
+    for (int phase = 0; phase < 4; phase++)
+      for (int late = 0; late < 2; late++) begin
+        ctrl_change_case(count % 2, 2'b01, 2'b10, phase, late, 1);
+        count++;
+      end
+    for (int pc = 0; pc < 2; pc++)
+      set_derr_latency(pc, int'(DERR_LATENCY_RESET));
+
     for (int pc = 0; pc < 2; pc++) begin
       set_ctrl(pc, CTRL_RESET);
       check_events(pc, "after the CTRL changes");
