@@ -6,6 +6,10 @@ BENCH_RUNS    := workload ecc replay readpath reset_phy reset_dfi reset_axi rese
 BENCH_SOURCES := tb/gbx_ref_pkg.sv tb/gbx_axi_master.sv tb/gbx_channel_agent.sv tb/fakeram_256x64.sv tb/gbx_tb.sv
 BENCH_RTL     := rtl/gbx_pkg.sv $(filter-out rtl/gbx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Checks bound to internal signals of the RTL. The sign-off bench sees the
+# ports only and runs on netlists, so these run in make bench alone.
+BENCH_BOUND   := tb/gbx_bound_checks.sv
+
 # Kit cells that the RTL instantiates by name, taken from the files that define them
 KIT_STDCELL     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_KIT_CELLS := $(sort $(shell grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' $(BENCH_RTL)))
@@ -17,11 +21,11 @@ bench_args = $(if $(filter reset_random_%,$(1)),+test=reset_random +seed=$(patsu
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL)
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_BOUND) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module gbx_tb -Mdir $(BENCH_DIR)/obj -o ../gbx_tb \
-	  $(BENCH_KIT_FILES) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_KIT_FILES) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_BOUND) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when its last line of its own, after the simulator's report,
@@ -45,3 +49,37 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
+
+# BAD INPUTS
+# Each case patches a copy of rtl/ and tb/, builds the bench there and
+# expects one run to fail with its message. Both patches hold a mutant that
+# survived the sign-off draw. The counter one also cuts an axi_rst_n to one
+# cycle, below its minimum, because no legal reset reaches that mutant.
+BENCH_BAD_DIR := $(BENCH_DIR)-bad
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start
+
+config-edge_patch   := tests/cases/config_edge_bad.patch
+config-edge_bound   :=
+config-edge_run     := register_traffic
+config-edge_message := ENABLE and REPLAY_EN changed at different edges
+
+bound-config-edge_patch   := tests/cases/config_edge_bad.patch
+bound-config-edge_bound   := $(BENCH_BOUND)
+bound-config-edge_run     := reset_phy
+bound-config-edge_message := configuration word changed at a clk_phy edge where
+
+bound-counter-start_patch   := tests/cases/counter_start_bad.patch
+bound-counter-start_bound   := $(BENCH_BOUND)
+bound-counter-start_run     := reset_axi
+bound-counter-start_message := counter operation started with the last handshake open
+
+.PHONY: bench-bad $(foreach case,$(BENCH_BAD),bench-$(case)-bad)
+
+bench-bad: $(foreach case,$(BENCH_BAD),bench-$(case)-bad)
+
+$(foreach case,$(BENCH_BAD),bench-$(case)-bad): bench-%-bad:
+	@rm -rf $(BENCH_BAD_DIR)/$* && mkdir -p $(BENCH_BAD_DIR)/$* && cp -r rtl tb $(BENCH_BAD_DIR)/$*/ \
+	  && patch -s -p1 -d $(BENCH_BAD_DIR)/$* < $($*_patch) \
+	  || { echo "CHECK bench-$*-bad FAIL ($($*_patch) does not apply)"; exit 1; }
+	@$(call expect_failure,bench-$*,$($*_message),$(MAKE) --no-print-directory -C $(BENCH_BAD_DIR)/$* \
+	  -f tb/bench.mk BENCH_DIR=build/bench BENCH_BOUND='$($*_bound)' bench-$($*_run))
