@@ -151,3 +151,4 @@ Records:
 * ``r13_release.rst``
 * ``r14_handoff_liberty.rst``
 * ``r14_release.rst``
+* ``r15_mutant_tests.rst``
