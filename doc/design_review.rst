@@ -216,9 +216,10 @@ Shannon-GBX specification, section Verification.
      - high
      - The word is loaded at odd edges only, as the specification's rule for
        such sources asks (b2b516a). gatesim passes on both netlists. The
-       mutant that holds the new enable at 1 survives in RTL simulation,
-       where it gives the same results.
-     - register_traffic on RTL and netlists (gatesim), r13
+       mutant that loads the word at any edge is caught by register_traffic,
+       which checks that both bits of one CTRL write change at one clk_phy
+       edge (r15). make bench also checks the load edge with a bound check.
+     - register_traffic on RTL and netlists (gatesim), r13, r15
    * - C8
      - The hand-off check failed in r13 on the Liberty views from
        ``write_timing_model``: one (late) delay per arc, so hold at the

@@ -223,8 +223,11 @@ eco: route
 
 # SLEW AND HOLD FIX ON THE ROUTED DESIGN
 # A small repair on the ECO's database in the same way: slew and setup at
-# SS, then hold at FF. The changed nets are routed beside the kept wires,
-# and the whole design again if that stops.
+# SS, then hold at FF. Every signal wire is then routed again from the
+# guides, as after the ECO. Beside the kept wires the router stopped in r11
+# and r14 on an untouched SE pin (DRT-1231), and on r14's database the
+# incremental route, with that net removed too, took 17 minutes against 28
+# for every net.
 fix_settings = $(eco_settings) SLEW_MARGIN FIX_SETUP_MARGIN
 fix_session = $(call extract_session,$(1)) && \
   FIX_INPUT=$(1) FIX_OUTPUT=$(2) FIX_CORNER=$(3) $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl
@@ -235,7 +238,7 @@ fix: eco
 	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl $(eco_scripts), \
 	  $(call fix_session,5_3_eco,5_4_1_slew,slow) && \
 	  $(call fix_session,5_4_1_slew,5_4_2_hold,fast) && \
-	  $(call incremental_route,fix,5_4_2_hold,5_4_fix,0) && \
+	  $(call incremental_route,fix,5_4_2_hold,5_4_fix,1) && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
 # FILL, FINAL VIEWS AND GDS

@@ -7,11 +7,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # NETS TO ROUTE AGAIN
 # The repaired nets have guides only; the rest keep their wires. Beside the
-# kept wires the router can stop in a later pass on a pin of a kept net
-# without an access point (DRT-1231): r11's fix route on an SE pin, r13's
-# ECO route on D pins in two attempts in a row, with no cell near the pins
+# kept wires the router can stop on a pin of a kept net without an access
+# point (DRT-1231): the fix routes of r11 and r14 on SE pins, r13's ECO
+# route on D pins in two attempts in a row, with no cell near the pins
 # moved. With ROUTE_ALL=1 every signal wire is removed and the design is
-# routed again from its guides, as r10 and r11 did after each ECO.
+# routed again from its guides, as the ECO and fix stages do.
 if {$::env(ROUTE_ALL)} {
   set removed 0
   foreach net [$block getNets] {

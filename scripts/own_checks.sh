@@ -31,6 +31,8 @@ check divider-phase divider-phase
 check divider-phase-bad divider-phase-bad
 check latency latency
 check latency-bad latency-bad
+check bench bench
+check bench-bad bench-bad
 
 # FINAL LAYOUT
 check slvt-share slvt-share NETLIST=$final_db
