@@ -223,11 +223,9 @@ eco: route
 
 # SLEW AND HOLD FIX ON THE ROUTED DESIGN
 # A small repair on the ECO's database in the same way: slew and setup at
-# SS, then hold at FF. Every signal wire is then routed again from the
-# guides, as after the ECO. Beside the kept wires the router stopped in r11
-# and r14 on an untouched SE pin (DRT-1231), and on r14's database the
-# incremental route, with that net removed too, took 17 minutes against 28
-# for every net.
+# SS, then hold at FF. The changed nets are routed beside the kept wires,
+# since routing every net again left hold at -4.5 ps at FF in r15. A stop
+# on an untouched pin (DRT-1231) routes that pin's net again as well.
 fix_settings = $(eco_settings) SLEW_MARGIN FIX_SETUP_MARGIN
 fix_session = $(call extract_session,$(1)) && \
   FIX_INPUT=$(1) FIX_OUTPUT=$(2) FIX_CORNER=$(3) $(OPENROAD) $(GBX_ROOT)/flow/eco_fix.tcl
@@ -238,7 +236,7 @@ fix: eco
 	  $(FLOW_DIR)/eco.stamp $(GBX_ROOT)/flow/eco_fix.tcl $(eco_scripts), \
 	  $(call fix_session,5_3_eco,5_4_1_slew,slow) && \
 	  $(call fix_session,5_4_1_slew,5_4_2_hold,fast) && \
-	  $(call incremental_route,fix,5_4_2_hold,5_4_fix,1) && \
+	  $(call incremental_route,fix,5_4_2_hold,5_4_fix,0) && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
 # FILL, FINAL VIEWS AND GDS

@@ -2,14 +2,18 @@
 # Detailed routing of a repaired database: flow/incremental_route.tcl. With
 # ROUTE_FULL=1 every signal wire is removed first and the design is routed
 # again from its guides; otherwise the repaired nets are routed beside the
-# kept wires, and a stop with DRT-1231 (a pin without access point) is
-# followed by one full route. Any other failure ends it.
+# kept wires. After a stop with DRT-1231 (a pin without access point) the
+# nets on the named pins lose their wires too and the route starts again,
+# three times at most, and then once more with every net. Any other failure
+# ends it.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 log=$FLOW_DIR/logs/${ROUTE_NAME}_route.log
 full=${ROUTE_FULL:-0}
-for attempt in 1 2; do
-  if ROUTE_ALL=$full openroad -no_init -no_splash -exit "$root/flow/incremental_route.tcl" > "$log.$attempt" 2>&1; then
+stopped=""
+for attempt in 1 2 3 4 5; do
+  if ROUTE_ALL=$full ROUTE_STOPPED_PINS="$stopped" \
+    openroad -no_init -no_splash -exit "$root/flow/incremental_route.tcl" > "$log.$attempt" 2>&1; then
     cat "$log.$attempt"
     exit 0
   fi
@@ -19,6 +23,11 @@ for attempt in 1 2; do
     echo "$ROUTE_NAME routing: failed, see $log.$attempt"
     exit 1
   fi
-  echo "ROUTE RETRY $ROUTE_NAME: attempt $attempt stopped at $pins without an access point; routing every net again"
-  full=1
+  stopped="$stopped $pins"
+  if [ "$attempt" -lt 4 ]; then
+    echo "ROUTE RETRY $ROUTE_NAME: attempt $attempt stopped at $pins without an access point; routing their nets again as well"
+  else
+    echo "ROUTE RETRY $ROUTE_NAME: attempt $attempt stopped at $pins without an access point; routing every net again"
+    full=1
+  fi
 done

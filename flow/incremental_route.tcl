@@ -23,6 +23,23 @@ if {$::env(ROUTE_ALL)} {
   puts "$name routing: every signal wire removed ($removed nets)"
 }
 
+# Names keep their escapes, so the list is split by hand.
+foreach pin [split [string trim $::env(ROUTE_STOPPED_PINS)] " "] {
+  if {$pin eq ""} {
+    continue
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    stop "no instance for $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "$name routing: [$net getName] at $pin routed again after a stop there"
+}
+
 # DETAILED ROUTING
 set unrouted 0
 foreach net [$block getNets] {
