@@ -172,13 +172,17 @@ Shannon-GBX specification, section Verification.
        (a pin of a kept net without an access point) in r11's fix stage and
        twice in r13's ECO stage, 20 minutes an attempt.
      - medium
-     - Not found at its source: no cell near the pins moved, and routing the
-       scan-enable nets again did not help. The ECO stage routes every wire
-       again from the guides; the fix stage falls back to that and logs
-       ``ROUTE RETRY``. r13's fix stage routed at the first attempt; r14's
-       stopped once on an SE pin and the guard routed every net again (31
-       minutes), after which hold read 3.1 ps, under the 5 ps repair margin.
-     - r12 ECO record, r13, r14
+     - Not found at its source. Placement plays no part: in r14 no cell
+       within 10.5 um of the pin changed, and its access point stayed the
+       same. Every stopping pin was a D, SE or SI pin of SDFHx1, the pins
+       whose layout holds an M2 shape. Routing the scan-enable nets again
+       (r12), or the kept nets with such pins across a router tile edge
+       (r15 record), only moved the stop. A full route in the fix stage (r15)
+       never stopped but left hold at -4.5 ps at FF. The ECO stage routes
+       every wire again from the guides; the fix stage routes beside the
+       kept wires and, after a stop, routes the stopping pin's net again
+       (``ROUTE RETRY``, about five minutes an attempt, f835597).
+     - r12 ECO record, r13, r14, r15 fix-route record
    * - C4
      - ECO sessions after the first timed the nets that an earlier session
        had changed as ideal wires (shift FF read -44.0 ps where the wires

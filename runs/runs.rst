@@ -130,6 +130,16 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 51,251
      - 9,300
+   * - r15 clean make signoff of a1cb6b4, fix stage routing every net
+       again
+     - GDS; hold failed after the fix route, sign-off run spoiled
+     - +33.0 (flow)
+     - 0
+     - -4.5 (flow, FF, 29 endpoints)
+     - 0
+     - 0 router markers
+     - 51,173
+     - 9,292
 
 Records:
 
@@ -151,4 +161,5 @@ Records:
 * ``r13_release.rst``
 * ``r14_handoff_liberty.rst``
 * ``r14_release.rst``
+* ``r15_fix_route.rst``
 * ``r15_mutant_tests.rst``

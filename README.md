@@ -23,27 +23,32 @@ min), ending with `SIGNOFF PASS` (28 passed, 6 not applicable) and 17 of 17
 own checks passing. a3d0b6f adds only `runs/signoff.csv`, which that run's
 `--record` wrote; `signoff run signoff/shannon_gbx.toml --release` at
 a3d0b6f on r14's build gave `SIGNOFF PASS` (29 passed, the lock and the
-record included, 1,291 s). `signoff/pending` is empty. Later
-commits change documents and records only. Setup at SS has 31.9 ps to spare
+record included, 1,291 s). `signoff/pending` is empty. Later commits
+change the fix stage's route (record `runs/r15_fix_route.rst`), add bench
+checks (record `runs/r15_mutant_tests.rst`) and update documents; no clean
+run of them has passed sign-off yet. Setup at SS has 31.9 ps to spare
 and hold 3.1 ps (FF, both modes); paths that touch the macros rest on their
 typical-only view, so those margins are estimates. Every clock crossing is at
 least 18.2 ps inside 80 ps at SS and FF in both modes. The record is
 `runs/r14_release.rst`; the hand-off Liberty that made the hand-off check
 pass is in `runs/r14_handoff_liberty.rst`.
 
-**The run.** The fix stage's incremental detailed route stopped once with
-DRT-1231 (no access point on `u_pc0.u_read_path.u_fifo.entry_q[3037]_reg/SE`)
-and the stage's guard routed every net again, as its log says (`ROUTE
-RETRY`); the cause of DRT-1231 is still not known. After that reroute hold
-reads 3.1 ps, under the flow's 5 ps repair margin, though no path fails.
+**The fix stage's route.** In r14 the fix stage's incremental detailed
+route stopped once with DRT-1231 (no access point on
+`u_pc0.u_read_path.u_fifo.entry_q[3037]_reg/SE`) and the stage's guard
+routed every net again (`ROUTE RETRY`); hold then read 3.1 ps, under the
+flow's 5 ps repair margin. Placement plays no part in the stop, and its
+cause inside the router is still not known. Run r15 routed every net again
+from the start, which moved hold at FF to -4.5 ps, so the stage now routes
+beside the kept wires again and, after a stop, routes the stopping pin's
+net as well (f835597).
 
-**Open.** Two mutants survive the bench, each analysed as reachable only
-outside the interface's rules or equal in RTL simulation
-(`rtl/shannon_gbx.sv:264`, design review row C7; `rtl/gbx_event_counters.sv:45`,
-record r04). The hand-off Liberty gives the scan ports no arcs and holds its DFI
+**Open.** One mutant survives the bench, `rtl/gbx_event_counters.sv:45`,
+reachable only through an `axi_rst_n` shorter than its 16-cycle minimum
+(records r04 and r15 mutant tests); the one at `rtl/shannon_gbx.sv:264` is
+caught by register_traffic since then. The hand-off Liberty gives the scan ports no arcs and holds its DFI
 arcs for 10 fF on `dfi_clk`; the hand-off shift SDC refers its ports to an
-ungated register about 20 ps from the one sign-off picks. The constraints
-document still quotes r11's figures. The macros have a typical-only view,
+ungated register about 20 ps from the one sign-off picks. The macros have a typical-only view,
 so every figure at their pins is an estimate.
 
 **RTL:** frozen at 3648e80 until b2b516a, which loads the configuration word
@@ -62,7 +67,7 @@ are estimates.
 | throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r14 |
 | replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r14 |
 | read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r14 |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 29 of 30, control 19 of 20 | signoff, r14 |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30 of 30, control 19 of 20 | signoff `--only` at a5a162c (r14: 29 of 30) |
 | cells | about 50,000 | 44,914 synthesized, 51,251 routed (4,593 hold cells) | r14 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
 | outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.9% routed | r14 |
@@ -117,14 +122,14 @@ The block is flat, so no flat-timing script across levels is needed.
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
-| `make bench` | the twelve bench runs in Verilator |
+| `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design |
 | `make place` | synthesis through detailed placement into `build/flow/` |
 | `make final` | every stage to the GDS and final netlist, about 2 h 35 min on 8 threads in r14 |
 | `make hold-classes`, `make worst-paths` | hold cells by session and class, and the worst setup and hold endpoints of a run |
 | `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 7 minutes after `final` |
 | `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 2 h 50 min on 8 threads in r14 |
 | `make model` | the two Murphi models of the replay protocol |
-| `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make clock-skew`, `make scan-flush`, `make handoff-check` | own checks, each with a `-bad` target that must fail |
+| `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make clock-skew`, `make scan-flush`, `make handoff-check` | own checks, each with a `-bad` target that must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` is a working folder and is never committed.
