@@ -158,6 +158,9 @@ extraction:
      - +3.4
      - +3.8
 
-F3 is therefore not met: the stage does not route at its first attempt. The
-stop costs one attempt of about five minutes instead of a full route, and
-the repaired hold survives the route.
+In the clean run r16 of f835597 the fix stage routed its 219 nets at the
+first attempt (15.4 minutes, no ``ROUTE RETRY``), and sign-off read hold
+at +4.7 ps at FF (record ``r16_release.rst``). The stop is not gone,
+though, since the same code needed a retry on r15's input: a stop now
+costs one attempt of about five minutes instead of a full route, and the
+repaired hold survives the route.

@@ -140,6 +140,16 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers
      - 51,173
      - 9,292
+   * - r16 release run: one clean make signoff of f835597, fix stage routing
+       beside the kept wires with its retry
+     - GDS, hand-off views; SIGNOFF PASS, own checks 19 of 19
+     - +32.8 (signoff)
+     - 0
+     - +4.7 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 51,132
+     - 9,288
 
 Records:
 
@@ -163,3 +173,4 @@ Records:
 * ``r14_release.rst``
 * ``r15_fix_route.rst``
 * ``r15_mutant_tests.rst``
+* ``r16_release.rst``
