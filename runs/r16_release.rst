@@ -60,8 +60,16 @@ In ``make signoff``::
 
     SIGNOFF PASS shannon_gbx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` was renewed by its ``--record`` and committed on its
-own.
+``runs/signoff.csv`` was renewed by its ``--record`` and committed as
+fb2be60, whose flow, RTL, bench and constraints are those of f835597 (the
+commits between add records and documents only). ``signoff run
+signoff/shannon_gbx.toml -j 8 --release`` at fb2be60 on r16's build:
+
+::
+
+    SIGNOFF PASS shannon_gbx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 1,360 s, the lock and the record included.
 
 Our own checks (``scripts/own_checks.sh``): 19 passed, 0 failed, each with its bad
 input failing as expected, the bench with its bound checks, the bench's bad
