@@ -208,6 +208,7 @@ incremental_route = ROUTE_NAME=$(1) ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_FUL
 eco_settings = $(library_settings) MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN \
   ECO_HOLD_MARGIN
 eco_scripts = $(GBX_ROOT)/flow/estimated_wires.tcl $(GBX_ROOT)/flow/incremental_route.tcl \
+  $(GBX_ROOT)/flow/tile_edge_nets.tcl \
   $(GBX_ROOT)/flow/incremental_route.sh $(report_scripts) $(GBX_ROOT)/constraints/func.sdc \
   $(GBX_ROOT)/constraints/shift.sdc $(stage_scripts)
 

@@ -2,10 +2,13 @@
 # Detailed routing of a repaired database: flow/incremental_route.tcl. With
 # ROUTE_FULL=1 every signal wire is removed first and the design is routed
 # again from its guides; otherwise the repaired nets are routed beside the
-# kept wires. After a stop with DRT-1231 (a pin without access point) the
-# nets on the named pins lose their wires too and the route starts again,
-# three times at most, and then once more with every net. Any other failure
-# ends it.
+# kept wires, together with the kept nets whose wire ends on a router tile
+# edge inside a pin away from its access point (flow/tile_edge_nets.tcl),
+# the cause of every DRT-1231 stop met so far. The retry stays as a guard:
+# after a stop with DRT-1231 (a pin without access point) the nets on the
+# named pins lose their wires too and the route starts again, three times
+# at most, and then once more with every net, each time logged with ROUTE
+# RETRY. Any other failure ends it.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 log=$FLOW_DIR/logs/${ROUTE_NAME}_route.log

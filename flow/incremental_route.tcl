@@ -10,8 +10,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # kept wires the router can stop on a pin of a kept net without an access
 # point (DRT-1231): the fix routes of r11 and r14 on SE pins, r13's ECO
 # route on D pins in two attempts in a row, with no cell near the pins
-# moved. With ROUTE_ALL=1 every signal wire is removed and the design is
-# routed again from its guides, as the ECO and fix stages do.
+# moved. The cause is a kept wire that ends on a router tile edge inside the
+# pin, away from its access point (flow/tile_edge_nets.tcl); those nets are
+# routed again from their guides as well. With ROUTE_ALL=1 every signal
+# wire is removed and the design is routed again from its guides, as the
+# ECO stage does.
 if {$::env(ROUTE_ALL)} {
   set removed 0
   foreach net [$block getNets] {
@@ -21,6 +24,25 @@ if {$::env(ROUTE_ALL)} {
     }
   }
   puts "$name routing: every signal wire removed ($removed nets)"
+}
+
+if {!$::env(ROUTE_ALL)} {
+  source $::env(GBX_ROOT)/flow/tile_edge_nets.tcl
+  set edge_pins [tile_edge_nets $block]
+  set edge_report [open $::env(FLOW_DIR)/reports/${name}_tile_edge_nets.txt w]
+  puts $edge_report "# kept nets with a wire vertex on a gcell edge inside a pin, off the pin's access point"
+  puts $edge_report "# net pin vertex_x vertex_y access_point_x access_point_y (database units)"
+  set edge_nets {}
+  foreach entry $edge_pins {
+    puts $edge_report [join $entry " "]
+    set net [$block findNet [lindex $entry 0]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend edge_nets [lindex $entry 0]
+    }
+  }
+  close $edge_report
+  puts "$name routing: [llength $edge_pins] pins of [llength $edge_nets] kept nets on a router tile edge away from their access point; these nets are routed again"
 }
 
 # Names keep their escapes, so the list is split by hand.
