@@ -8,11 +8,11 @@ shannon_gbx,core_area_um2,24687.3
 shannon_gbx,die_area_um2,26685.3
 shannon_gbx,excepted_endpoints,1172
 shannon_gbx,exceptions,10
-shannon_gbx,hold_slack_ns,0.004703
+shannon_gbx,hold_slack_ns,0.002769
 shannon_gbx,max_delays_ns,2
 shannon_gbx,period_ns,1
-shannon_gbx,power_mw,54.9124
-shannon_gbx,setup_slack_ns,0.03279
+shannon_gbx,power_mw,54.9122
+shannon_gbx,setup_slack_ns,0.032601
 shannon_gbx,synth_cells,44914
 shannon_gbx,timed_endpoints,63013
-shannon_gbx,wire_length_um,332459
+shannon_gbx,wire_length_um,332456
