@@ -11,7 +11,7 @@ units of the ASAP7 libraries.
 
 The figures are the specification's (Shannon-GBX specification, section
 Clocks and modes), which takes them from the Shannon-GBX requirements,
-Targets. Measured figures below are from run r14, read from its sign-off
+Targets. Measured figures below are from run r17, read from its sign-off
 report unless another of its reports is named, on the constraints as they
 stand. Neither file has a multicycle path, a clock group or a full false
 path.
@@ -64,26 +64,26 @@ specification gives them.
   on the buffer cell that follows each divider register, not on the register
   output, because the tree builder stops at a generated clock on a register
   output. From the ``clk_phy`` port the timer counts the divider register and
-  the buffer into each divided clock's latency. In r14 clk_d2 and clk_d4
+  the buffer into each divided clock's latency. In r17 clk_d2 and clk_d4
   both leave their buffers 124 ps after ``clk_phy`` at the pin, at SS.
 * **Edge alignment.** ``-divide_by`` from the ``clk_phy`` port puts the first
   rising edge of both divided clocks on a clk_phy rising edge. The dividers
   count so that clk_d2 and clk_d4 rise together on one clk_phy edge
   (specification, section Clock generator). The divider phase simulation
-  (``make divider-phase``) checks that this holds after every reset. In r14
+  (``make divider-phase``) checks that this holds after every reset. In r17
   all 485 restarts were aligned, with ``dfi_clk`` pulses of at least 2.0 ns.
   The sign-off check of generated clocks found each one reaching its
   master.
 * **dfi_clk** is a generated clock on its output port, so DFI data is timed
   against the clock that leaves the block with it. The
   ``set_output_delay 0 -clock clk_d4`` on the port sets no requirement. The
-  port carries a clock and no data path ends there (r14 timed no check to it
+  port carries a clock and no data path ends there (r17 timed no check to it
   in func), and the statement only keeps check_setup from reporting an
   output without delay.
 * **Synchronous crossings** among clk_phy, clk_d2 and clk_d4 carry no
   exception. They are timed at the nearest edge, 1 ns for each pair with
   clk_phy and 2 ns between clk_d2 and clk_d4 (specification, section
-  Crossings). The skew at their registers is within -61.8 to +34.2 ps in r14
+  Crossings). The skew at their registers is within -60.7 to +34.0 ps in r17
   (our clock skew report, SS and FF, both modes), against 80 ps.
 * **aclk** is asynchronous. The timer would relate it to clk_phy as if it were
   synchronous, so every path between aclk and the other clocks is bounded by
@@ -126,9 +126,9 @@ The 10% is a rule, not a characterization. A real SRAM at 0.63 V and 100 C
 can be slower than 1.1 times its typical delay. The derate also acts on delay
 arcs only (``-cell_delay``), so the macro's own setup and hold requirements,
 50 ps each in its view, are used as given, without margin. Every path that
-starts or ends at a macro pin is an estimate. In r14 these paths had +199.1 ps
-of setup at SS, into ``addr_in``, and +3.6 ps of hold at FF, into ``wd_in``.
-The hold figure is 0.5 ps above the worst hold in func (+3.1 ps, on a scan
+starts or ends at a macro pin is an estimate. In r17 these paths had +190.8 ps
+of setup at SS, into ``addr_in``, and +5.0 ps of hold at FF, into ``wd_in``.
+The hold figure is 2.2 ps above the worst hold in func (+2.8 ps, on a scan
 link within clk_phy).
 
 Port budgets
@@ -140,51 +140,51 @@ Port budgets
    * - ports
      - clock, counted from
      - external delay, max and min (ps)
-     - r14 setup at SS (ps)
-     - r14 hold at FF (ps)
+     - r17 setup at SS (ps)
+     - r17 hold at FF (ps)
    * - PHY inputs (``phy<p>_rd_*``, ``phy<p>_derr``)
      - clk_phy, mean arrival
      - 350, 0
-     - +273.6
-     - +11.0
+     - +270.4
+     - +10.6
    * - PHY outputs (``phy<p>_wr_*``)
      - clk_phy, mean arrival
      - 350, 0
      - +277.4
-     - +42.5
+     - +42.9
    * - DFI inputs, ``dfi_rst_n``
      - dfi_clk, at the ``dfi_clk`` pin
      - 1800, 0
-     - +1319.0
-     - +51.3
+     - +1320.6
+     - +50.6
    * - DFI outputs, ``dfi_init_complete``
      - dfi_clk, at the ``dfi_clk`` pin
      - 1800, 0
-     - +1754.3
-     - +26.2
+     - +1752.6
+     - +26.8
    * - AXI4-Lite inputs
      - aclk, mean arrival
      - 1000, 0
-     - +522.3
-     - +5.8
+     - +523.4
+     - +5.7
    * - AXI4-Lite outputs
      - aclk, mean arrival
      - 1000, 0
-     - +494.2
-     - +124.8
+     - +493.6
+     - +125.5
    * - ``scan_in``
      - clk_phy, mean arrival
      - 350, 0
-     - +207.6
-     - +8.0
+     - +207.1
+     - +8.3
    * - ``scan_out``
      - clk_phy, mean arrival
      - 350, 0
-     - +259.1
-     - +76.5
+     - +257.4
+     - +78.6
 
 The slacks are the worst at any port of the group in the flat timing of
-r14's hand-off check, on the resolved constraints and the handed-over SPEF.
+r17's hand-off check, on the resolved constraints and the handed-over SPEF.
 Hold at SS was larger than at FF for every group.
 
 * **PHY and AXI4-Lite.** The delays are given through ``at_mean_arrival``, the
@@ -198,12 +198,12 @@ Hold at SS was larger than at FF for every group.
   that mean arrival (see the Shannon-GBX integration notes). Counted from the
   pin, our insertion of about 300 ps would come out of those 650 ps
   (Shannon-GBX design review, row R12). Sign-off holds the port registers
-  near the mean, within 50 ps on clk_phy. In r14 they were within 16.0 ps on
+  near the mean, within 50 ps on clk_phy. In r17 they were within 16.8 ps on
   clk_phy and 1.7 ps on aclk, at SS.
 * **DFI.** The budget counts from the ``dfi_clk`` pin, where the controller
   takes its clock. The delays name ``-clock dfi_clk`` and no reference pin,
-  so the propagated latency of dfi_clk to its pin (345.7 ps at SS and
-  210.4 ps at FF in r14) enters every DFI path. Every DFI port thus gets the
+  so the propagated latency of dfi_clk to its pin (345.0 ps at SS and
+  210.1 ps at FF in r17) enters every DFI path. Every DFI port thus gets the
   clock that crosses the boundary with it.
 * **Scan ports.** The chains stay connected in func, where ``scan_in`` reaches
   only SI pins with ``scan_en`` at 0 and ``scan_out`` repeats the last flop of
@@ -219,7 +219,7 @@ Asynchronous reset
 ``rst_phy_n`` gets ``set_max_delay 2000 -ignore_clock_latency`` and
 ``set_false_path -hold``. It reaches only the asynchronous clears of five
 two-flop synchronizers (``gbx_sync`` with ``ASYNC_CLEAR``), which are 10 flops.
-The r14 exceptions cover exactly these 10 endpoints:
+The r17 exceptions cover exactly these 10 endpoints:
 
 * ``u_reset_ctrl.u_alive_sync``, ``u_phy_sync``, ``u_d2_sync`` and
   ``u_d4_sync`` in the reset controller
@@ -227,8 +227,8 @@ The r14 exceptions cover exactly these 10 endpoints:
 
 Assertion needs no timing. At release the recovery check is bounded by
 2.0 ns, the specification's bound on ``set_max_delay`` (section Crossings),
-which the sign-off limits also apply to asynchronous inputs. In r14 it had
-+1797.7 ps at SS. Removal is cut because the release has no relation to any
+which the sign-off limits also apply to asynchronous inputs. In r17 it had
++1796.2 ps at SS. Removal is cut because the release has no relation to any
 clock edge.
 
 This is safe for two reasons. When the clears lift, only ``u_alive_sync`` has
@@ -248,7 +248,7 @@ aclk crossings
 
 Paths from aclk to clk_phy and clk_d2, and back, get
 ``set_max_delay 2000 -ignore_clock_latency`` and ``set_false_path -hold``. In
-r14 they cover 525 endpoints from aclk and 51 towards it. The crossings
+r17 they cover 525 endpoints from aclk and 51 towards it. The crossings
 are:
 
 .. list-table::
@@ -295,7 +295,7 @@ for the counter result two aclk cycles after the acknowledge is first
 sampled, 4.0 ns. A 2.0 ns bound on every path, clock latency aside, keeps the
 data settled in each case. The configuration word is the tight case. The
 bound itself leaves only the request's own path delay as margin, less the
-skew between the synchronizer and the configuration register. In r14 the
+skew between the synchronizer and the configuration register. In r17 the
 word paths had 1453 ps to spare within the bound at SS.
 
 **Why no hold.** The data changes only while the far side is idle, with the
@@ -303,7 +303,7 @@ request low and the acknowledge fallen, so no capture edge can see it change.
 Hold has no meaning between asynchronous clocks.
 
 No functional path joins aclk and clk_d4, and the exceptions do not name
-clk_d4. In r14 no scan chain link joins the two domains either, and sign-off
+clk_d4. In r17 no scan chain link joins the two domains either, and sign-off
 times no path between them in either direction. In r11 five scan links did
 (three from aclk, two towards it). They ended on SI pins, so they carried
 nothing in func, and the timer treated them as synchronous paths, with at
@@ -321,7 +321,7 @@ a transfer between clocks.
 **scan_out[7] and scan_out[8].** The last flops of chains 7 and 8 are aclk
 registers (``u_regs.access_wdata[6]`` and ``u_regs.access_wdata[10]``), and
 their paths to ``scan_out[7]`` and ``scan_out[8]``, timed against clk_phy,
-fall under the same exception (+1297.1 ps and +1213.4 ps in r14). No
+fall under the same exception (+1296.5 ps and +1214.1 ps in r17). No
 synchronizer, handshake, assertion or proof backs them. They are safe only
 because ``scan_out`` carries no data in func. The sign-off configuration lists
 the two crossings with that reason, and sign-off reports them as listed and
@@ -341,12 +341,12 @@ Every input except ``scan_clk``, and every output, has 3000 ps in and out
 against the mean scan_clk arrival, the specification's budget for every port
 in shift. There is only one clock, so the aclk and reset exceptions of func do
 not appear, and ``rst_phy_n`` is timed as a synchronous input with recovery
-and removal (+30.8 ps of removal at FF in r14).
+and removal (+32.3 ps of removal at FF in r17).
 
 In shift ``dfi_clk`` carries scan_clk through the clock muxes and its output
 buffer, and the timer treats it as a data output from the ``scan_clk`` port.
-It is the worst setup path of the mode, +1610.0 ps at SS, and its hold is
-+15.9 ps at FF. The registers on port paths lie within 167 ps of the mean
+It is the worst setup path of the mode, +1611.0 ps at SS, and its hold is
++13.8 ps at FF. The registers on port paths lie within 167 ps of the mean
 scan_clk arrival at SS, against the 500 ps that sign-off allows.
 
 

@@ -44,7 +44,7 @@ statement are given in the Shannon-GBX constraints.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures are from run r14, our clock skew report on the routed design in
+The figures are from run r17, our clock skew report on the routed design in
 func. Insertion is the
 latest arrival at a register, counted from the ``clk_phy`` pin for the three
 datapath clocks. The mean is taken midway between early and late arrival,
@@ -62,55 +62,55 @@ over every register of the clock.
      - target insertion (ps)
    * - clk_phy
      - 10,429
-     - 327.6
+     - 326.8
      - 280.4
-     - 216.8
-     - 182.6
+     - 218.4
+     - 182.4
      - 350
    * - clk_d2
      - 1,864
-     - 338.2
-     - 293.7
-     - 223.7
-     - 190.1
+     - 336.8
+     - 293.6
+     - 222.7
+     - 189.9
      - 420
    * - clk_d4
      - 2,112
-     - 355.2
-     - 311.8
-     - 237.0
-     - 203.8
+     - 353.8
+     - 311.2
+     - 236.1
+     - 203.6
      - 420
    * - dfi_clk, at its output buffer
      - 
-     - 344.6
+     - 343.9
      - 
-     - 209.3
+     - 209.0
      - 
      - 
 
-The skew within each domain is at most 43.8 ps at SS and 34.7 ps at FF
-(clk_d4, r14), against 80 ps. What the chip balances to:
+The skew within each domain is at most 43.0 ps at SS and 34.0 ps at FF
+(clk_d4, r17), against 80 ps. What the chip balances to:
 
 * **PHY.** Its registers on our PHY ports must see clk_phy 280.4 ps after our
-  ``clk_phy`` pin at SS and 182.6 ps after it at FF (r14). Our 631 PHY port
-  registers lie within 16.0 ps of that mean at SS and 10.6 ps at FF (r14
+  ``clk_phy`` pin at SS and 182.4 ps after it at FF (r17). Our 631 PHY port
+  registers lie within 15.9 ps of that mean at SS and 10.5 ps at FF (r17
   sign-off report, the latencies of its port registers), which our share of
   the budget covers. Sign-off's port skew over all 645 clk_phy port
-  registers, the 14 that drive ``scan_out`` included, reads 16.0 ps at SS and
-  15.2 ps at FF.
+  registers, the 14 that drive ``scan_out`` included, reads 16.8 ps at SS and
+  17.3 ps at FF.
 * **Controller.** It balances to ``dfi_clk`` as it receives it, and to
   nothing inside our block. If the controller's logic behind its DFI
   registers runs on another clock from the same PLL, the crossing between
   the two is the controller's. With 10 fF on the pin and a 5 ps edge at
-  ``clk_phy``, the Liberty views of r14 give the rise of ``dfi_clk`` at its
-  pin 359.8 ps (late) and 312.2 ps (early) after clk_phy at our pin at SS,
-  and 220.2 ps and 191.9 ps at FF.
-* **AXI4-Lite master.** The mean aclk arrival at our registers is 139.8 ps
-  after the ``aclk`` pin at SS and 83.5 ps at FF (r14 sign-off report, since
+  ``clk_phy``, the Liberty views of r17 give the rise of ``dfi_clk`` at its
+  pin 359.1 ps (late) and 311.5 ps (early) after clk_phy at our pin at SS,
+  and 219.9 ps and 191.7 ps at FF.
+* **AXI4-Lite master.** The mean aclk arrival at our registers is 139.9 ps
+  after the ``aclk`` pin at SS and 83.6 ps at FF (r17 sign-off report, since
   the skew report does not cover aclk).
 * **Tester.** In shift every port counts from the mean scan_clk arrival,
-  293.0 ps at SS and 195.1 ps at FF (r14 sign-off report).
+  292.4 ps at SS and 194.6 ps at FF (r17 sign-off report).
 
 
 Pin order
@@ -262,7 +262,7 @@ the divider phase simulation over many resets.
 
 The source constraints read the sign-off command's SDC helper for their port
 delays, so a chip flow without that helper takes the resolved copies. Those
-of r14 were written in one session with both corners loaded and the
+of r17 were written in one session with both corners loaded and the
 handed-over SPEF read for each, so each port delay refers to the register
 nearest the mean arrival at SS and at FF together. In r12, against the
 registers that sign-off picks one corner at a time, the functional
@@ -277,9 +277,9 @@ the shift ports untimed in such a session, see ``runs/r14_handoff_liberty.rst``)
 hold requirements are used as given. Every figure that rests on it is an
 estimate:
 
-* the paths at the macro pins, with +199.1 ps of setup at SS and +3.6 ps of
-  hold at FF in r14 (worst path into the macros; out of them +635.7 ps and
-  +180.5 ps), the hold figure 0.5 ps from the block's worst hold in func
+* the paths at the macro pins, with +190.8 ps of setup at SS and +5.0 ps of
+  hold at FF in r17 (worst path into the macros; out of them +638.5 ps and
+  +180.8 ps), the hold figure 2.2 ps above the block's worst hold in func
 * the one-cycle buffer read of the replay loop
 * the macros' power, and so the block's power and the IR drop
 
@@ -294,7 +294,7 @@ Power
   pitch of 10.8 um, running north to south across the block from
   y = 64.539 um to y = 2.151 um. The VSS straps start at x = 3.888 um and
   the VDD straps at x = 4.832 um. They are the block's only supply pins.
-* **Feeding.** The IR analysis of r14 feeds each net over the whole of its
+* **Feeding.** The IR analysis of r17 feeds each net over the whole of its
   37 straps as ideal sources. The chip's grid must therefore join every strap,
   and its own drop down to the straps and along them falls in the chip's
   share. The specification plans the analysis at the points where the chip's
@@ -304,9 +304,9 @@ Power
   drops add. Our 3% per rail covers our grid from the M7 supply pins down to
   the cells and macros. The chip's grid, from its supply down to our M7 pins,
   must fit in the chip's own share.
-* **IR drop in r14.** Static, at the typical supply of 0.70 V, the worst drop
-  is 4.55 mV (0.65%) on VSS at ``clk_phy_trunk_1`` (299.2, 10.8 um) and
-  3.43 mV (0.49%) on VDD at a filler cell at (221.7, 32.7 um), against 3%
+* **IR drop in r17.** Static, at the typical supply of 0.70 V, the worst drop
+  is 4.54 mV (0.65%) on VSS at ``clk_phy_trunk_1`` (299.2, 10.8 um) and
+  3.44 mV (0.49%) on VDD at a filler cell at (221.7, 32.7 um), against 3%
   (21 mV).
 * **Macro power in the analysis.** The specification takes each active macro
   at 1.5 mW. Sign-off adds that 1.5 mW to each macro's own power on the
@@ -315,7 +315,7 @@ Power
   so the drop at 1.5 mW a macro alone can only be lower. It has not been run
   on its own.
 
-Power on the bench workload in r14 (sustained traffic on both pseudo-channels
+Power on the bench workload in r17 (sustained traffic on both pseudo-channels
 in both directions, 6.9 us of it), at the typical corner (0.70 V, 25 C):
 
 .. list-table::
