@@ -150,6 +150,16 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 51,132
      - 9,288
+   * - r17 release run: one clean make signoff of f42b5cf, fix stage routing
+       the tile edge nets with the repaired ones
+     - GDS, hand-off views; SIGNOFF PASS, own checks 19 of 19
+     - +32.6 (signoff)
+     - 0
+     - +2.8 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 51,132
+     - 9,288
 
 Records:
 
@@ -174,3 +184,5 @@ Records:
 * ``r15_fix_route.rst``
 * ``r15_mutant_tests.rst``
 * ``r16_release.rst``
+* ``r17_tile_edge.rst``
+* ``r17_release.rst``
