@@ -155,35 +155,36 @@ Shannon-GBX specification, section Verification.
        the stand-ins that replace it in shift.
      - high
      - A fourth buffer at each clk_phy tap, a fourth stand-in on scan_clk
-       and larger cells behind the dividers. Worst crossing in r16, the clean run, on extracted wires: -60.9 ps (clk_d4 to clk_phy, func, SS), 19.1 ps inside 80 ps (r14: -61.8 ps); clk_phy insertion 327.0 ps (func) and 340.3 ps (shift).
-     - r12 (tree attempts), r13, r14, r16, skew script at SS and FF in both modes
+       and larger cells behind the dividers. Worst crossing in r17, the release run, on extracted wires: -60.7 ps (clk_d4 to clk_phy, func, SS), 19.3 ps inside 80 ps (r16: -60.9 ps, r14: -61.8 ps); clk_phy insertion 326.8 ps (func) and 340.1 ps (shift).
+     - r12 (tree attempts), r13, r14, r16, r17, skew script at SS and FF in both modes
    * - C2
      - 5,453 hold cells in r11, 1,687 of them on scan links between domain
        trees, which the SI pin's unconditional hold check times in func with
        the func offsets.
      - medium
      - Chains ordered by domain within each slice (at most three hops, each
-       from the later tree to the earlier one in func). r13, r14 and r16 have no hold cell on a link between trees (1,687 in r11); hold cells in all: 5,453 (r11), 4,474 (r13), 4,593 (r14), 4,474 (r16). The 1,820
+       from the later tree to the earlier one in func). r13, r14, r16 and r17 have no hold cell on a link between trees (1,687 in r11); hold cells in all: 5,453 (r11), 4,474 (r13), 4,593 (r14), 4,474 (r16 and r17). The 1,820
        cells on DFI inputs (mostly needed in shift only) and the aclk
        tree's lead on scan_clk were left as they are.
-     - r12 (classes of r11), r13, r14, r16 (classes of the release runs)
+     - r12 (classes of r11), r13, r14, r16, r17 (classes of the release runs)
    * - C3
      - The incremental detailed route after a repair stopped with DRT-1231
        (a pin of a kept net without an access point) in r11's fix stage and
        twice in r13's ECO stage, 20 minutes an attempt.
      - medium
-     - Not found at its source. Placement plays no part: in r14 no cell
-       within 10.5 um of the pin changed, and its access point stayed the
-       same. Every stopping pin was a D, SE or SI pin of SDFHx1, the pins
-       whose layout holds an M2 shape. Routing the scan-enable nets again
-       (r12), or the kept nets with such pins across a router tile edge
-       (r15 record), only moved the stop. A full route in the fix stage (r15)
-       never stopped but left hold at -4.5 ps at FF. The ECO stage routes
-       every wire again from the guides; the fix stage routes beside the
-       kept wires and, after a stop, routes the stopping pin's net again
-       (``ROUTE RETRY``, about five minutes an attempt, f835597). r16's fix
-       route needed no retry.
-     - r12 ECO record, r13, r14, r15 fix-route record, r16
+     - Found in the kept wires (r17 record): each stopping pin had a kept
+       wire vertex exactly on a gcell edge that was a router tile edge in
+       the pass that stopped, while the pin's preferred access point lay
+       off that edge, so the tile on the wire's side saw the pin without
+       an access point in its box. All four stopping pins whose inputs are
+       kept (r11, r14, r15, the r15 record's test 2) meet this; about 200
+       pins of some 180 kept nets do in each fix input. Since f42b5cf the
+       fix stage routes those nets again with the repaired nets
+       (``reports/fix_tile_edge_nets.txt``); the retry of f835597 stays as
+       a logged guard (``ROUTE RETRY``). r14's fix input, which stopped
+       after two minutes, then routed at the first attempt (20.4 minutes,
+       hold +4.1 ps at FF). In the release run r17 the fix route ran at its first attempt (401 nets, 14.7 minutes, no retry); sign-off hold fell from +4.7 ps (r16) to +2.8 ps, as the repaired nets took other routes beside the 182 extra ones.
+     - r12 ECO record, r13, r14, r15 fix-route record, r16, r17 record
    * - C4
      - ECO sessions after the first timed the nets that an earlier session
        had changed as ideal wires (shift FF read -44.0 ps where the wires
@@ -211,8 +212,8 @@ Shannon-GBX specification, section Verification.
      - r11's worst setup path started at the reset controller's phase flop,
        an SDFHx1 driving about a hundred loads (+20.5 ps at SS).
      - low
-     - The two phase registers take the dividers' SDFHx4. The path is at +51.0 ps in r13, and the worst setup endpoint (+32.8 ps in r13, +31.9 ps in r14, +32.8 ps in r16) now lies in the read path timer.
-     - r12 hold and path record, r13, r14, r16
+     - The two phase registers take the dividers' SDFHx4. The path is at +51.0 ps in r13, and the worst setup endpoint (+32.8 ps in r13, +31.9 ps in r14, +32.8 ps in r16, +32.6 ps in r17) now lies in the read path timer.
+     - r12 hold and path record, r13, r14, r16, r17
    * - C7
      - The configuration registers are clk_phy sources of clk_d4 paths and
        were loaded at any clk_phy edge; the bench run register_traffic failed
@@ -233,7 +234,7 @@ Shannon-GBX specification, section Verification.
      - medium
      - Views measured at the ports of the routed design on its SPEF, late
        and early per corner, over input transition and load, with DFI arcs
-       on the ``dfi_clk`` output. In r14 and r16 every port group is within 2.4 ps
+       on the ``dfi_clk`` output. In r14, r16 and r17 every port group is within 2.4 ps
        of flat timing (tolerance 5 ps). Scan ports have no arcs, and the DFI
        arcs hold for 10 fF on ``dfi_clk``.
-     - r14 hand-off Liberty record, hand-off check in r14 and r16
+     - r14 hand-off Liberty record, hand-off check in r14, r16 and r17

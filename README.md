@@ -8,50 +8,54 @@ It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 51,132
 cells after routing and eight `fakeram_256x64` macros. The RTL is SystemVerilog, synthesis
 runs through OpenROAD-flow-scripts, and our own Tcl stages do the rest.
 
-![routed layout, run r16](runs/r16_final.png)
+![routed layout, run r17](runs/r17_final.png)
 
-The picture is the routed design of run r16: the eight replay buffer macros
+The picture is the routed design of run r17: the eight replay buffer macros
 in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
 pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
-**Status: release 1.1 is commit fb2be60.** Its flow, RTL, bench and
-constraints are those of f835597, of which run r16 is one clean `make
+**Status: release 1.2 is commit 33ca7a7.** Its flow, RTL, bench and
+constraints are those of f42b5cf, of which run r17 is one clean `make
 signoff` in a fresh clone, with an empty `build/` and an empty HOME, on 8
 threads (`NUM_CORES` 8): every stage from synthesis to the hand-off views
-in one piece, 10,003 s (2 h 47 min), ending with `SIGNOFF PASS` (28 passed, 6 not
-applicable) and 19 of 19 own checks passing. The commits after f835597 add
+in one piece, 9,343 s (2 h 36 min), ending with `SIGNOFF PASS` (28 passed, 6 not
+applicable) and 19 of 19 own checks passing. The commits after f42b5cf add
 records, documents and `runs/signoff.csv`, which that run's `--record`
-wrote; `signoff run signoff/shannon_gbx.toml --release` at fb2be60 on
-r16's build gave `SIGNOFF PASS` (29 passed, the lock and the record
-included, 1,360 s). `signoff/pending` is empty. Setup at SS
-has 32.8 ps to spare and hold 4.7 ps (FF, both modes); paths that touch the
+wrote; `signoff run signoff/shannon_gbx.toml --release` at 33ca7a7 on
+r17's build gave `SIGNOFF PASS` (29 passed, the lock and the record
+included, 1,153 s). `signoff/pending` is empty. Setup at SS
+has 32.6 ps to spare and hold 2.8 ps (FF, both modes); paths that touch the
 macros rest on their typical-only view, so those margins are estimates.
-Every clock crossing is at least 19.1 ps inside 80 ps at SS and FF in both
-modes. The record is `runs/r16_release.rst`. Release 1.0 (a3d0b6f, run r14)
-stays as recorded in `runs/r14_release.rst`, and the hand-off Liberty that
-made the hand-off check pass is in `runs/r14_handoff_liberty.rst`.
+Every clock crossing is at least 19.3 ps inside 80 ps at SS and FF in both
+modes. The record is `runs/r17_release.rst`. Release 1.1 (fb2be60, run r16,
+hold 4.7 ps) stays as recorded in `runs/r16_release.rst`, and release 1.0
+(a3d0b6f, run r14) in `runs/r14_release.rst`.
 
-**The fix stage's route.** In r14 the fix stage's incremental detailed
-route stopped once with DRT-1231 (no access point on
-`u_pc0.u_read_path.u_fifo.entry_q[3037]_reg/SE`) and the stage's guard
-routed every net again; hold then read 3.1 ps. Placement plays no part in
-the stop, and its cause inside the router is still not known. Run r15
-routed every net again from the start, which moved hold at FF to -4.5 ps,
-so the stage now routes beside the kept wires again and, after a stop,
-routes the stopping pin's net as well (`ROUTE RETRY` in its log). On r15's
-fix input that took one retry; r16's fix route needed none (record
-`runs/r15_fix_route.rst`).
+**The fix stage's route.** The fix stage's incremental detailed route had
+stopped four times with DRT-1231, a pin of a kept net without an access
+point. Each stopping pin had a kept wire vertex exactly on a gcell edge
+that was a router tile edge in the pass that stopped, while the pin's
+preferred access point lay off that edge. About 200 pins of some 180 kept
+nets are like this in each fix input. Since f42b5cf the stage routes those
+nets again with the repaired ones (`reports/fix_tile_edge_nets.txt`), and
+the two inputs that had stopped (r14's, r15's) then routed at the first
+attempt. The retry after a stop stays as a guard and logs `ROUTE RETRY`;
+r17 did not use it. Routing the extra nets moved hold at FF from 4.7 ps
+(r16) to 2.8 ps (record `runs/r17_tile_edge.rst`).
 
-**Open.** One mutant survives the bench, `rtl/gbx_event_counters.sv:45`,
-reachable only through an `axi_rst_n` shorter than its 16-cycle minimum
-(records r04 and r15 mutant tests); the one at `rtl/shannon_gbx.sv:264` is
-caught by register_traffic since then. The hand-off Liberty gives the scan ports no arcs and holds its DFI
-arcs for 10 fF on `dfi_clk`; the hand-off shift SDC refers its ports to an
-ungated register about 20 ps from the one sign-off picks. The macros have a typical-only view,
-so every figure at their pins is an estimate. The constraints document and
-the integration notes quote r14's figures, not r16's. The flow does not
-repeat itself run to run on 8 threads (record `runs/r16_release.rst`).
+**Open.** Hold ends 2.2 ps under the 5 ps margin to which the fix sessions
+repair, because nothing repairs hold after the fix stage's route. The flow
+does not repeat itself run to run: `optimize_mirroring` in the place stage
+mirrors one or two flops either way, and every stage after it follows
+(records `runs/r16_release.rst`, `runs/r17_tile_edge.rst`). One mutant
+survives the bench, `rtl/gbx_event_counters.sv:45`, reachable only through
+an `axi_rst_n` shorter than its 16-cycle minimum (records r04 and r15
+mutant tests). The hand-off Liberty gives the scan ports no arcs and holds
+its DFI arcs for 10 fF on `dfi_clk`; the hand-off shift SDC refers its
+ports to an ungated register about 20 ps from the one sign-off picks. The
+macros have a typical-only view, so every figure at their pins is an
+estimate.
 
 **RTL:** frozen at 3648e80 until b2b516a, which loads the configuration word
 at odd clk_phy edges only, for a bench run that failed on the netlists. The
@@ -60,31 +64,31 @@ core of 395.82 x 62.37 um (24,687 um2).
 
 ## Targets and results
 
-Figures are from run r16 on the routed design unless a row says otherwise;
+Figures are from run r17 on the routed design unless a row says otherwise;
 paths and power that touch the macros rest on their typical-only view and
 are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r16 |
-| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r16 |
-| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r16 |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30 of 30, control 19 of 20 | signoff, r16 (r14: 29 of 30) |
-| cells | about 50,000 | 44,914 synthesized, 51,132 routed (4,474 hold cells) | r16 |
+| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r17 |
+| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r17 |
+| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r17 |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30 of 30, control 19 of 20 | signoff, r17 (r14: 29 of 30) |
+| cells | about 50,000 | 44,914 synthesized, 51,132 routed (4,474 hold cells) | r17 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
-| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.8% routed | r16 |
-| setup at SS, 5% OCV, extracted | no violation | +32.8 ps (func), +1611.0 ps (shift) | signoff, r16 |
-| hold at SS and FF, extracted | no violation | +4.7 ps worst (FF, func and shift) | signoff, r16 |
-| slew | Liberty limits | none over | signoff, r16 |
-| SLVT share | at most 28% | 2.32% | `make slvt-share`, r16 |
-| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; every chain flushed on the final netlist | `make check-floorplan`, `make scan-flush`, r16 |
-| clock skew per domain | 80 ps | at most 43.3 ps (clk_d4, SS) | `make clock-skew`, r16 |
-| clock skew at the crossings, SS and FF, both modes | 80 ps | -60.9 to +32.7 ps; closest clk_d4 to clk_phy at SS, 19.1 ps inside | `make clock-skew`, r16 |
-| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | clk_phy 327.0 (func), 340.3 (shift); clk_d2 336.8, clk_d4 354.0 | `make clock-skew`, r16 |
-| static IR drop | 3% per rail | 0.65% (4.5 mV), fed at the M7 pins | signoff, r16 |
-| power, bench workload | | 54.9 mW | signoff, r16 |
-| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r16 |
-| divider phase after every reset | same phase, no short pulse | RTL: 485 of 485 restarts aligned; final netlist: 242 of 242; dfi_clk pulses at least 2.0 ns | `make divider-phase`, `make divider-phase-netlist`, r16 |
+| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.8% routed | r17 |
+| setup at SS, 5% OCV, extracted | no violation | +32.6 ps (func), +1611.0 ps (shift) | signoff, r17 |
+| hold at SS and FF, extracted | no violation | +2.8 ps worst (FF, func and shift) | signoff, r17 |
+| slew | Liberty limits | none over | signoff, r17 |
+| SLVT share | at most 28% | 2.32% | `make slvt-share`, r17 |
+| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; every chain flushed on the final netlist | `make check-floorplan`, `make scan-flush`, r17 |
+| clock skew per domain | 80 ps | at most 43.0 ps (clk_d4, SS) | `make clock-skew`, r17 |
+| clock skew at the crossings, SS and FF, both modes | 80 ps | -60.7 to +34.0 ps; closest clk_d4 to clk_phy at SS, 19.3 ps inside | `make clock-skew`, r17 |
+| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | clk_phy 326.8 (func), 340.1 (shift); clk_d2 336.8, clk_d4 353.8 | `make clock-skew`, r17 |
+| static IR drop | 3% per rail | 0.65% (4.5 mV), fed at the M7 pins | signoff, r17 |
+| power, bench workload | | 54.9 mW | signoff, r17 |
+| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r17 |
+| divider phase after every reset | same phase, no short pulse | RTL: 485 of 485 restarts aligned; final netlist: 242 of 242; dfi_clk pulses at least 2.0 ns | `make divider-phase`, `make divider-phase-netlist`, r17 |
 | control outputs after reset, four-state | none unknown | 16 of 16 known | `make xcheck` |
 
 ## Hand-off
@@ -100,12 +104,12 @@ design (`flow/handoff_model.tcl`, `flow/handoff_liberty.py`); they carry
 DFI arcs on the `dfi_clk` output, hold for 10 fF on `dfi_clk`, and give the
 scan ports no arcs. `make handoff-check` reads each view once as an
 integrator would and times a wrapper through the LEF and Liberty against the
-same port budgets: in r16 every port group is within 2.4 ps of flat timing
+same port budgets: in r17 every port group is within 2.4 ps of flat timing
 on the SPEF at SS and FF, tolerance 5 ps (records `runs/r12_handoff_views.rst`,
 `runs/r14_handoff_liberty.rst`). The two hand-off results are
-`doc/crossing_skew.rst` (`make crossing-skew-doc RUN=r16 COMMIT=f835597`)
-and `doc/divider_phase.rst` (`make divider-phase-doc DIVIDER_RUN=r16
-DIVIDER_COMMIT=f835597`), both generated from run r16. The constraints and
+`doc/crossing_skew.rst` (`make crossing-skew-doc RUN=r17 COMMIT=f42b5cf`)
+and `doc/divider_phase.rst` (`make divider-phase-doc DIVIDER_RUN=r17
+DIVIDER_COMMIT=f42b5cf`), both generated from run r17. The constraints and
 their reasons are in the Shannon-GBX constraints document, and the
 integration notes give what the chip must balance to.
 
@@ -126,10 +130,10 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design |
 | `make place` | synthesis through detailed placement into `build/flow/` |
-| `make final` | every stage to the GDS and final netlist, about 1 h 52 min on 8 threads in r16 |
+| `make final` | every stage to the GDS and final netlist, about 1 h 46 min on 8 threads in r17 |
 | `make hold-classes`, `make worst-paths` | hold cells by session and class, and the worst setup and hold endpoints of a run |
 | `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 7 minutes after `final` |
-| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 2 h 47 min on 8 threads in r16 |
+| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 2 h 36 min on 8 threads in r17 |
 | `make model` | the two Murphi models of the replay protocol |
 | `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make clock-skew`, `make scan-flush`, `make handoff-check` | own checks, each with a `-bad` target that must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
