@@ -32,9 +32,10 @@ modes. The record is `runs/r17_release.rst`. Release 1.1 (fb2be60, run r16,
 hold 4.7 ps) stays as recorded in `runs/r16_release.rst`, and release 1.0
 (a3d0b6f, run r14) in `runs/r14_release.rst`.
 
-**The fix stage's route.** The fix stage's incremental detailed route had
-stopped four times with DRT-1231, a pin of a kept net without an access
-point. Each stopping pin had a kept wire vertex exactly on a gcell edge
+**The fix stage's route.** Incremental detailed routes beside kept wires had
+stopped with DRT-1231 (a pin of a kept net without an access point) in
+r11, r13 and r14 and on r15's fix input. Each of the four stopping pins
+whose database was kept had a kept wire vertex exactly on a gcell edge
 that was a router tile edge in the pass that stopped, while the pin's
 preferred access point lay off that edge. About 200 pins of some 180 kept
 nets are like this in each fix input. Since f42b5cf the stage routes those
