@@ -34,7 +34,8 @@ hold 4.7 ps) stays as recorded in `runs/r16_release.rst`, and release 1.0
 
 **The fix stage's route.** Incremental detailed routes beside kept wires had
 stopped with DRT-1231 (a pin of a kept net without an access point) in
-r11, r13 and r14 and on r15's fix input. Each of the four stopping pins
+r11, r13 and r14, on r15's fix input and in a test on r14's. Each of the
+four stopping pins
 whose database was kept had a kept wire vertex exactly on a gcell edge
 that was a router tile edge in the pass that stopped, while the pin's
 preferred access point lay off that edge. About 200 pins of some 180 kept
