@@ -35,10 +35,9 @@ hold 4.7 ps) stays as recorded in `runs/r16_release.rst`, and release 1.0
 **The fix stage's route.** Incremental detailed routes beside kept wires had
 stopped with DRT-1231 (a pin of a kept net without an access point) in
 r11, r13 and r14, on r15's fix input and in a test on r14's. Each of the
-four stopping pins
-whose database was kept had a kept wire vertex exactly on a gcell edge
-that was a router tile edge in the pass that stopped, while the pin's
-preferred access point lay off that edge. About 200 pins of some 180 kept
+four stopping pins whose database was kept had a kept wire vertex exactly
+on a gcell edge that was a router tile edge in the pass that stopped,
+while the pin's preferred access point lay off that edge. About 200 pins of some 180 kept
 nets are like this in each fix input. Since f42b5cf the stage routes those
 nets again with the repaired ones (`reports/fix_tile_edge_nets.txt`), and
 the two inputs that had stopped (r14's, r15's) then routed at the first
