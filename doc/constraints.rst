@@ -127,7 +127,10 @@ can be slower than 1.1 times its typical delay. The derate also acts on delay
 arcs only (``-cell_delay``), so the macro's own setup and hold requirements,
 50 ps each in its view, are used as given, without margin. Every path that
 starts or ends at a macro pin is an estimate. In r17 these paths had +190.8 ps
-of setup at SS, into ``addr_in``, and +5.0 ps of hold at FF, into ``wd_in``.
+of setup at SS, into ``addr_in``, and +5.0 ps of hold at FF, into ``wd_in``,
+in an OpenSTA session of our own (one corner a session, on the final
+database, the hand-off SPEF and the resolved functional SDC), not in the
+sign-off report.
 The hold figure is 2.2 ps above the worst hold in func (+2.8 ps, on a scan
 link within clk_phy).
 
