@@ -176,10 +176,9 @@ Not done
 
 * Hold at +2.8 ps, 2.2 ps under the repair margin. The fix stage repairs
   hold before it routes the tile edge nets and the repaired nets, and
-  nothing times hold again before the final stage; a hold pass on the
-  routed result, or the tile edge list taken before the fix sessions so
-  that they repair on those nets' estimated routes, would recover it. Not
-  tried.
+  nothing times hold again before the final stage. Taking the tile edge
+  list before the fix sessions (test X1 in record ``r17_tile_edge.rst``)
+  ended at +2.1 ps; a hold pass on the routed result was not tried.
 * The flow does not repeat itself from run to run: ``optimize_mirroring``
   in the place stage decides between outcomes (record ``r17_tile_edge.rst``).
   Leaving it out was judged at the global route only.

@@ -235,6 +235,16 @@ The fix sessions repair hold to 5 ps on the ECO's wires before the route,
 and nothing repairs after it, so the route's changes come straight out
 of the margin.
 
+Test X1 took the tile edge list before the fix sessions instead (outside
+the flow, on r17's ``5_3_eco.odb``, 182 nets stripped of their wires, then
+the fix stage's two sessions, route and reports on 8 threads), so that the
+sessions repaired hold with those nets on estimated wires. The route then
+had 677 nets without wires and ran at its first attempt (14.3 minutes, 0
+violations), but hold at FF ended at +2.1 ps in both modes (setup +32.6,
+hold func SS +6.0). Repairing on estimates of the extra nets does not
+keep the margin; the loss comes from routing the repaired nets, and only
+a hold pass on the routed result would recover it. Not tried.
+
 Repeatability: where runs part
 ------------------------------
 
