@@ -178,7 +178,9 @@ Not done
   hold before it routes the tile edge nets and the repaired nets, and
   nothing times hold again before the final stage. Taking the tile edge
   list before the fix sessions (test X1 in record ``r17_tile_edge.rst``)
-  ended at +2.1 ps; a hold pass on the routed result was not tried.
+  ended at +2.1 ps. One more hold session on the routed result (test
+  X2 there, outside the flow) inserted 35 buffers and ended at +5.0 ps
+  (func) and +4.7 ps (shift) at FF; it is not in the flow yet.
 * The flow does not repeat itself from run to run: ``optimize_mirroring``
   in the place stage decides between outcomes (record ``r17_tile_edge.rst``).
   Leaving it out was judged at the global route only.

@@ -46,7 +46,9 @@ r17 did not use it. Routing the extra nets moved hold at FF from 4.7 ps
 (r16) to 2.8 ps (record `runs/r17_tile_edge.rst`).
 
 **Open.** Hold ends 2.2 ps under the 5 ps margin to which the fix sessions
-repair, because nothing repairs hold after the fix stage's route. The flow
+repair, because nothing repairs hold after the fix stage's route; one more
+hold session on r17's routed result, outside the flow, inserted 35 buffers
+and brought it to 4.7 ps (record `runs/r17_tile_edge.rst`). The flow
 does not repeat itself run to run: `optimize_mirroring` in the place stage
 mirrors one or two flops either way, and every stage after it follows
 (records `runs/r16_release.rst`, `runs/r17_tile_edge.rst`). One mutant
