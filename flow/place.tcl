@@ -19,8 +19,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 global_connect
 
 # LEGALIZATION
+# optimize_mirroring is left out: on the same input it mirrored 17,250 or
+# 17,252 flops from run to run, and every later stage followed. Without it
+# global routing used 0.02% more tracks with no overflow.
 detailed_placement
-optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
   stop "$violations placement violations"
