@@ -170,3 +170,44 @@ worst-paths:
 worst-paths-bad:
 	@$(call expect_failure,worst-paths,$(WORST_BAD_MESSAGE),scripts/worst_paths.sh $(WORST_DB) \
 	  $(dir $(WORST_DB))5_2_route.spef $(WORST_DIR)-bad)
+
+# POWER BY GROUP
+# Sign-off's power figures on the bench workload, with the hold cells split
+# out of the combinational logic. The activity and the replay buffer Liberty
+# are the files that sign-off's power run writes under its output folder.
+POWER_DB ?= $(FLOW_DIR)/6_final.odb
+POWER_SPEF ?= $(basename $(POWER_DB)).spef
+POWER_SIGNOFF ?= build/signoff/shannon_gbx
+POWER_DIR ?= $(CHECK_DIR)/power-groups
+POWER_TOLERANCE_MW := 0.01
+POWER_ACTIVITY = $(POWER_SIGNOFF)/activity/activity.tcl
+
+# The kit's replay buffer Liberty gives rd_out a rising_edge arc, and the
+# timer then takes the activity of the read data loads from the macro instead
+# of the workload. Sign-off's own copy has a combinational arc there.
+POWER_MACRO_LIB = $(POWER_SIGNOFF)/power/macro0.lib
+POWER_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*))) \
+  $(POWER_MACRO_LIB)
+POWER_BAD_MESSAGE := loaded drivers unannotated by
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	@for file in $(POWER_ACTIVITY) $(POWER_MACRO_LIB) $(POWER_SIGNOFF)/report.json; do \
+	  [ -f $$file ] || { echo "CHECK power-groups FAIL (no $$file, which sign-off's power run writes)"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/results.txt $(POWER_DIR)/power_groups.txt
+	@POWER_LIB_FILES="$(POWER_LIB_FILES)" POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_RESULTS=$(POWER_DIR)/results.txt GBX_ROOT=$(CURDIR) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl > $(POWER_DIR)/session.log 2>&1; \
+	grep -q '^POWER_GROUPS DONE' $(POWER_DIR)/session.log \
+	  || { echo "CHECK power-groups FAIL ($$(grep -m 1 -E 'POWER_GROUPS ERROR|ERROR|Error' $(POWER_DIR)/session.log \
+	  || echo 'no result'), see $(POWER_DIR)/session.log)"; exit 1; }
+	@python3 scripts/power_groups.py $(POWER_DIR)/results.txt --report $(POWER_SIGNOFF)/report.json \
+	  --limits signoff/shannon_gbx.limits.toml --tolerance-mw $(POWER_TOLERANCE_MW) \
+	  --source "Database $(POWER_DB) and SPEF $(POWER_SPEF); activity, macro Liberty and figures from $(POWER_SIGNOFF)"
+
+# The routed design's SPEF, from before the hold ECO, against the final
+# database
+power-groups-bad:
+	@$(call expect_failure,power-groups,$(POWER_BAD_MESSAGE),$(MAKE) --no-print-directory power-groups \
+	  POWER_SPEF=$(dir $(POWER_DB))5_2_route.spef POWER_DIR=$(POWER_DIR)-bad)
