@@ -46,6 +46,8 @@ check scan-flush-bad scan-flush-bad
 check divider-phase-netlist divider-phase-netlist
 check divider-phase-netlist-bad divider-phase-netlist-bad
 check handoff handoff-check
+check power-groups power-groups
+check power-groups-bad power-groups-bad
 
 [ -n "$misses" ] && echo "failed:$misses"
 echo "own checks: $passed passed, $failed failed"
