@@ -30,7 +30,15 @@ if {$mode eq "shift"} {
 source $::env(RC_FILE)
 source $::env(GBX_ROOT)/flow/estimated_wires.tcl
 global_route -start_incremental
-read_wires $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
+# After the ECO stage's full reroute some guides miss pins of their nets
+# (RSZ-0074 on net5951), so later sessions estimate from the placement.
+if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
+  read_spef $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
+  puts "wires: unrouted nets estimated from the placement"
+} else {
+  read_wires $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
+}
 
 # Each net's pins and their places, to find the nets that the edits touch.
 proc pin_places {} {
@@ -61,6 +69,13 @@ foreach inst [$block getInsts] {
 }
 foreach step $::env(ECO_STEPS) {
   switch $step {
+    slew {
+      # The test inputs are free, since the resizer leaves nets under case
+      # analysis alone.
+      unset_case_analysis [get_ports {test_mode scan_en}]
+      repair_design -slew_margin $::env(SLEW_MARGIN)
+      set_case_analysis 0 [get_ports {test_mode scan_en}]
+    }
     setup {
       repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
     }

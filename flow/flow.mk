@@ -240,11 +240,23 @@ fix: eco
 	  $(call incremental_route,fix,5_4_2_hold,5_4_fix,0) && \
 	  $(call timing_reports,fix,5_4_fix,extracted))
 
+# SPARE HOLD CELLS AND HOLD ON THE ROUTED WIRES
+# Hold cells that every mode and corner can spare go, and hold is repaired
+# again on the routed wires until it reaches its target (flow/trim.sh).
+trim_settings = $(fix_settings) SPARE_GUARD TRIM_HOLD_MARGIN TRIM_HOLD_TARGET TRIM_PASSES PATCH_CELL PATCH_SETUP_ROOM
+
+.PHONY: trim
+trim: fix
+	@$(call run_stage,trim,$(trim_settings),$(FLOW_DIR)/5_5_trim.odb, \
+	  $(FLOW_DIR)/fix.stamp $(GBX_ROOT)/flow/trim.sh $(GBX_ROOT)/flow/spare_hold.tcl $(GBX_ROOT)/flow/spare_hold.py \
+	  $(GBX_ROOT)/flow/remove_hold.tcl $(GBX_ROOT)/flow/hold_patch.tcl $(GBX_ROOT)/flow/eco.tcl $(eco_scripts), \
+	  TRIM_INPUT=5_4_fix $(GBX_ROOT)/flow/trim.sh)
+
 # FILL, FINAL VIEWS AND GDS
 # The KLayout technology names the LEF files relative to the DEF's folder,
 # or the stream loses its vias.
-FINAL_INPUT ?= 5_4_fix
-final_stage = $(if $(filter 5_4_fix,$(FINAL_INPUT)),fix,$(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route))
+FINAL_INPUT ?= 5_5_trim
+final_stage = $(if $(filter 5_5_trim,$(FINAL_INPUT)),trim,$(if $(filter 5_4_fix,$(FINAL_INPUT)),fix,$(if $(filter 5_3_eco,$(FINAL_INPUT)),eco,route)))
 final_settings = $(library_settings) FILL_CELLS FINAL_INPUT
 
 .PHONY: final

@@ -25,8 +25,8 @@ STAGES = [
     ("5_4_1_slew", "func", "SS", "slew setup"),
     ("5_4_2_hold", "func", "FF", "hold"),
     ("5_4_fix", "-", "-", "detailed route"),
-    ("6_final", "-", "-", "fill"),
 ]
+FINAL = ("6_final", "-", "-", "fill")
 MODES = ("func", "shift")
 FIELDS = 21
 MARGIN = 5.0
@@ -35,6 +35,33 @@ MARGIN = 5.0
 def fail(message):
     print(f"CHECK hold-classes FAIL {message}")
     sys.exit(1)
+
+
+def flow_stages(flow_dir):
+    # The trim stage's sessions vary from run to run, so it lists the ones
+    # whose databases lead to its result.
+    stages = list(STAGES)
+    listing = os.path.join(flow_dir, "reports", "trim_stages.txt")
+    if os.path.isfile(os.path.join(flow_dir, "5_5_trim.odb")):
+        if not os.path.isfile(listing):
+            fail(f"no stage list {listing}")
+        with open(listing) as lines:
+            for number, line in enumerate(lines, 1):
+                words = line.split()
+                if len(words) < 4:
+                    fail(f"{listing} line {number} unparsed: {line.strip()}")
+                stages.append((words[0], words[1], words[2], " ".join(words[3:])))
+    stages.append(FINAL)
+    return stages
+
+
+def label(stage):
+    words = stage.split("_")
+    if stage.startswith("5_5_") and len(words) == 5:
+        return f"T{words[2]}{words[3][0]}{words[4][0]}"
+    if stage.startswith("5_5_"):
+        return f"T{words[2]}"
+    return "_".join(part for part in words if part.isdigit())
 
 
 def read_names(path):
@@ -176,8 +203,11 @@ def main():
     parser.add_argument("--source", default="")
     parser.add_argument("--stages", action="store_true")
     arguments = parser.parse_args()
+    if not arguments.source:
+        fail("no flow folder (--source)")
+    stages = flow_stages(arguments.source)
     if arguments.stages:
-        print(" ".join(stage for stage, _, _, _ in STAGES))
+        print(" ".join(stage for stage, _, _, _ in stages))
         return
     directory = arguments.directory
     if not directory:
@@ -188,7 +218,7 @@ def main():
     removed = collections.Counter()
     resized = 0
     previous = None
-    for stage, mode, corner, steps in STAGES:
+    for stage, mode, corner, steps in stages:
         masters = read_names(os.path.join(directory, "names", f"{stage}.txt"))
         holds = {name for name, master in masters.items() if is_hold(name, master)}
         if previous is not None:
@@ -204,7 +234,7 @@ def main():
     final = sorted(name for name, master in previous.items() if is_hold(name, master))
     if not final:
         fail("no hold cell in the final database")
-    session_of = {stage: (mode, corner, steps) for stage, mode, corner, steps in STAGES}
+    session_of = {stage: (mode, corner, steps) for stage, mode, corner, steps in stages}
 
     # PATHS
     records = {mode: read_paths(os.path.join(directory, f"paths_{mode}_fast.txt"), final) for mode in MODES}
@@ -225,12 +255,12 @@ def main():
     out.append("")
     out.append(f"{'stage':18} {'mode':5} {'corner':6} {'steps':18} {'inserted':>8} {'removed':>8}")
     counts = collections.Counter(inserted[name] for name in final)
-    for stage, mode, corner, steps in STAGES:
+    for stage, mode, corner, steps in stages:
         if counts[stage] or removed[stage]:
             out.append(f"{stage:18} {mode:5} {corner:6} {steps:18} {counts[stage]:8d} {removed[stage]:8d}")
     out.append(f"hold cells resized between stages: {resized}")
 
-    sessions = [stage for stage, mode, _, _ in STAGES if counts[stage] and mode in MODES]
+    sessions = [stage for stage, mode, _, _ in stages if counts[stage] and mode in MODES]
     timed = {name: session_of[inserted[name]][0] for name in final}
     unknown = [name for name in final if timed[name] not in MODES]
     if unknown:
@@ -239,7 +269,7 @@ def main():
 
     out.append("")
     out.append("Cells by class and session")
-    labels = ["_".join(part for part in stage.split("_") if part.isdigit()) for stage in sessions]
+    labels = [label(stage) for stage in sessions]
     out.append(f"{'class':34} " + " ".join(f"{label:>6}" for label in labels) + f" {'total':>6}")
     for name in sorted(set(own.values()), key=lambda item: (-sum(1 for c in own.values() if c == item), item)):
         row = [sum(1 for cell in final if own[cell] == name and inserted[cell] == stage) for stage in sessions]

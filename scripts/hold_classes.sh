@@ -20,7 +20,7 @@ rm -f "$out_dir"/*.txt "$out_dir"/names/*.txt
 
 # INSTANCES OF EVERY STAGE
 # A light session for each stage database, without libraries
-stages=$(python3 "$root/scripts/hold_classes.py" --stages) || fail "no stage list"
+stages=$(python3 "$root/scripts/hold_classes.py" --stages --source "$flow_dir") || fail "no stage list: $stages"
 for stage in $stages; do
   [ -f "$flow_dir/$stage.odb" ] || fail "no database $flow_dir/$stage.odb"
   HOLD_CLASSES_STEP=names HOLD_CLASSES_DB=$flow_dir/$stage.odb HOLD_CLASSES_RESULTS=$out_dir/names/$stage.txt \
