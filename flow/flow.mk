@@ -135,11 +135,14 @@ repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4
 
 # $(1) stage, $(2) database, $(3) parasitics: one session for each mode and
 # corner, two threads each. A routed database is extracted once, by a
-# session of its own, and the reports read its SPEF.
+# session of its own, and the reports read its SPEF. The braces keep the
+# reports inside the stage's chain of commands, so that an earlier failure
+# is not hidden by the reports of a previous run.
 report_scripts = $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/flow/extract.tcl
-timing_reports = \
+timing_reports = { \
   $(if $(filter extracted,$(3)),EXTRACT_INPUT=$(2) $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl \
     > $(FLOW_DIR)/logs/$(1)_extract.log 2>&1 &&) \
+  rm -f $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/$(1)_$(mode)_$(corner).txt)) && \
   for mode in func shift; do for corner in slow fast; do \
     REPORT_STAGE=$(1) REPORT_DB=$(FLOW_DIR)/$(2).odb REPORT_PARASITICS=$(3) REPORT_MODE=$$mode \
     $(if $(filter extracted,$(3)),REPORT_SPEF=$(FLOW_DIR)/$(2).spef) \
@@ -149,7 +152,7 @@ timing_reports = \
   grep -hE '^(TIMING|  [A-Za-z0-9_]+->)' \
     $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/$(1)_$(mode)_$(corner).txt)) \
     > $(FLOW_DIR)/reports/$(1)_timing.txt && \
-  test $$(grep -c '^TIMING' $(FLOW_DIR)/reports/$(1)_timing.txt) -eq 8
+  test $$(grep -c '^TIMING' $(FLOW_DIR)/reports/$(1)_timing.txt) -eq 8; }
 
 .PHONY: cts
 cts: place

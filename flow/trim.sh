@@ -24,6 +24,9 @@ timing() {
   local name=$1 database=$2 mode corner scenario
   extract "$database"
   for scenario in $scenarios; do
+    rm -f "$reports/${name}_${scenario%:*}_${scenario#*:}.txt"
+  done
+  for scenario in $scenarios; do
     mode=${scenario%:*}
     corner=${scenario#*:}
     REPORT_STAGE=$name REPORT_DB=$flow/$database.odb REPORT_PARASITICS=extracted REPORT_MODE=$mode \
