@@ -347,21 +347,28 @@ handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
-# The constraint sessions read the SPEF that the model sessions write.
+# The shift model sessions and the constraint sessions read the SPEF that
+# the functional model sessions write.
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/func.sdc | \
-	  sed 's/\[at_mean_arrival \([a-z_0-9]*\)\]/[list -clock \1]/' > $(HANDOFF_DIR)/model_func.sdc
-	@test $$(grep -c 'list -clock' $(HANDOFF_DIR)/model_func.sdc) -eq $$(grep -c 'at_mean_arrival [a-z]' $(GBX_ROOT)/constraints/func.sdc) || \
-	  { echo "handoff: model_func.sdc kept a reference register"; exit 1; }
+	@for mode in func shift; do \
+	  grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/$$mode.sdc | \
+	    sed 's/\[at_mean_arrival \([a-z_0-9]*\)\]/[list -clock \1]/' > $(HANDOFF_DIR)/model_$$mode.sdc; \
+	  test $$(grep -c 'list -clock' $(HANDOFF_DIR)/model_$$mode.sdc) -eq $$(grep -c 'at_mean_arrival [a-z]' $(GBX_ROOT)/constraints/$$mode.sdc) || \
+	    { echo "handoff: model_$$mode.sdc kept a reference register"; exit 1; }; \
+	done
 	@cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/
 	@cp $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
 	@rm -f $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/ports_*.tsv
 	@$(call handoff_session,model,slow,func) & $(call handoff_session,model,fast,func) & wait; \
+	  $(call handoff_session,model,slow,shift) & $(call handoff_session,model,fast,shift) & wait; \
 	  for corner in slow fast; do \
-	    test -s $(HANDOFF_DIR)/ports_$$corner.tsv || { echo "handoff: no port table at $$corner, see $(HANDOFF_DIR)/logs"; exit 1; }; \
+	    for table in ports_$$corner.tsv ports_shift_$$corner.tsv; do \
+	      test -s $(HANDOFF_DIR)/$$table || { echo "handoff: no $$table, see $(HANDOFF_DIR)/logs"; exit 1; }; \
+	    done; \
 	    python3 $(GBX_ROOT)/flow/handoff_liberty.py --model $(HANDOFF_DIR)/timing_model_$$corner.lib \
-	      --ports $(HANDOFF_DIR)/ports_$$corner.tsv --name $(DESIGN_NAME)_$$corner --out $(HANDOFF_DIR) \
+	      --ports $(HANDOFF_DIR)/ports_$$corner.tsv --shift-ports $(HANDOFF_DIR)/ports_shift_$$corner.tsv \
+	      --name $(DESIGN_NAME)_$$corner --out $(HANDOFF_DIR) \
 	      --source "the final database in $(FLOW_DIR), flow at $$(git -C $(GBX_ROOT) rev-parse --short HEAD)" || exit 1; \
 	  done; \
 	  $(call handoff_session,sdc,both,func) && $(call handoff_session,sdc,both,shift) && \

@@ -1,4 +1,5 @@
 set view $::env(HANDOFF_VIEW)
+set mode $::env(HANDOFF_MODE)
 set handoff $::env(HANDOFF_DIR)
 set design $::env(DESIGN_NAME)
 set_thread_count $::env(NUM_CORES)
@@ -12,21 +13,35 @@ if {$view eq "model"} {
   # apply at the boundary, and with the port budgets counted from each
   # clock at its port. Only its pins and their capacitances go into the
   # views: flow/handoff_model.tcl measures the arcs and
-  # flow/handoff_liberty.py writes the late and early Liberty.
+  # flow/handoff_liberty.py writes the late and early Liberty. The shift
+  # sessions measure the scan arcs on the SPEF of the functional ones.
   set corner $::env(HANDOFF_CORNER)
   foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
     read_liberty $library
   }
   read_db $::env(FLOW_DIR)/6_final.odb
   set ::clock_tree_built 1
-  source $::env(GBX_ROOT)/flow/extract_wires.tcl
-  extract_wires $handoff/${design}_$corner.spef
-  read_sdc $handoff/model_func.sdc
-  # The functional SDC propagates its clocks where it measures the mean
+  if {$mode eq "func"} {
+    source $::env(GBX_ROOT)/flow/extract_wires.tcl
+    extract_wires $handoff/${design}_$corner.spef
+  } else {
+    read_spef $handoff/${design}_$corner.spef
+  }
+  read_sdc $handoff/model_$mode.sdc
+  if {$mode eq "shift"} {
+    # OpenSTA passes no clock edge through a clock gate whose SE is held at
+    # 1, so scan_en is left free, as in the flow's shift views, to time the
+    # chains that begin or end behind a gate. Its own paths are not timed.
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+  }
+  # The source SDC propagates its clocks where it measures the mean
   # arrival, which this copy does not.
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/timing_model_$corner.lib
-  puts "handoff: model $corner written"
+  if {$mode eq "func"} {
+    write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/timing_model_$corner.lib
+    puts "handoff: model $corner written"
+  }
   source $::env(GBX_ROOT)/flow/handoff_model.tcl
   exit
 }
@@ -36,7 +51,6 @@ if {$view eq "model"} {
 # which needs the built tree and the wires that sign-off times. Both corners
 # are loaded with the SPEF handed over, so that one register is chosen that
 # is nearest the mean at SS and at FF together.
-set mode $::env(HANDOFF_MODE)
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {

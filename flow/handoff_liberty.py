@@ -2,8 +2,9 @@
 """Late and early Liberty views of the block at one corner.
 
 Reads the timing model that write_timing_model wrote (for its header, bus
-types, pin directions and pin capacitances) and the port table that
-flow/handoff_model.tcl measured on the final netlist and SPEF, and writes
+types, pin directions and pin capacitances) and the port tables that
+flow/handoff_model.tcl measured on the final netlist and SPEF in func and
+in shift, and writes
 
   NAME_max.lib  setup and hold constraints, late clock-to-output delays
   NAME_min.lib  the same constraints, early clock-to-output delays
@@ -19,7 +20,8 @@ block's clock tree inside:
   DFI ports             dfi_clk, an output of the block, whose clk_phy to
                         dfi_clk arc is a rising_edge arc
   rst_phy_n             a setup arc on clk_phy from its 2 ns bound, no hold
-  scan ports            none (no functional budget; see flow/handoff_model.tcl)
+  scan_in, scan_out     scan_clk, measured in shift (no functional budget;
+                        see flow/handoff_model.tcl)
 Each constraint and delay is the worse of rise and fall, for both. Delays
 are tables over the clock's input transition and the output load,
 constraints over the input transition, measured with the same transition at
@@ -36,9 +38,11 @@ def fail(message):
     sys.exit(1)
 
 
-def read_table(path):
+def read_table(path, shift=False):
     """{port: {direction, clock, period, rows {(slew, load): (setup, hold, slew_max, slew_min)}}},
-    {(slew, load): [late rise, late fall, early rise, early fall]}, slews, loads"""
+    {(slew, load): [late rise, late fall, early rise, early fall]}, slews, loads
+
+    The shift table has no dfi_clk rows, and its grid is that of its ports."""
     ports = collections.OrderedDict()
     clock = {}
     with open(path) as table:
@@ -55,12 +59,13 @@ def read_table(path):
                 clock[(float(fields[4]), float(fields[5]))] = [float(value) for value in fields[7:11]]
             else:
                 fail(f"{path} line {number} is not understood: {line.strip()}")
-    if not ports or not clock:
-        fail(f"{path} has no ports or no dfi_clk rows")
-    slews = sorted({key[0] for key in clock})
-    loads = sorted({key[1] for key in clock})
+    if not ports or bool(clock) == shift:
+        fail(f"{path} has no ports, or dfi_clk rows where they do not belong")
+    points = clock if clock else {key for port in ports.values() for key in port['rows']}
+    slews = sorted({key[0] for key in points})
+    loads = sorted({key[1] for key in points})
     grid = {(slew, load) for slew in slews for load in loads}
-    if set(clock) != grid:
+    if clock and set(clock) != grid:
         fail(f"{path}: dfi_clk was not measured at every transition and load")
     for name, port in ports.items():
         if set(port['rows']) != grid:
@@ -168,6 +173,9 @@ def write_view(model_lines, ports, clock_rows, slews, loads, early, library, pat
             pin = match.group(1)
             depth = 1
             out.append(line)
+            # The model takes scan_clk for data, as it is no clock in func.
+            if pin == 'scan_clk':
+                out.append(line[:len(line) - len(line.lstrip())] + '  clock : true;')
             continue
         if pin is not None:
             if stripped.startswith('timing()') or stripped.startswith('timing ()'):
@@ -184,8 +192,11 @@ def write_view(model_lines, ports, clock_rows, slews, loads, early, library, pat
     missing = set(ports) - seen
     if missing:
         fail(f"ports measured but not in the model: {sorted(missing)[:5]}")
-    if 'dfi_clk' not in seen:
-        fail("the model has no dfi_clk pin")
+    if 'dfi_clk' not in seen or 'scan_clk' not in seen:
+        fail("the model has no dfi_clk or no scan_clk pin")
+    unmeasured = sorted(name for name in seen if re.match(r'scan_(in|out)\[', name) and name not in ports)
+    if unmeasured:
+        fail(f"scan ports of the model without shift arcs: {unmeasured[:5]}")
     with open(path, 'w') as view:
         view.write('\n'.join(out) + '\n')
 
@@ -193,12 +204,22 @@ def write_view(model_lines, ports, clock_rows, slews, loads, early, library, pat
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--model', required=True, help='library written by write_timing_model')
-    parser.add_argument('--ports', required=True, help='table written by flow/handoff_model.tcl')
+    parser.add_argument('--ports', required=True, help='table written by flow/handoff_model.tcl in func')
+    parser.add_argument('--shift-ports', required=True, help='table written by flow/handoff_model.tcl in shift')
     parser.add_argument('--name', required=True, help='library name, for instance shannon_gbx_slow')
     parser.add_argument('--out', required=True, help='folder of the views')
     parser.add_argument('--source', required=True, help='run and commit named in the header')
     args = parser.parse_args()
     ports, clock_rows, slews, loads = read_table(args.ports)
+    shift_ports, _, shift_slews, shift_loads = read_table(args.shift_ports, shift=True)
+    if (shift_slews, shift_loads) != (slews, loads):
+        fail(f"{args.shift_ports} was measured at {shift_slews} ps and {shift_loads} fF, "
+             f"the functional table at {slews} ps and {loads} fF")
+    if set(shift_ports) & set(ports):
+        fail(f"ports in both tables: {sorted(set(shift_ports) & set(ports))[:5]}")
+    if any(port['clock'] != 'scan_clk' for port in shift_ports.values()):
+        fail(f"{args.shift_ports} has a port on a clock other than scan_clk")
+    ports.update(shift_ports)
     with open(args.model) as model:
         model_lines = model.read().split('\n')
     for early, suffix in ((False, 'max'), (True, 'min')):
@@ -207,7 +228,7 @@ def main():
     timed = sum(1 for port in ports.values() if any(row[0] != 'none' or row[1] != 'none'
                                                      for row in port['rows'].values()))
     print(f"handoff: {args.name}_max.lib and {args.name}_min.lib written, {timed} of {len(ports)} ports timed, "
-          f"input transitions {slews} ps, loads {loads} fF")
+          f"{len(shift_ports)} of them in shift on scan_clk, input transitions {slews} ps, loads {loads} fF")
 
 
 if __name__ == '__main__':
