@@ -84,7 +84,9 @@ specification gives them.
   exception. They are timed at the nearest edge, 1 ns for each pair with
   clk_phy and 2 ns between clk_d2 and clk_d4 (specification, section
   Crossings). The skew at their registers is within -60.7 to +34.0 ps in r17
-  (our clock skew report, SS and FF, both modes), against 80 ps.
+  (our clock skew report, SS and FF, both modes), against 80 ps. With the
+  pairs added from the fan-in where the path search stops at its cap, an
+  outer bound, it is within -60.7 to +46.6 ps in r17.
 * **aclk** is asynchronous. The timer would relate it to clk_phy as if it were
   synchronous, so every path between aclk and the other clocks is bounded by
   the exceptions below.

@@ -279,9 +279,11 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
         f"  mode, up to {cap} paths to each endpoint. A pair joined by several paths is",
         "  counted once. The same pairs are measured again in shift. The path search",
         "  runs at each corner, so the pair counts at SS and FF can differ slightly.",
-        "  The crossing tables and the check's verdict are over these pairs. The",
-        "  section Pairs beyond the path cap covers the endpoints where the search",
-        "  stopped early.",
+        "  The check's verdict is over these pairs. The section Pairs beyond the",
+        "  path cap covers the endpoints where the search stopped early.",
+        "* The outer bound is the range over the pairs found and the pairs added",
+        "  from the fan-in of those endpoints. The crossing tables give it beside the",
+        "  register-pair figures.",
         f"* The margin is the limit of {limit} ps less the larger magnitude of the lowest and",
         "  the highest skew.",
         "",
@@ -295,10 +297,22 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
     if misses:
         out += ["", "It lists these misses:", ""]
         out += [f"* ``{miss}``" for miss in misses]
+    widest = min(bounds, key=lambda key: bounds[key]["margin"])
+    wide_mode, wide_corner, wide_source, wide_target = widest
+    highest = max(bounds, key=lambda key: bounds[key]["high"])
+    lowest = min(bounds, key=lambda key: bounds[key]["low"])
+
+    def place(key):
+        mode, corner, source, target = key
+        return f"{source} to {target} in the {MODE_NAMES[mode]} at {CORNER_NAMES[corner]}"
+
     out += [
         "",
         f"The smallest margin is {close['margin']:.1f} ps, from {close_source} to {close_target} in the",
         f"{MODE_NAMES[close_mode]} at {CORNER_NAMES[close_corner]}, where the skew reaches {extreme:+.1f} ps.",
+        f"The outer bound reaches {signed(bounds[highest]['high'])} ps ({place(highest)})",
+        f"and {signed(bounds[lowest]['low'])} ps ({place(lowest)}).",
+        f"Its smallest margin is {bounds[widest]['margin']:.1f} ps, from {place(widest)}.",
         "",
         "The divided clocks pass through the dividers in the functional mode and",
         "bypass them in shift, so the two modes place them differently against",
@@ -316,15 +330,20 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
     for mode in MODES:
         title = MODE_NAMES[mode].capitalize()
         out += [title, "~" * len(title), ""]
+        out += ["Register pairs, and the outer bound with the pairs added from the fan-in, in ps:", ""]
         rows = []
         for source, target in CROSSINGS:
             for corner in CORNERS:
                 crossing = crossings[(mode, corner, source, target)]
+                bound = bounds[(mode, corner, source, target)]
+                if crossing["limit"] != limit or bound["limit"] != limit:
+                    raise ReportError(f"{source}->{target} in {mode} at {corner} has a limit other than {limit} ps")
                 rows.append([source, target, CORNER_NAMES[corner], f"{crossing['pairs']:,}",
                              signed(crossing["low"]), signed(crossing["high"]), signed(crossing["mean"]),
-                             str(crossing["limit"]), f"{crossing['margin']:.1f}"])
-        out += list_table(["launch", "capture", "corner", "pairs", "lowest (ps)", "highest (ps)", "mean (ps)",
-                           "limit (ps)", "margin (ps)"], rows)
+                             f"{crossing['margin']:.1f}", signed(bound["low"]), signed(bound["high"]),
+                             f"{bound['margin']:.1f}"])
+        out += list_table(["launch", "capture", "corner", "pairs", "lowest", "highest", "mean", "margin",
+                           "bound lowest", "bound highest", "bound margin"], rows)
 
     out += [
         "Insertion delay and skew per domain",
@@ -371,8 +390,6 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
             rows.append(row)
         out += list_table(["tap", "cells", "func SS", "func FF", "shift SS", "shift FF"], rows)
 
-    widest = min(bounds, key=lambda key: bounds[key]["margin"])
-    wide_mode, wide_corner, wide_source, wide_target = widest
     out += [
         "Pairs beyond the path cap",
         "-------------------------",
@@ -383,9 +400,7 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
         "skew script also takes every register of the launch clock in the endpoint's",
         "fan-in. The fan-in is structural and can hold pairs that case analysis",
         "disables, so the range over it is an outer bound. The check does not judge it.",
-        "",
-        f"Over the pairs found and the fan-in, the smallest margin is {bounds[widest]['margin']:.1f} ps, from",
-        f"{wide_source} to {wide_target} in the {MODE_NAMES[wide_mode]} at {CORNER_NAMES[wide_corner]}.",
+        "The crossing tables above give that bound beside the register pairs.",
         "",
     ]
     rows = []
@@ -396,15 +411,6 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
                          f"{search['capped']:,}", f"{search['added']:,}"])
     out += list_table(["launch", "capture", "corner", "paths", "endpoints", f"endpoints at {cap} paths",
                        "pairs added"], rows)
-    out += ["The range over the pairs found and the pairs added, in ps:", ""]
-    rows = []
-    for source, target in CROSSINGS:
-        for mode in MODES:
-            for corner in CORNERS:
-                bound = bounds[(mode, corner, source, target)]
-                rows.append([source, target, mode, CORNER_NAMES[corner], signed(bound["low"]), signed(bound["high"]),
-                             f"{bound['margin']:.1f}"])
-    out += list_table(["launch", "capture", "mode", "corner", "lowest", "highest", "margin"], rows)
 
     out += [
         "What is not covered",
