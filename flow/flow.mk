@@ -394,8 +394,9 @@ pin-order:
 # HAND-OFF CHECK
 HANDOFF_CHECK_DIR = $(GBX_ROOT)/build/checks/handoff
 HANDOFF_BAD_MESSAGE = MISS ports: phy0_derr is in the LEF, the netlist, the slow min Liberty, the fast max Liberty, the fast min Liberty but not in the slow max Liberty
+HANDOFF_SCAN_BAD_MESSAGE = MISS scan arcs: scan_out[5] has no rising_edge arc on scan_clk in the fast min Liberty
 
-.PHONY: handoff-check handoff-check-bad
+.PHONY: handoff-check handoff-check-bad handoff-check-scan-bad
 handoff-check:
 	@$(GBX_ROOT)/scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
@@ -408,6 +409,17 @@ handoff-check-bad:
 	  $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_max.lib > $(HANDOFF_CHECK_DIR)-bad/views/$(DESIGN_NAME)_slow_max.lib
 	@$(call expect_failure,handoff-check,$(HANDOFF_BAD_MESSAGE),$(GBX_ROOT)/scripts/handoff_check.sh \
 	  $(HANDOFF_CHECK_DIR)-bad/views $(HANDOFF_CHECK_DIR)-bad)
+
+# the views with the shift arc of scan_out[5] taken out of the fast early Liberty
+handoff-check-scan-bad:
+	@rm -rf $(HANDOFF_CHECK_DIR)-scan-bad && mkdir -p $(HANDOFF_CHECK_DIR)-scan-bad/views
+	@for view in $(HANDOFF_DIR)/*; do ln -s $$view $(HANDOFF_CHECK_DIR)-scan-bad/views/; done
+	@rm $(HANDOFF_CHECK_DIR)-scan-bad/views/$(DESIGN_NAME)_fast_min.lib
+	@awk '/^    pin\("scan_out\[5\]"\)/ {pin = 1} pin && /^      timing\(\) \{/ {skip = 1} !skip {print} \
+	    skip && /^      }$$/ {skip = 0} pin && /^    }$$/ {pin = 0}' \
+	  $(HANDOFF_DIR)/$(DESIGN_NAME)_fast_min.lib > $(HANDOFF_CHECK_DIR)-scan-bad/views/$(DESIGN_NAME)_fast_min.lib
+	@$(call expect_failure,handoff-check-scan,$(HANDOFF_SCAN_BAD_MESSAGE),$(GBX_ROOT)/scripts/handoff_check.sh \
+	  $(HANDOFF_CHECK_DIR)-scan-bad/views $(HANDOFF_CHECK_DIR)-scan-bad)
 
 # LAYOUT PICTURE OF THE ROUTED DESIGN
 .PHONY: final-image

@@ -58,6 +58,56 @@ def liberty_pins(path):
     return set(re.findall(r'^\s*pin\("([^"]+)"\)', text[cell.end():], re.M)) - SUPPLIES
 
 
+def pin_groups(text, names):
+    """The body of each named pin group, found by brace depth."""
+    bodies = {}
+    for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
+        if match.group(1) not in names:
+            continue
+        depth = 1
+        end = match.end()
+        while depth:
+            brace = re.compile(r"[{}]").search(text, end)
+            if brace is None:
+                break
+            depth += 1 if brace.group(0) == "{" else -1
+            end = brace.end()
+        bodies[match.group(1)] = text[match.end():end]
+    return bodies
+
+
+def timing_types(body):
+    return {(related, kind) for related, kind in re.findall(
+        r'timing\(\)\s*\{\s*related_pin\s*:\s*"([^"]+)";\s*timing_type\s*:\s*(\w+);', body)}
+
+
+# The arcs that a chip-level shift analysis needs, on every scan data bit
+SCAN_ARCS = {"in": ("setup_rising", "hold_rising"), "out": ("rising_edge",)}
+
+
+def check_scan_arcs(views, signals):
+    scan_bits = sorted(name for name in signals if re.match(r"scan_(in|out)\[", name))
+    if not scan_bits:
+        miss("scan arcs: the netlist has no scan_in or scan_out bits")
+        return
+    for corner in ("slow", "fast"):
+        for side in ("max", "min"):
+            view = f"the {corner} {side} Liberty"
+            text = Path(views, f"{DESIGN}_{corner}_{side}.lib").read_text()
+            bodies = pin_groups(text, set(scan_bits) | {"scan_clk"})
+            if "clock : true;" not in bodies.get("scan_clk", ""):
+                miss(f"scan arcs: scan_clk is not a clock pin in {view}")
+            found = 0
+            for name in scan_bits:
+                arcs = timing_types(bodies.get(name, ""))
+                for kind in SCAN_ARCS[name[5:].split("[")[0]]:
+                    if ("scan_clk", kind) in arcs:
+                        found += 1
+                    else:
+                        miss(f"scan arcs: {name} has no {kind} arc on scan_clk in {view}")
+            print(f"CHECK scan arcs: {found} arcs on scan_clk over {len(scan_bits)} scan bits in {view}")
+
+
 # VIEWS
 def check_views(options):
     views = Path(options.views)
@@ -94,6 +144,7 @@ def check_views(options):
             lacking = [view for view in views_by_name if view not in holders]
             miss(f"ports: {name} is in {', '.join(holders)} but not in {', '.join(lacking)}")
     print(f"CHECK ports: {len(every)} names over {', '.join(views_by_name)}")
+    check_scan_arcs(views, signals)
 
     built = (views / "pin_order.txt").read_text().splitlines()
     committed = [line for line in Path(options.pin_order).read_text().splitlines() if not line.startswith("#")]
@@ -208,8 +259,8 @@ def check_timing(options):
                 miss(f"timing {corner}: {row['over']} {name} {direction} ports differ by more than {tolerance} ps "
                      f"(up to {row['worst']:.1f} ps)")
             if row.get("scan"):
-                print(f"CHECK   {name:10s} {direction:6s} not compared: {row['scan']} arcs timed flat are left out of "
-                      f"the functional Liberty by design (scan ports, handed over as netlist, SPEF and shift SDC)")
+                print(f"CHECK   {name:10s} {direction:6s} not compared: {row['scan']} arcs timed flat have no "
+                      f"functional arc in the Liberty by design (scan_in and scan_out are compared in shift)")
             if row["unmodelled"]:
                 miss(f"timing {corner}: {row['unmodelled']} {name} {direction} ports are timed flat but have "
                      f"no timing arc in the Liberty")
@@ -217,6 +268,59 @@ def check_timing(options):
             for check, value in (("setup", setup), ("hold", hold)):
                 if value is not None and value < 0:
                     miss(f"timing {corner}: {check} slack {value:+.1f} ps at {port} through the Liberty")
+
+
+def is_scan_data(port):
+    return re.match(r"scan_(in|out)\[", port) is not None
+
+
+def check_shift(options):
+    tolerance = options.tolerance
+    for corner in ("slow", "fast"):
+        flat = read_slacks(Path(options.out, f"flat_shift_{corner}.tsv"))
+        top = read_slacks(Path(options.out, f"top_shift_{corner}.tsv"))
+        if set(flat) != set(top):
+            miss(f"timing shift {corner}: the flat and abstract sessions report different ports")
+        print(f"CHECK timing shift {corner}: worst slack at the scan ports (setup, hold, ps), flat on the SPEF and "
+              f"through the Liberty, and the largest difference, tolerance {tolerance} ps")
+        for direction in ("input", "output"):
+            ports = [port for port in sorted(flat) if is_scan_data(port) and flat[port][0] == direction]
+            if not ports:
+                miss(f"timing shift {corner}: no scan {direction} in the flat session")
+                continue
+            worst = {"flat": [None, None], "top": [None, None]}
+            largest = 0.0
+            over = []
+            for port in ports:
+                _, flat_setup, flat_hold = flat[port]
+                _, top_setup, top_hold = top.get(port, (direction, None, None))
+                for index, (flat_value, top_value) in enumerate(((flat_setup, top_setup), (flat_hold, top_hold))):
+                    check = ("setup", "hold")[index]
+                    if flat_value is None or top_value is None:
+                        miss(f"timing shift {corner}: {port} {check} is "
+                             f"{'untimed flat' if flat_value is None else 'timed flat'} and "
+                             f"{'untimed' if top_value is None else 'timed'} through the Liberty")
+                        continue
+                    for key, value in (("flat", flat_value), ("top", top_value)):
+                        current = worst[key][index]
+                        worst[key][index] = value if current is None else min(current, value)
+                    difference = abs(flat_value - top_value)
+                    largest = max(largest, difference)
+                    if difference > tolerance:
+                        over.append(f"{port} {check} {difference:.1f} ps")
+                    if top_value < 0:
+                        miss(f"timing shift {corner}: {check} slack {top_value:+.1f} ps at {port} through the Liberty")
+
+            def pair(values):
+                return ", ".join("none" if value is None else f"{value:+.1f}" for value in values)
+            label = "scan_in" if direction == "input" else "scan_out"
+            print(f"CHECK   {label:10s} {direction:6s} {len(ports):5d} ports  "
+                  f"flat {pair(worst['flat']):18s} Liberty {pair(worst['top']):18s} difference {largest:.1f}")
+            if over:
+                miss(f"timing shift {corner}: {len(over)} scan {direction} checks differ by more than {tolerance} ps "
+                     f"({', '.join(over[:4])})")
+        print(f"CHECK   not compared in shift: every other port, which has no shift arc and is not read "
+              f"in the flat shift session")
 
 
 def main():
@@ -229,7 +333,11 @@ def main():
     parser.add_argument("--die", type=float, nargs=2)
     parser.add_argument("--tolerance", type=float)
     options = parser.parse_args()
-    {"views": check_views, "gds": check_gds, "timing": check_timing}[options.step](options)
+    if options.step == "timing":
+        check_timing(options)
+        check_shift(options)
+    else:
+        {"views": check_views, "gds": check_gds}[options.step](options)
     sys.exit(1 if misses else 0)
 
 

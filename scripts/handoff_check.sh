@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 die="400.14 66.69"  # um, the floorplan's outline
 tolerance=5
 mkdir -p $out
-rm -f $out/*.tsv $out/arrivals_*.txt $out/*.log
+rm -f $out/*.tsv $out/arrivals_*.txt $out/*.log $out/*.out
 status=0
 
 for view in 6_final.gds 6_final.v ${DESIGN_NAME}_pg.v ${DESIGN_NAME}.lef ${DESIGN_NAME}_slow_max.lib ${DESIGN_NAME}_slow_min.lib ${DESIGN_NAME}_fast_max.lib ${DESIGN_NAME}_fast_min.lib \
@@ -41,7 +41,8 @@ session flat fast > $out/flat_fast.out & second=$!
 wait $first || status=1
 wait $second || status=1
 cat $out/flat_slow.out $out/flat_fast.out
-session shift slow > $out/shift_slow.out & shift=$!
+session shift slow > $out/shift_slow.out & first=$!
+session shift fast > $out/shift_fast.out & second=$!
 for corner in slow fast; do
   if [ -s $out/arrivals_$corner.txt ]; then
     read -r _ _ phy_early phy_late < <(grep '^clk_phy ' $out/arrivals_$corner.txt)
@@ -53,11 +54,29 @@ for corner in slow fast; do
     status=1
   fi
 done
-wait $shift || status=1
-cat $out/shift_slow.out
+wait $first || status=1
+wait $second || status=1
+cat $out/shift_slow.out $out/shift_fast.out
+
+# SHIFT, THE ABSTRACT
+pids=()
+for corner in slow fast; do
+  if [ -s $out/arrivals_shift_$corner.txt ]; then
+    read -r _ _ scan_early scan_late < <(grep '^scan_clk ' $out/arrivals_shift_$corner.txt)
+    CHECK_SCAN_CLK_EARLY=$scan_early CHECK_SCAN_CLK_LATE=$scan_late \
+      session top_shift $corner > $out/top_shift_$corner.out & pids+=($!)
+  else
+    echo "MISS top shift $corner not run: the flat shift session gave no reference arrivals"
+    status=1
+  fi
+done
+for pid in "${pids[@]}"; do
+  wait $pid || status=1
+done
+cat $out/top_shift_*.out 2> /dev/null
 
 # TIMING AT THE PORTS
-if ls $out/flat_slow.tsv $out/flat_fast.tsv $out/top_slow.tsv $out/top_fast.tsv > /dev/null 2>&1; then
+if ls $out/{flat,top,flat_shift,top_shift}_{slow,fast}.tsv > /dev/null 2>&1; then
   $PYTHON_EXE $root/scripts/handoff_check.py timing --out $out --tolerance $tolerance || status=1
 else
   echo "MISS timing: a session wrote no port slacks"

@@ -28,9 +28,9 @@ proc read_constraints {sdc} {
 
 # Worst setup and hold slack at each port, in ps: the slack of its pin is
 # that of the worst path through it. Clock ports are left out.
-proc port_slacks {file} {
+proc port_slacks {file {pattern *}} {
   set output [open $file w]
-  foreach port [get_ports *] {
+  foreach port [get_ports $pattern] {
     set name [get_full_name $port]
     if {$name in {clk_phy aclk scan_clk dfi_clk}} {
       continue
@@ -57,7 +57,7 @@ foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_
   read_liberty $library
 }
 
-if {$session eq "top"} {
+if {$session in {top top_shift}} {
   # ABSTRACT IN A WRAPPER
   read_lef $::env(TECH_LEF_FILE)
   read_lef $views/$design.lef
@@ -70,9 +70,9 @@ if {$session eq "top"} {
   puts [format "CHECK abstract %s: %s from the LEF, %.3f x %.3f um, %d pins; Liberty cells %s" $corner [$master getName] \
     [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}] \
     [llength [$master getMTerms]] [join [lmap cell [get_lib_cells */$design] {get_full_name $cell}] ", "]]
-  read_constraints $::env(GBX_ROOT)/tests/cases/handoff_top.sdc
-  port_slacks $out/top_$corner.tsv
-  puts "CHECK abstract $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  read_constraints $::env(GBX_ROOT)/tests/cases/handoff_$session.sdc
+  port_slacks $out/${session}_$corner.tsv [expr {$session eq "top" ? "*" : "scan_in* scan_out*"}]
+  puts "CHECK abstract [expr {$session eq "top" ? "" : "shift "}]$corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   exit
 }
@@ -85,21 +85,26 @@ foreach lef [concat $::env(TECH_LEF_FILE) $::env(CELL_LEF_FILES) $::env(MACRO_LE
 read_verilog $views/6_final.v
 link_design $design
 read_constraints $views/${design}_$mode.sdc
+if {$mode eq "shift"} {
+  # As in the sessions that measured the scan arcs: OpenSTA passes no clock
+  # edge through a clock gate whose SE is held at 1, so scan_en is left free
+  # and its own paths are not timed.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 read_spef $views/${design}_$corner.spef
 puts "CHECK flat $mode $corner: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-if {$session eq "shift"} {
-  exit
-}
 
 # Early and late arrival at each clock's reference register, for the
 # wrapper's outside clocks
 source /opt/signoff/sdc.tcl
-set sdc [open $views/${design}_func.sdc]
+set sdc [open $views/${design}_$mode.sdc]
 set lines [split [read $sdc] \n]
 close $sdc
-set arrivals [open $out/arrivals_$corner.txt w]
-foreach clock {clk_phy aclk} {
+set suffix [expr {$mode eq "func" ? "" : "shift_"}]
+set arrivals [open $out/arrivals_$suffix$corner.txt w]
+foreach clock [expr {$mode eq "func" ? {clk_phy aclk} : {scan_clk}}] {
   set reference ""
   foreach line $lines {
     if {[string first "-clock \[get_clocks {$clock}\]" $line] >= 0
@@ -108,7 +113,7 @@ foreach clock {clk_phy aclk} {
     }
   }
   if {$reference eq ""} {
-    stop "no reference register for $clock in ${design}_func.sdc"
+    stop "no reference register for $clock in ${design}_$mode.sdc"
   }
   set vertex [lindex [[get_pins $reference] vertices] 0]
   set early [dict get [::clock_arrival::edges $vertex rise min] [list $clock default rise]]
@@ -116,7 +121,10 @@ foreach clock {clk_phy aclk} {
   puts $arrivals [format "%s %s %.2f %.2f" $clock $reference [expr {$early * 1e12}] [expr {$late * 1e12}]]
 }
 close $arrivals
-foreach line [split [string trim [exec cat $out/arrivals_$corner.txt]] \n] {
-  puts "CHECK flat $corner: reference register and its early and late arrival (ps): $line"
+foreach line [split [string trim [exec cat $out/arrivals_$suffix$corner.txt]] \n] {
+  puts "CHECK flat $mode $corner: reference register and its early and late arrival (ps): $line"
 }
-port_slacks $out/flat_$corner.tsv
+# In shift only the scan data ports have arcs. The path-by-path lookup
+# over every port took more than ten minutes a corner there, so the other
+# ports are left out.
+port_slacks $out/flat_$suffix$corner.tsv [expr {$mode eq "func" ? "*" : "scan_in* scan_out*"}]
