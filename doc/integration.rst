@@ -236,13 +236,15 @@ installed tools.
        ``-min``:
        late and early clock-to-output delays, the same setup and hold
        constraints. They are measured at the ports of the routed design on
-       its SPEF, one corner a session, in functional mode, at three input
+       its SPEF, one corner and one mode a session, at three input
        transitions and three loads, with the derates inside (time the cell
        with a derate of 1.0). PHY ports count from ``clk_phy``, AXI4-Lite
        ports from ``aclk``, DFI ports from the ``dfi_clk`` output, which has
        an arc from ``clk_phy``; ``rst_phy_n`` has a setup arc from its 2 ns
-       bound and no hold. Scan ports have no arcs. The DFI arcs hold for
-       10 fF on ``dfi_clk``. The chip's SDC defines ``dfi_clk`` on the
+       bound and no hold. These are measured in func. ``scan_in`` and
+       ``scan_out`` have arcs on ``scan_clk`` only, measured in shift (see
+       Scan arcs). The DFI arcs hold for 7.6 to 12.7 fF on ``dfi_clk`` (see
+       DFI clock load). The chip's SDC defines ``dfi_clk`` on the
        instance's pin, as ``create_generated_clock -source`` the chip's
        ``clk_phy`` port ``-divide_by 4``, and propagates it; the block's
        clock tree is inside the arcs
@@ -258,7 +260,11 @@ installed tools.
 
 With them we hand over the pin order list and the two results that the
 specification names: the clock skew report at the crossings at SS and FF, and
-the divider phase simulation over many resets.
+the divider phase simulation over many resets. In r17 the skew at the
+registers of every crossing is within -60.7 to +34.0 ps over the register
+pairs that the path search found, and within -60.7 to +46.6 ps with the pairs
+added from the fan-in where the search stopped at its cap, an outer bound,
+both modes at SS and FF, against 80 ps (see the Crossing skew document).
 
 The source constraints read the sign-off command's SDC helper for their port
 delays, so a chip flow without that helper takes the resolved copies. Those
@@ -266,11 +272,82 @@ of r17 were written in one session with both corners loaded and the
 handed-over SPEF read for each, so each port delay refers to the register
 nearest the mean arrival at SS and at FF together. In r12, against the
 registers that sign-off picks one corner at a time, the functional
-references were within 0.1 ps at each corner. In shift our sessions hold
-``scan_en`` at 1, where OpenSTA passes no rising edge through a clock gate,
+references were within 0.1 ps at each corner. In shift the constraint
+sessions hold ``scan_en`` at 1, where OpenSTA passes no rising edge through a clock gate,
 so the reference is chosen among the ungated registers, about 20 ps from
 sign-off's at SS (r12; a reference behind a gate was tried in r14 and left
 the shift ports untimed in such a session, see ``runs/r14_handoff_liberty.rst``).
+
+**Scan arcs.** In shift every flop runs on ``scan_clk``. Each ``scan_in``
+bit has setup and hold constraints and each ``scan_out`` bit a late and an
+early clock-to-output delay, all on ``scan_clk``, which is a clock pin of
+the views. A chip-level shift analysis defines ``scan_clk`` on the chip's
+pin, propagates it, and times the chains between instances and to the
+tester with these arcs. They are measured like the functional arcs, in a
+shift session per corner (the shift constraints without driving cells, on
+the same SPEF). In r17, with a 20 ps edge at every input and 10 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS (ps)
+     - FF (ps)
+   * - ``scan_in`` setup
+     - -115.5 to +20.3
+     - -94.8 to -27.9
+   * - ``scan_in`` hold
+     - 114.1 to 221.5
+     - 99.5 to 152.2
+   * - ``scan_out`` clock-to-output, late
+     - 484.7 to 674.6
+     - 248.2 to 397.8
+   * - ``scan_out`` clock-to-output, early
+     - 402.3 to 581.0
+     - 209.0 to 341.7
+
+The hold constraints are large because the first flop of each chain sees
+``scan_clk`` through the whole clock tree. Our hand-off check times the
+scan ports in shift flat on the SPEF and through the views in a wrapper.
+On r17 the largest difference is 2.0 ps at ``scan_in`` and 2.9 ps at
+``scan_out`` at SS, and 0.9 and 1.1 ps at FF, against its 5 ps tolerance.
+Note these limits of the scan arcs:
+
+* Only ``scan_in`` and ``scan_out`` have shift arcs. The other ports also
+  toggle in shift and have none, so a chip analysis that needs them times
+  the block flat from the netlist and the SPEF.
+* ``scan_clk`` is no clock in func, where the scan arcs are not timed.
+* The shift sessions leave ``scan_en`` free, as the flow's own shift views
+  do, because OpenSTA passes no edge through a clock gate whose SE is held
+  at 1. With it held, 12 of the 16 ``scan_in`` and 10 of the 16
+  ``scan_out`` bits were untimed on r17. Sign-off's shift timing of r17
+  reports a slack at every scan port.
+* OpenSTA keeps each net's reduced wire model from the first delay
+  calculation after the SPEF is read, whatever the load set later. The
+  shift sessions therefore read the SPEF again at each load. At
+  ``scan_out[5]`` at SS, whose buffer sees a 225 ps edge, the delay at
+  2 fF is 18.0 ps shorter than without the second read.
+
+**DFI clock load.** The DFI arcs count from ``dfi_clk`` at our pin and were
+measured with 10 fF on it. When the load differs, the ``dfi_clk`` edge at the
+pin moves by the change in its own arc, which the views give over 2 to
+40 fF, while our registers do not move. Every DFI arc is then off by that
+change. With more load, the input setup and output hold checks at the
+controller read optimistic, and with less load the input hold and output
+setup checks do. We measured the late rise of ``dfi_clk`` on r17 at SS in a
+separate OpenSTA session, with a 5 ps edge at ``clk_phy`` and the SPEF read
+again at each load. It moves by -16.5 ps at 2 fF and +54.8 ps at 40 fF
+from its 10 fF value. The DFI arcs therefore hold within 5 ps, the tolerance
+of our hand-off check, for 7.6 to 12.7 fF on ``dfi_clk`` (linear between the
+loads). At FF the arc moves less, and the range from the views is 4.4 to
+16.9 fF. The chip must keep the ``dfi_clk`` load within 7.6 to 12.7 fF, or
+take the change from the DFI budget. The DFI data pins' own loads are in their tables
+(2 to 40 fF), like every other output.
+
+We state this range instead of measuring the DFI arcs over a table of
+``dfi_clk`` loads, because a Liberty arc is indexed by the transition at its
+related pin and the load on its own pin, never by the load on the related
+pin. Such a table could not be handed over in the views.
 
 **Macro views.** ``fakeram_256x64`` has a typical-only Liberty view (0.70 V,
 25 C). We use it at SS and FF with a 10% derate on its delays. Its setup and
@@ -352,3 +429,10 @@ Not run
   and the controller; our hand-off check times the views only in a wrapper
   against the block's own port budgets.
 * The hand-off shift SDC with sign-off's own reference register (see above).
+* The functional arcs measured with the SPEF read again at each load. The
+  functional sessions read it once, so the arcs at 10 and 40 fF keep the
+  wire model of the first load. In a separate session at SS on r17 the
+  second read moved the slack at 40 fF by up to 6.9 ps (setup at
+  ``dfi1_rddata[100]``, of five outputs sampled), and the ``dfi_clk`` arc
+  by 3.8 ps. The hand-off check at 10 fF and 4 fF stays within 2.4 ps.
+* Shift arcs for the ports other than ``scan_in`` and ``scan_out``.

@@ -111,7 +111,7 @@ source /opt/signoff/sdc.tcl
 # whose buffer sees a 225 ps edge, that gave 9374.9 ps of shift slack at
 # 2 fF against 9393.0 ps with the SPEF read again (SS). The shift session
 # therefore reads the SPEF again at each point. The functional session does
-# not, so its arcs at 2 and 40 fF can carry the same error.
+# not, so its arcs at 10 and 40 fF can keep an earlier load's wire model.
 proc model_point {slew load dfi_clk_load} {
   set_load $load [all_outputs]
   set_load $dfi_clk_load [get_ports dfi_clk]
