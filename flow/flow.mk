@@ -362,21 +362,28 @@ handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
-# The constraint sessions read the SPEF that the model sessions write.
+# The shift model sessions and the constraint sessions read the SPEF that
+# the functional model sessions write.
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/func.sdc | \
-	  sed 's/\[at_mean_arrival \([a-z_0-9]*\)\]/[list -clock \1]/' > $(HANDOFF_DIR)/model_func.sdc
-	@test $$(grep -c 'list -clock' $(HANDOFF_DIR)/model_func.sdc) -eq $$(grep -c 'at_mean_arrival [a-z]' $(GBX_ROOT)/constraints/func.sdc) || \
-	  { echo "handoff: model_func.sdc kept a reference register"; exit 1; }
+	@for mode in func shift; do \
+	  grep -v '^set_driving_cell' $(GBX_ROOT)/constraints/$$mode.sdc | \
+	    sed 's/\[at_mean_arrival \([a-z_0-9]*\)\]/[list -clock \1]/' > $(HANDOFF_DIR)/model_$$mode.sdc; \
+	  test $$(grep -c 'list -clock' $(HANDOFF_DIR)/model_$$mode.sdc) -eq $$(grep -c 'at_mean_arrival [a-z]' $(GBX_ROOT)/constraints/$$mode.sdc) || \
+	    { echo "handoff: model_$$mode.sdc kept a reference register"; exit 1; }; \
+	done
 	@cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/
 	@cp $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/
 	@rm -f $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/ports_*.tsv
 	@$(call handoff_session,model,slow,func) & $(call handoff_session,model,fast,func) & wait; \
+	  $(call handoff_session,model,slow,shift) & $(call handoff_session,model,fast,shift) & wait; \
 	  for corner in slow fast; do \
-	    test -s $(HANDOFF_DIR)/ports_$$corner.tsv || { echo "handoff: no port table at $$corner, see $(HANDOFF_DIR)/logs"; exit 1; }; \
+	    for table in ports_$$corner.tsv ports_shift_$$corner.tsv; do \
+	      test -s $(HANDOFF_DIR)/$$table || { echo "handoff: no $$table, see $(HANDOFF_DIR)/logs"; exit 1; }; \
+	    done; \
 	    python3 $(GBX_ROOT)/flow/handoff_liberty.py --model $(HANDOFF_DIR)/timing_model_$$corner.lib \
-	      --ports $(HANDOFF_DIR)/ports_$$corner.tsv --name $(DESIGN_NAME)_$$corner --out $(HANDOFF_DIR) \
+	      --ports $(HANDOFF_DIR)/ports_$$corner.tsv --shift-ports $(HANDOFF_DIR)/ports_shift_$$corner.tsv \
+	      --name $(DESIGN_NAME)_$$corner --out $(HANDOFF_DIR) \
 	      --source "the final database in $(FLOW_DIR), flow at $$(git -C $(GBX_ROOT) rev-parse --short HEAD)" || exit 1; \
 	  done; \
 	  $(call handoff_session,sdc,both,func) && $(call handoff_session,sdc,both,shift) && \
@@ -402,8 +409,9 @@ pin-order:
 # HAND-OFF CHECK
 HANDOFF_CHECK_DIR = $(GBX_ROOT)/build/checks/handoff
 HANDOFF_BAD_MESSAGE = MISS ports: phy0_derr is in the LEF, the netlist, the slow min Liberty, the fast max Liberty, the fast min Liberty but not in the slow max Liberty
+HANDOFF_SCAN_BAD_MESSAGE = MISS scan arcs: scan_out[5] has no rising_edge arc on scan_clk in the fast min Liberty
 
-.PHONY: handoff-check handoff-check-bad
+.PHONY: handoff-check handoff-check-bad handoff-check-scan-bad
 handoff-check:
 	@$(GBX_ROOT)/scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
@@ -416,6 +424,17 @@ handoff-check-bad:
 	  $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_max.lib > $(HANDOFF_CHECK_DIR)-bad/views/$(DESIGN_NAME)_slow_max.lib
 	@$(call expect_failure,handoff-check,$(HANDOFF_BAD_MESSAGE),$(GBX_ROOT)/scripts/handoff_check.sh \
 	  $(HANDOFF_CHECK_DIR)-bad/views $(HANDOFF_CHECK_DIR)-bad)
+
+# the views with the shift arc of scan_out[5] taken out of the fast early Liberty
+handoff-check-scan-bad:
+	@rm -rf $(HANDOFF_CHECK_DIR)-scan-bad && mkdir -p $(HANDOFF_CHECK_DIR)-scan-bad/views
+	@for view in $(HANDOFF_DIR)/*; do ln -s $$view $(HANDOFF_CHECK_DIR)-scan-bad/views/; done
+	@rm $(HANDOFF_CHECK_DIR)-scan-bad/views/$(DESIGN_NAME)_fast_min.lib
+	@awk '/^    pin\("scan_out\[5\]"\)/ {pin = 1} pin && /^      timing\(\) \{/ {skip = 1} !skip {print} \
+	    skip && /^      }$$/ {skip = 0} pin && /^    }$$/ {pin = 0}' \
+	  $(HANDOFF_DIR)/$(DESIGN_NAME)_fast_min.lib > $(HANDOFF_CHECK_DIR)-scan-bad/views/$(DESIGN_NAME)_fast_min.lib
+	@$(call expect_failure,handoff-check-scan,$(HANDOFF_SCAN_BAD_MESSAGE),$(GBX_ROOT)/scripts/handoff_check.sh \
+	  $(HANDOFF_CHECK_DIR)-scan-bad/views $(HANDOFF_CHECK_DIR)-scan-bad)
 
 # LAYOUT PICTURE OF THE ROUTED DESIGN
 .PHONY: final-image
