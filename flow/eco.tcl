@@ -20,13 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # the view of the repair after the clock tree: scan_en free, its paths
-  # untimed
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
 source $::env(RC_FILE)
 source $::env(GBX_ROOT)/flow/estimated_wires.tcl
 global_route -start_incremental
@@ -39,6 +33,7 @@ if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
 } else {
   read_wires $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
 }
+read_mode_constraints $mode
 
 # Each net's pins and their places, to find the nets that the edits touch.
 proc pin_places {} {

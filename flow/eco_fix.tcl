@@ -18,7 +18,7 @@ set_dont_use $::env(DONT_USE_PATTERNS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/func.sdc
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
 source $::env(RC_FILE)
 global_route -start_incremental
 
@@ -46,6 +46,7 @@ if {![file exists $spef]} {
 }
 estimate_parasitics -placement
 read_spef $spef
+read_mode_constraints func
 puts "wires: $extracted nets extracted ([file tail $spef]), $estimated nets estimated from the placement"
 
 proc pin_places {} {

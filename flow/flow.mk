@@ -128,6 +128,34 @@ cts_settings = $(library_settings) MACRO_HALO SETUP_MARGIN HOLD_MARGIN SLEW_MARG
   CLOCK_BRANCH_BUFFER CLOCK_BRANCH_SINKS CLOCK_LEAF_BUFFER CLOCK_LEAF_SINKS CLOCK_TREE_BUFFERS \
   SCAN_CLOCK_DIVIDED_BUFFER SCAN_CLOCK_DIVIDED_STAGES DFI_CLOCK_STAGES
 
+# SHIFT SESSION CONSTRAINTS
+# The flow's shift sessions read shift.sdc without its scan_en case
+# analysis (flow/mode_constraints.tcl). The source must hold that line
+# exactly once.
+export SHIFT_SESSION_SDC = $(GBX_ROOT)/build/shift_sessions.sdc
+SHIFT_HELD_LINE = set_case_analysis 1 [get_ports scan_en]
+SHIFT_SDC_BAD_MESSAGE = shift_sessions.sdc: not written
+write_shift_sdc = \
+  count=$$(grep -cxF '$(SHIFT_HELD_LINE)' $(1)); \
+  if [ "$$count" != 1 ]; then echo "shift_sessions.sdc: not written, $(1) holds '$(SHIFT_HELD_LINE)' $$count times"; exit 1; fi; \
+  mkdir -p $(dir $(2)) && \
+  { echo "\# Written by flow/flow.mk from $(1) without '$(SHIFT_HELD_LINE)'"; \
+    grep -vxF '$(SHIFT_HELD_LINE)' $(1); } > $(2).new && \
+  mv $(2).new $(2)
+
+$(SHIFT_SESSION_SDC): $(GBX_ROOT)/constraints/shift.sdc $(GBX_ROOT)/flow/flow.mk
+	@$(call write_shift_sdc,$<,$@)
+
+# func.sdc holds scan_en at 0, so no copy may be written from it
+.PHONY: shift-sdc-bad
+shift-sdc-bad:
+	@output=$$($(call write_shift_sdc,$(GBX_ROOT)/constraints/func.sdc,$(GBX_ROOT)/build/shift_sessions_bad.sdc) 2>&1); status=$$?; \
+	  message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(SHIFT_SDC_BAD_MESSAGE)'); \
+	  if [ $$status -eq 0 ]; then echo "CHECK shift-sdc-bad FAIL (a copy was written from func.sdc)"; exit 1; \
+	  elif [ -z "$$message" ]; then printf '%s\n' "$$output" | tail -n 3; \
+	    echo "CHECK shift-sdc-bad FAIL (failed without the expected message)"; exit 1; \
+	  else echo "CHECK shift-sdc-bad PASS (failed as expected: $$message)"; fi
+
 # One corner a session: $(1) input, $(2) output, $(3) mode, $(4) corner,
 # $(5) steps, $(6) parasitics
 repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4) REPAIR_STEPS="$(5)" \
@@ -138,7 +166,7 @@ repair = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_MODE=$(3) REPAIR_CORNER=$(4
 # session of its own, and the reports read its SPEF. The braces keep the
 # reports inside the stage's chain of commands, so that an earlier failure
 # is not hidden by the reports of a previous run.
-report_scripts = $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/flow/extract.tcl
+report_scripts = $(GBX_ROOT)/flow/timing_report.tcl $(GBX_ROOT)/flow/extract.tcl $(GBX_ROOT)/flow/mode_constraints.tcl
 timing_reports = { \
   $(if $(filter extracted,$(3)),EXTRACT_INPUT=$(2) $(OPENROAD) $(GBX_ROOT)/flow/extract.tcl \
     > $(FLOW_DIR)/logs/$(1)_extract.log 2>&1 &&) \
@@ -155,7 +183,7 @@ timing_reports = { \
   test $$(grep -c '^TIMING' $(FLOW_DIR)/reports/$(1)_timing.txt) -eq 8; }
 
 .PHONY: cts
-cts: place
+cts: place $(SHIFT_SESSION_SDC)
 	@$(call run_stage,cts,$(cts_settings),$(FLOW_DIR)/4_cts.odb, \
 	  $(FLOW_DIR)/place.stamp $(GBX_ROOT)/flow/cts.tcl $(GBX_ROOT)/flow/repair.tcl \
 	  $(report_scripts) $(GBX_ROOT)/constraints/func.sdc $(GBX_ROOT)/constraints/shift.sdc \

@@ -30,14 +30,10 @@ set_dont_use $::env(DONT_USE_PATTERNS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # the view of the flow's shift repair: scan_en free, its paths untimed
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
 source $::env(RC_FILE)
 read_spef $::env(FLOW_DIR)/$::env(PATCH_INPUT).spef
+read_mode_constraints $mode
 
 # ENDPOINTS UNDER THE TARGET
 if {$step eq "list"} {
@@ -46,9 +42,6 @@ if {$step eq "list"} {
   foreach path [find_timing_paths -path_delay min -slack_max $::env(TRIM_HOLD_TARGET) \
       -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
-      continue
-    }
     puts $output "[get_full_name $pin] [format %.2f [get_property $path slack]]"
     incr count
   }
@@ -75,7 +68,10 @@ set inserted 0
 set skipped 0
 set index 0
 foreach name $endpoints {
-  set pin [get_pins $name]
+  # An output port takes the cell between its net's driver and the port,
+  # so its net must have no other load.
+  set port [get_ports -quiet $name]
+  set pin [expr {$port ne "" ? $port : [get_pins $name]}]
   set setup [get_property $pin slack_max]
   if {$setup eq "" || $setup < $::env(PATCH_SETUP_ROOM)} {
     puts "patch: $name left, setup slack $setup ps at SS"
@@ -84,17 +80,27 @@ foreach name $endpoints {
   }
   set net [get_nets -of_objects $pin]
   set db_net [sta::sta_to_db_net $net]
+  if {$port ne "" && [llength [$db_net getITerms]] > 1} {
+    puts "patch: $name left, its net has other loads"
+    incr skipped
+    continue
+  }
   if {[$db_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$db_net getWire]
   }
   while {[$block findInst hold_patch_$index] ne "NULL"} {
     incr index
   }
-  insert_buffer -buffer_cell $::env(PATCH_CELL) -load_pins $pin -buffer_name hold_patch_$index \
-    -net_name hold_patch_net_$index
+  if {$port ne ""} {
+    insert_buffer -buffer_cell $::env(PATCH_CELL) -net $net -buffer_name hold_patch_$index \
+      -net_name hold_patch_net_$index
+  } else {
+    insert_buffer -buffer_cell $::env(PATCH_CELL) -load_pins $pin -buffer_name hold_patch_$index \
+      -net_name hold_patch_net_$index
+  }
   incr inserted
 }
-puts "patch: $inserted hold cells inserted, $skipped endpoints left for lack of setup room"
+puts "patch: $inserted hold cells inserted, $skipped endpoints left"
 
 foreach inst $fixed {
   if {[$inst getPlacementStatus] eq "PLACED"} {

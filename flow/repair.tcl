@@ -21,17 +21,11 @@ set_dont_use $::env(DONT_USE_PATTERNS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Port budgets count from the registers' mean clock arrival.
+# Port budgets count from the registers' mean clock arrival. The estimates
+# need the clocks, so the constraints come first here.
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # OpenSTA passes no clock edge through a clock gate whose SE is held at
-  # 1, which would leave the gated registers untimed. scan_en is therefore
-  # left free here and its own paths are not timed; it does not reach the
-  # clock network in any other way.
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
+read_mode_constraints $mode
 
 # After global routing the wires come from the routes, and the nets that
 # repair changes are routed again incrementally. Before it, clock wires are

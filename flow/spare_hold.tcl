@@ -16,13 +16,7 @@ foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_
 read_db $::env(FLOW_DIR)/$::env(SPARE_INPUT).odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # the view of the flow's shift repair: scan_en free, so that the D paths
-  # of the gated registers are timed as well, and its own paths untimed
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
 source $::env(RC_FILE)
 set spef $::env(FLOW_DIR)/$::env(SPARE_INPUT).spef
 if {![file exists $spef]} {
@@ -35,6 +29,7 @@ foreach net [$block getNets] {
   }
 }
 read_spef $spef
+read_mode_constraints $mode
 
 set hold_cells [lmap inst [$block getInsts] {
   if {![string match hold* [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue

@@ -10,18 +10,16 @@ read_db $::env(REPORT_DB)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # the same view as the shift repair: scan_en free, its paths untimed
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
 
 # PARASITICS
+# The estimates need the clocks, so the constraints come first there.
 source $::env(RC_FILE)
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(REPORT_SPEF)
+  read_mode_constraints $mode
 } elseif {$::env(REPORT_PARASITICS) eq "global_route"} {
+  read_mode_constraints $mode
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route
@@ -32,6 +30,7 @@ if {[info exists ::env(REPORT_SPEF)]} {
   exit 1
 } else {
   # as in the repair after the clock tree
+  read_mode_constraints $mode
   set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 }

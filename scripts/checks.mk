@@ -151,7 +151,7 @@ hold-classes-bad:
 	@cp -r $(HOLD_DIR)/names $(HOLD_DIR)/paths_func_fast.txt $(HOLD_DIR)/paths_shift_fast.txt $(HOLD_DIR)-bad/ \
 	  || { echo "CHECK hold-classes-bad FAIL (no results in $(HOLD_DIR); run hold-classes first)"; exit 1; }
 	@sed -i '1s/ [^ ]* [^ ]* [^ ]*$$//' $(HOLD_DIR)-bad/paths_func_fast.txt
-	@$(call expect_failure,hold-classes,$(HOLD_BAD_MESSAGE),python3 scripts/hold_classes.py $(HOLD_DIR)-bad)
+	@$(call expect_failure,hold-classes,$(HOLD_BAD_MESSAGE),python3 scripts/hold_classes.py $(HOLD_DIR)-bad --source $(HOLD_FLOW_DIR))
 
 # WORST PATHS
 # Ten worst setup endpoints at SS and ten worst hold endpoints at SS and FF
