@@ -142,6 +142,7 @@ HOLD_BAD_MESSAGE := paths_func_fast.txt line 1 unparsed
 
 .PHONY: hold-classes hold-classes-bad
 hold-classes:
+	@$(MAKE) --no-print-directory -s $(SHIFT_SESSION_SDC)
 	@scripts/hold_classes.sh $(HOLD_FLOW_DIR) $(HOLD_DIR)
 
 # The results of hold-classes with the first path record cut short, as a
@@ -159,10 +160,11 @@ hold-classes-bad:
 WORST_DB ?= $(FLOW_DIR)/6_final.odb
 WORST_SPEF ?= $(basename $(WORST_DB)).spef
 WORST_DIR ?= $(CHECK_DIR)/worst-paths
-WORST_BAD_MESSAGE := loaded drivers unannotated by
+WORST_BAD_MESSAGE := WORST_PATHS ERROR
 
 .PHONY: worst-paths worst-paths-bad
 worst-paths:
+	@$(MAKE) --no-print-directory -s $(SHIFT_SESSION_SDC)
 	@scripts/worst_paths.sh $(WORST_DB) $(WORST_SPEF) $(WORST_DIR)
 
 # The routed design's SPEF, from before the hold ECO, against the final
@@ -188,7 +190,7 @@ POWER_ACTIVITY = $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_MACRO_LIB = $(POWER_SIGNOFF)/power/macro0.lib
 POWER_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*))) \
   $(POWER_MACRO_LIB)
-POWER_BAD_MESSAGE := loaded drivers unannotated by
+POWER_BAD_MESSAGE := POWER_GROUPS ERROR
 
 .PHONY: power-groups power-groups-bad
 power-groups:

@@ -48,13 +48,6 @@ read_db $::env(HOLD_CLASSES_DB)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # The view of the flow's shift repair: scan_en free, so that the gated
-  # registers are clocked, and its own paths untimed.
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
 source $::env(RC_FILE)
 sta::redirect_string_begin
 read_spef $::env(HOLD_CLASSES_SPEF)
@@ -63,6 +56,9 @@ if {[regexp {(not found|ERROR|Error)} $messages]} {
   puts $messages
   fail "the SPEF does not fit the database"
 }
+# the flow's view of the mode (flow/mode_constraints.tcl)
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
+read_mode_constraints $mode
 # A SPEF of another stage reads without error but leaves the nets that
 # changed since then without parasitics. Drivers without a load (unused
 # inputs, spare outputs, the tree builder's clkload cells) have none in

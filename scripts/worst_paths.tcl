@@ -29,14 +29,6 @@ foreach library $libraries {
 read_db $::env(WORST_PATHS_DB)
 
 set ::clock_tree_built 1
-read_sdc $::env(GBX_ROOT)/constraints/$mode.sdc
-if {$mode eq "shift"} {
-  # OpenSTA passes no clock edge through a clock gate whose SE is held at
-  # 1, so scan_en is left free, as in the skew table. Its own paths stay
-  # untimed, as in the flow's reports, since it is static during shift.
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
 source $::env(RC_FILE)
 sta::redirect_string_begin
 read_spef $::env(WORST_PATHS_SPEF)
@@ -45,6 +37,9 @@ if {[regexp {(not found|ERROR|Error)} $messages]} {
   puts $messages
   fail "the SPEF does not fit the database"
 }
+# the flow's view of the mode (flow/mode_constraints.tcl)
+source $::env(GBX_ROOT)/flow/mode_constraints.tcl
+read_mode_constraints $mode
 # A SPEF of another stage reads without error but leaves the nets that
 # changed since then without parasitics. Drivers without a load (unused
 # inputs, spare outputs, the tree builder's clkload cells) have none in
