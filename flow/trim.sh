@@ -93,9 +93,9 @@ for pass in $(seq 1 "$TRIM_PASSES"); do
       extract "$previous"
       ECO_INPUT=$previous ECO_OUTPUT=$output ECO_MODE=$mode ECO_CORNER=$corner ECO_STEPS="$*" \
         ECO_HOLD_MARGIN=$TRIM_HOLD_MARGIN ECO_ESTIMATE=placement $openroad "$root/flow/eco.tcl" \
-        > "$logs/trim${pass}_${mode}_${corner}.log" 2>&1 ||
-        fail "repair pass $pass $mode $corner, see $logs/trim${pass}_${mode}_${corner}.log"
-      grep -h '^eco ' "$logs/trim${pass}_${mode}_${corner}.log"
+        > "$logs/trim${pass}_repair_${mode}_${corner}.log" 2>&1 ||
+        fail "repair pass $pass $mode $corner, see $logs/trim${pass}_repair_${mode}_${corner}.log"
+      grep -h "^eco " "$logs/trim${pass}_repair_${mode}_${corner}.log"
       lineage="$lineage
 $output $mode $([ "$corner" = slow ] && echo SS || echo FF) $*"
       previous=$output
