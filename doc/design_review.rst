@@ -4,8 +4,9 @@ Shannon-GBX design review
 The plan was reviewed against the requirements before design work began. Each
 finding below came with a failing case, and the plan now carries its fix.
 Rows R1 to R12 are the findings of the design review, and rows S1 to S3 those
-of a second review of the plan. Rows C1 to C7 are findings from closing the
-layout, each from the run records named. Bench runs and scripts are named as in the
+of a second review of the plan. Rows C1 to C8 are findings from closing the
+layout, and rows G1 to G6 from the first job after release 1.2, each from
+the run records named. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -206,8 +207,11 @@ Shannon-GBX specification, section Verification.
        reference is not the one sign-off picks (+20.2 ps at SS). With
        scan_en left free the reference falls behind a gate and a session
        that holds scan_en at 1 then times no shift port, so the ungated
-       reference stays. Open.
-     - r12 hand-off record, r14 hand-off Liberty record
+       reference stays. Since 6631b4c the flow's own shift sessions read
+       shift.sdc without its scan_en case analysis, and on extracted wires
+       after the SPEF, which picks sign-off's register (r18); the hand-off
+       SDC is still resolved the old way. Open.
+     - r12 hand-off record, r14 hand-off Liberty record, r18 release record
    * - C6
      - r11's worst setup path started at the reset controller's phase flop,
        an SDFHx1 driving about a hundred loads (+20.5 ps at SS).
@@ -235,6 +239,81 @@ Shannon-GBX specification, section Verification.
      - Views measured at the ports of the routed design on its SPEF, late
        and early per corner, over input transition and load, with DFI arcs
        on the ``dfi_clk`` output. In r14, r16 and r17 every port group is within 2.4 ps
-       of flat timing (tolerance 5 ps). Scan ports have no arcs, and the DFI
-       arcs hold for 10 fF on ``dfi_clk``.
+       of flat timing (tolerance 5 ps). Scan arcs and the ``dfi_clk`` load
+       range followed in r18 (row G6).
      - r14 hand-off Liberty record, hand-off check in r14, r16 and r17
+   * - G1
+     - Hold after the last route: the fix stage repaired hold to 5 ps on
+       the ECO's wires and then routed the repaired and tile edge nets, and
+       nothing timed hold again; r17 ended at +2.8 ps at FF.
+     - medium
+     - The trim stage (``flow/trim.sh``) repairs hold at SS and FF in both
+       modes on the routed database's extracted wires with a 5.5 ps margin,
+       routes what changed, times all four again, and patches the endpoints
+       still under 5 ps with one hold cell at their pins; at most three
+       passes, each logged (``TRIM PASS``, ``TRIM STOP``). In r18 the flow's reports read +5.4 ps at FF, but sign-off read -1.7 ps
+       at four AXI outputs in shift at FF, against a port reference register
+       that the flow had not picked. Since 6631b4c every shift session picks
+       it as sign-off does, and on r18's fix result the stage then ended with
+       sign-off's slack check passing (hold +5.1 ps). No clean run of that
+       flow yet.
+     - r18 trim record, r18
+   * - G2
+     - Hold cells that the final wires do not need stay in the layout.
+     - low
+     - The trim stage removes each hold cell whose paths keep the 5 ps
+       margin plus a 2 ps guard at SS and FF in both modes without it and
+       without the other removed cells that reach one of its endpoints, and
+       joins its nets as before the cell was added. r17's fix result had
+       102 such cells; r18 removed 86, and the stage of 6631b4c 104 on r18's
+       fix result. The stage's repair inserted more than that (4,523 hold
+       cells in r18 against 4,474 in r17), so the count stays open.
+     - r18 trim record, r18
+   * - G3
+     - Hold cells stand in for offsets between trees in shift: aclk's
+       registers lead by about 120 ps at FF, and the DFI input class
+       (2,022 cells in r17) follows the shift reference register.
+     - medium
+     - Not fixed. Eight stand-ins ahead of the aclk mux took 876 cells out
+       at the cts stage, but most of that came from the flow's shift
+       reference moving to a clk_d4 register, which the later sessions and
+       sign-off do not share. The flow's shift sessions pick the reference
+       before parasitics and among ungated registers only, while sign-off
+       picks on the extracted wires among every register. The hold cell
+       target of release 1.3 stays open (``signoff/pending``).
+     - r18 tree offsets record
+   * - G4
+     - Two runs of one commit differed: ``optimize_mirroring`` in the place
+       stage mirrored 17,250 or 17,252 flops on the same input, and every
+       later stage followed.
+     - medium
+     - Left out of the place stage (51b9856). On a saved database the step
+       repeated six times out of six, so the difference came from the
+       session's history. Two clean builds of the release commit, r18 and
+       r18b, gave identical databases, DEF and netlist, and a GDS that differs
+       only in its header dates.
+     - r18 repeatability record
+   * - G5
+     - Power was given as one figure, with no share for the clock network,
+       the registers or the hold cells.
+     - low
+     - ``make power-groups`` splits sign-off's power on the bench workload
+       into macros, clock network, registers, hold cells and other logic,
+       the last two from a session of our own; an own check since r18.
+       The hold cells drew 0.318 mW of 54.91 mW in r17 and 0.317 mW of
+       54.92 mW in r18.
+     - power-groups in r17 and r18
+   * - G6
+     - The hand-off Liberty had no scan arcs, its DFI arcs were measured at
+       10 fF on ``dfi_clk`` with no range given, and the crossing skew
+       figures left out the clock skew report's outer bound (+46.6 ps in
+       r17).
+     - low
+     - Scan arcs on scan_clk measured in shift at SS and FF (``scan_in``
+       setup and hold, ``scan_out`` clock to output), checked against flat
+       timing by ``make handoff-check`` (within 2.9 ps in r17, passing in
+       r18); the DFI arcs hold
+       within 5 ps for 7.6 to 12.7 fF on ``dfi_clk`` at SS (integration
+       notes); the crossing skew document and the constraints document give
+       the outer bound beside the register pairs.
+     - hand-off check in r17 and r18, crossing skew document

@@ -160,6 +160,17 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 51,132
      - 9,288
+   * - r18 release candidate: one clean make signoff of 7cfa450 (no
+       optimize_mirroring, trim stage); r18b the same to the GDS, identical
+     - GDS, hand-off views; SIGNOFF FAIL (slack: output hold in shift at FF),
+       own checks 20 of 21
+     - +32.5 (signoff)
+     - 0
+     - -1.7 (signoff, shift FF)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 51,185
+     - 9,294
 
 Records:
 
@@ -186,3 +197,7 @@ Records:
 * ``r16_release.rst``
 * ``r17_tile_edge.rst``
 * ``r17_release.rst``
+* ``r18_trim.rst``
+* ``r18_tree_offsets.rst``
+* ``r18_repeatability.rst``
+* ``r18_release.rst``

@@ -10,53 +10,62 @@ runs through OpenROAD-flow-scripts, and our own Tcl stages do the rest.
 
 ![routed layout, run r17](runs/r17_final.png)
 
-The picture is the routed design of run r17: the eight replay buffer macros
+The picture is the routed design of run r17 (release 1.2): the eight replay buffer macros
 in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
 pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
-**Status: release 1.2 is commit 33ca7a7.** Its flow, RTL, bench and
-constraints are those of f42b5cf, of which run r17 is one clean `make
-signoff` in a fresh clone, with an empty `build/` and an empty HOME, on 8
-threads (`NUM_CORES` 8): every stage from synthesis to the hand-off views
-in one piece, 9,343 s (2 h 36 min), ending with `SIGNOFF PASS` (28 passed, 6 not
-applicable) and 19 of 19 own checks passing. The commits after f42b5cf add
-records, documents and `runs/signoff.csv`, which that run's `--record`
-wrote; `signoff run signoff/shannon_gbx.toml --release` at 33ca7a7 on
-r17's build gave `SIGNOFF PASS` (29 passed, the lock and the record
-included, 1,153 s). `signoff/pending` is empty. Setup at SS
-has 32.6 ps to spare and hold 2.8 ps (FF, both modes); paths that touch the
-macros rest on their typical-only view, so those margins are estimates.
-Every clock crossing is at least 19.3 ps inside 80 ps at SS and FF in both
-modes. The record is `runs/r17_release.rst`. Release 1.1 (fb2be60, run r16,
-hold 4.7 ps) stays as recorded in `runs/r16_release.rst`, and release 1.0
-(a3d0b6f, run r14) in `runs/r14_release.rst`.
+**Status: release 1.2 (33ca7a7) stands; release 1.3 is not declared.**
+Run r18, one clean `make signoff` of 7cfa450 in a fresh clone with an
+empty `build/` and an empty HOME on 8 threads, ended `SIGNOFF FAIL` (27
+passed, failed: slack): hold in shift at FF missed by 1.7 ps at four AXI
+outputs (`axi_rdata[2]` the worst), against a port reference register that
+the flow's sessions had not picked. Setup at SS has 32.5 ps to spare, hold
+in func at FF 5.5 ps, and every other sign-off check passed; 20 of 21 own
+checks passed, and `power-groups-bad` failed on its bad input with another
+message than it expected, fixed in 696371e (record `runs/r18_release.rst`). Since 6631b4c the flow picks the shift reference
+as sign-off does. Run on r18's fix result (a resumed stage, not a clean
+run), its trim stage left the slack check passing, with hold at +5.1 ps
+(func, FF) and +5.5 ps (shift, FF), setup at +32.5 ps and 4,310 hold
+cells. No clean run of that flow has been made yet. Release 1.2 (33ca7a7, run
+r17, hold 2.8 ps) stays as recorded in `runs/r17_release.rst`, release 1.1
+(fb2be60, run r16) in `runs/r16_release.rst`, and release 1.0 (a3d0b6f, run
+r14) in `runs/r14_release.rst`. `signoff/pending` lists the open items of
+release 1.3.
 
-**The fix stage's route.** Incremental detailed routes beside kept wires had
-stopped with DRT-1231 (a pin of a kept net without an access point) in
-r11, r13 and r14, on r15's fix input and in a test on r14's. Each of the
-four stopping pins whose database was kept had a kept wire vertex exactly
-on a gcell edge that was a router tile edge in the pass that stopped,
-while the pin's preferred access point lay off that edge. About 200 pins of some 180 kept
-nets are like this in each fix input. Since f42b5cf the stage routes those
-nets again with the repaired ones (`reports/fix_tile_edge_nets.txt`), and
-the two inputs that had stopped (r14's, r15's) then routed at the first
-attempt. The retry after a stop stays as a guard and logs `ROUTE RETRY`;
-r17 did not use it. Routing the extra nets moved hold at FF from 4.7 ps
-(r16) to 2.8 ps (record `runs/r17_tile_edge.rst`).
+**The trim stage.** Since b661875 a stage between the fix stage and the
+final one (`flow/trim.sh`) takes out the hold cells that every mode and
+corner can spare on the routed wires, judged together where they reach a
+common endpoint, repairs hold again at SS and FF in both modes on the
+extracted wires with a 5.5 ps margin, routes what changed, and gives each
+endpoint still under 5 ps one hold cell at its pin; at most three passes,
+each logged. In r18 it removed 86 cells, and after its second pass the
+flow's own reports read 5.4 ps of hold at FF, where the fix stage had left
+0.2 ps in the same view; sign-off's view differed in shift, as the status
+above says (record `runs/r18_trim.rst`).
 
-**Open.** Hold ends 2.2 ps under the 5 ps margin to which the fix sessions
-repair, because nothing repairs hold after the fix stage's route; one more
-hold session on r17's routed result, outside the flow, inserted 35 buffers
-and brought it to 4.7 ps (record `runs/r17_tile_edge.rst`). The flow
-does not repeat itself run to run: `optimize_mirroring` in the place stage
-mirrors one or two flops either way, and every stage after it follows
-(records `runs/r16_release.rst`, `runs/r17_tile_edge.rst`). One mutant
-survives the bench, `rtl/gbx_event_counters.sv:45`, reachable only through
-an `axi_rst_n` shorter than its 16-cycle minimum (records r04 and r15
-mutant tests). The hand-off Liberty gives the scan ports no arcs and holds
-its DFI arcs for 10 fF on `dfi_clk`; the hand-off shift SDC refers its
-ports to an ungated register about 20 ps from the one sign-off picks. The
+**Repeatability.** `optimize_mirroring` in the place stage mirrored a
+different set of flops from run to run on the same input, and every later
+stage followed; on a saved database it repeated, so the difference came
+from the session's history. Since 51b9856 the place stage leaves it out.
+Two clean builds of 7cfa450 on 8 threads side by side, r18 and r18b, gave
+identical stage databases, DEF and netlist, SPEF but for its date line,
+and GDS but for the dates in its 156 library and structure headers (record
+`runs/r18_repeatability.rst`).
+
+**Open.** Release 1.3 needs a clean run of the current flow. Its hold cell
+target (at most 3,500) is not met: r18 has 4,523 (r17 4,474), and the
+test above 4,310. Three attempts at the tree offsets behind the largest
+classes, judged at the clock tree stage, were not adopted (record
+`runs/r18_tree_offsets.rst`); the DFI input class follows the shift port
+reference, which the sessions on estimated wires (the clock tree and
+global route stages) still pick before the parasitics. Power on the bench
+workload was 54.92 mW in r18, 0.01 mW over r17. One mutant survives the
+bench, `rtl/gbx_event_counters.sv:45`, reachable only through an
+`axi_rst_n` shorter than its 16-cycle minimum (records r04 and r15 mutant
+tests). The hand-off Liberty's functional arcs read the SPEF once per
+session, which leaves up to 6.9 ps at 40 fF (integration notes), and the
+hand-off shift SDC still refers its ports to an ungated register. The
 macros have a typical-only view, so every figure at their pins is an
 estimate.
 
@@ -67,7 +76,8 @@ core of 395.82 x 62.37 um (24,687 um2).
 
 ## Targets and results
 
-Figures are from run r17 on the routed design unless a row says otherwise;
+Figures are from run r17 (release 1.2) on the routed design unless a row
+says otherwise; r18's are in its record;
 paths and power that touch the macros rest on their typical-only view and
 are estimates.
 
@@ -104,11 +114,13 @@ the SDC of each mode resolved on the extracted SPEF, and the pin order of
 both long edges (committed as `doc/handoff/pin_order.txt` by `make
 pin-order`). The Liberty views are measured at the ports of the routed
 design (`flow/handoff_model.tcl`, `flow/handoff_liberty.py`); they carry
-DFI arcs on the `dfi_clk` output, hold for 10 fF on `dfi_clk`, and give the
-scan ports no arcs. `make handoff-check` reads each view once as an
+DFI arcs on the `dfi_clk` output, which hold within 5 ps for 7.6 to 12.7 fF
+on `dfi_clk` at SS, and scan arcs on `scan_clk` measured in shift
+(`scan_in` setup and hold, `scan_out` clock to output). `make handoff-check` reads each view once as an
 integrator would and times a wrapper through the LEF and Liberty against the
 same port budgets: in r17 every port group is within 2.4 ps of flat timing
-on the SPEF at SS and FF, tolerance 5 ps (records `runs/r12_handoff_views.rst`,
+on the SPEF at SS and FF, and the scan arcs within 2.9 ps in shift,
+tolerance 5 ps (records `runs/r12_handoff_views.rst`,
 `runs/r14_handoff_liberty.rst`). The two hand-off results are
 `doc/crossing_skew.rst` (`make crossing-skew-doc RUN=r17 COMMIT=f42b5cf`)
 and `doc/divider_phase.rst` (`make divider-phase-doc DIVIDER_RUN=r17
@@ -133,12 +145,13 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design |
 | `make place` | synthesis through detailed placement into `build/flow/` |
-| `make final` | every stage to the GDS and final netlist, about 1 h 46 min on 8 threads in r17 |
+| `make final` | every stage to the GDS and final netlist, 2 h 39 min on 8 threads in r18b (side by side with r18) |
 | `make hold-classes`, `make worst-paths` | hold cells by session and class, and the worst setup and hold endpoints of a run |
-| `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 7 minutes after `final` |
-| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 2 h 36 min on 8 threads in r17 |
+| `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 15 minutes after `final` |
+| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 3 h 32 min on 8 threads in r18 |
+| `make power-groups` | sign-off's power on the bench workload by group: macros, clock network, registers, hold cells and other logic (after `make signoff`) |
 | `make model` | the two Murphi models of the replay protocol |
-| `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make clock-skew`, `make scan-flush`, `make handoff-check` | own checks, each with a `-bad` target that must fail |
+| `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make clock-skew`, `make scan-flush`, `make handoff-check`, `make power-groups` | own checks, each with a `-bad` target that must fail (`handoff-check` has a second, `handoff-check-scan-bad`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` is a working folder and is never committed.
