@@ -100,7 +100,37 @@ typical-only view.
      - 0.65% (4.54 mV)
      - 0.62% (4.36 mV)
 
-Power rose by 0.01 mW, in the clock network (5.344 against 5.334 mW).
+Power rose by 0.01 mW, in the clock network (5.344 against 5.334 mW,
+1,154 against 1,150 cells). By group on the bench workload, from ``make
+power-groups`` (macros, registers, clock network, combinational and total
+are sign-off's own figures; the split of combinational into hold cells and
+other logic comes from our own session, which reproduces sign-off's total
+to 0.0001 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - r17
+     - r18
+   * - macros
+     - 34.731
+     - 34.731
+   * - clock network
+     - 5.334
+     - 5.344
+   * - registers
+     - 8.708
+     - 8.709
+   * - hold cells
+     - 0.318
+     - 0.317
+   * - other logic
+     - 5.822
+     - 5.818
+   * - total
+     - 54.912
+     - 54.920
 
 Hold cells by class
 -------------------
