@@ -209,7 +209,12 @@ slack -D flow=...`` on the result:
 
 Only the slack check was run on it. The earlier stages of 6631b4c also
 time shift with the new copy, so a clean run will differ from this test
-before the trim stage.
+before the trim stage. A clean clone of 961dca1 built to the global route
+(8 threads) gave the same databases as r18 through the place stage; the
+cts stage's sessions then inserted 335, 1,900 and 1,117 hold cells (r18:
+335, 1,900, 1,180) and the global route's 149 and 85 (r18: 149, 100), with
+setup at SS +1.3 ps and hold at FF -0.9 ps in the flow's global route
+report (r18: +1.9 and -0.6 ps).
 
 Not done
 --------
