@@ -28,9 +28,9 @@ module gbx_release_timer #(
 
   localparam int LATENCY_BITS = gbx_pkg::RD_LATENCY_BITS;
   localparam int STAGES = (1 << (LATENCY_BITS - 1)) - 1;
-  localparam int READ_BITS = LATENCY_BITS;              // reads in flight, about 66 at most
+  localparam int READ_BITS = LATENCY_BITS;              // reads in flight, 66 at most at RD_LATENCY 127
   localparam int FILL_BITS = $clog2(ALIGN_DEPTH + 1);
-  localparam int OWED_BITS = 8;
+  localparam int OWED_BITS = 12;
   localparam logic [OWED_BITS-1:0] OWED_MAX = '1;
 
   logic [1:0]              request_q;
@@ -39,20 +39,24 @@ module gbx_release_timer #(
   logic                    tap;
   logic                    expire_q;
   logic [LATENCY_BITS-1:0] latency_q;
-  logic [1:0]              request_count_q;
+  logic [1:0]              request_count_q; // reads of one dfi_clk edge, 2 at most
   logic                    idle;
 
-  logic [FILL_BITS-1:0]    fill_q;          // bursts in the FIFO
-  logic [READ_BITS-1:0]    dropped_q;       // pending dropped reads
-  logic [READ_BITS-1:0]    unmatched_q;     // unexpired reads with no burst yet
-  logic [OWED_BITS-1:0]    owed_q;          // bursts owed to late reads
+  logic [FILL_BITS-1:0]    fill_q;          // bursts in the FIFO, at most ALIGN_DEPTH
+  logic [READ_BITS-1:0]    dropped_q;       // pending dropped reads, at most the reads in flight
+  logic [READ_BITS-1:0]    unmatched_q;     // unexpired reads with no burst yet, at most the reads in flight
+  logic [OWED_BITS-1:0]    owed_q;          // bursts owed to late reads, at most OWED_MAX
+  logic                    owed_any_q;      // owed_q nonzero or lost_q
+  logic                    lost_q;          // a late read found OWED_MAX owed
   logic [ALIGN_DEPTH-1:0]  write_pointer_q;
   logic [ALIGN_DEPTH-1:0]  read_pointer_q;
 
   logic                    arriving;
   logic                    expiring;
   logic                    solicited;
-  logic                    owed_any;
+  logic                    owed_one;
+  logic                    owed_many;
+  logic                    lost;
   logic                    dropped_any;
   logic                    fifo_full;
   logic                    fifo_any;
@@ -141,15 +145,14 @@ module gbx_release_timer #(
   assign arriving = arrival & ~phy_txn_rst;
   assign expiring = expire_q & ~phy_txn_rst;
   assign solicited = (unmatched_q != '0) || (request_count_q != '0);
-  assign owed_any = owed_q != '0;
   assign dropped_any = dropped_q != '0;
   assign fifo_full = fill_q == FILL_BITS'(ALIGN_DEPTH);
   assign fifo_any = fill_q != '0;
 
-  assign settle_owed = arriving & owed_any;
-  assign unsolicited = arriving & ~owed_any & ~solicited;
-  assign overflow = arriving & ~owed_any & solicited & (fifo_full | dropped_any);
-  assign accept = arriving & ~owed_any & solicited & ~fifo_full & ~dropped_any;
+  assign settle_owed = arriving & owed_any_q;
+  assign unsolicited = arriving & (lost_q | ~owed_any_q & ~solicited);
+  assign overflow = arriving & ~owed_any_q & solicited & (fifo_full | dropped_any);
+  assign accept = arriving & ~owed_any_q & solicited & ~fifo_full & ~dropped_any;
 
   assign pop = expiring & (fifo_any | accept);
   assign settle_dropped = expiring & ~fifo_any & ~accept & (dropped_any | overflow);
@@ -157,12 +160,24 @@ module gbx_release_timer #(
 
   assign write_enable = write_pointer_q & {ALIGN_DEPTH{accept}};
 
+  // OWED BURSTS
+  // owed_any_q holds the next owed_q != 0 in a register of its own, because
+  // a reduction of owed_q would lengthen the timer's worst path, through
+  // accept and late to unmatched_q. A late read beyond OWED_MAX cannot be
+  // tracked, so from then on every read is late and every arriving burst is
+  // discarded, until the transaction reset.
+  assign owed_one = owed_q == OWED_BITS'(1);
+  assign owed_many = owed_q[OWED_BITS-1:1] != '0;
+  assign lost = lost_q | (late & ~settle_owed & (owed_q == OWED_MAX));
+
   always_ff @(posedge clk_phy) begin
     if (phy_txn_rst) begin
       fill_q <= '0;
       dropped_q <= '0;
       unmatched_q <= '0;
       owed_q <= '0;
+      owed_any_q <= 1'b0;
+      lost_q <= 1'b0;
       write_pointer_q <= ALIGN_DEPTH'(1);
       read_pointer_q <= ALIGN_DEPTH'(1);
     end else begin
@@ -185,6 +200,8 @@ module gbx_release_timer #(
       end else if (late && !settle_owed && owed_q != OWED_MAX) begin
         owed_q <= owed_q + 1'b1;
       end
+      owed_any_q <= lost | late | owed_many | (owed_one & ~arriving);
+      lost_q <= lost;
 
       if (accept) begin
         write_pointer_q <= {write_pointer_q[ALIGN_DEPTH-2:0], write_pointer_q[ALIGN_DEPTH-1]};
