@@ -458,6 +458,14 @@ Data that comes early waits in the FIFO, up to ``ALIGN_DEPTH`` bursts. An
 arrival sees the FIFO as it was before any release decided at the same edge,
 so a full FIFO drops it.
 
+The block keeps count of up to 4095 owed bursts. A read that is late with
+4095 bursts still owed when its release is decided cannot be tracked. From
+that read until ``dfi_rst_n`` or ``rst_phy_n``, every read returns poison and
+is counted as ``FIFO_LATE``, and every arriving burst is discarded and counted
+as ``FIFO_UNSOLICITED``, so no read is given the data of another. The
+controller sees both counters advance while the PHY returns data for every
+read.
+
 A released burst is checked and corrected, and leaves on DFI in a burst slot
 with ``dfi<p>_rddata_valid[2*s]`` and ``[2*s + 1]`` both high for that cycle.
 It is poisoned (``dfi<p>_rddata_poison[s]``) when any of these hold:
