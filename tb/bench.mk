@@ -42,12 +42,52 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	  exit 1; \
 	fi
 
+# RESET RACE
+# The register block's flops that take rst_phy_n as data are found in its
+# netlist after proc and flatten, and the testbench lets each of them take
+# the value before or after the fall. Like the bound checks, this unit test
+# runs in make bench alone.
+RACE_DIR  := $(BENCH_DIR)/reset_race
+RACE_BIN  := $(RACE_DIR)/gbx_reset_race_tb
+RACE_TB   := tb/gbx_reset_race_tb.sv
+RACE_SEED := 1
+
+$(RACE_DIR)/register_block.json: $(BENCH_RTL)
+	@mkdir -p $(RACE_DIR)
+	yosys -q -m slang -l $(RACE_DIR)/yosys.log \
+	  -p 'read_slang $(BENCH_RTL) --top gbx_register_block; proc; flatten; opt_clean; write_json $@' > /dev/null \
+	  || { tail -n 20 $(RACE_DIR)/yosys.log; exit 1; }
+
+$(RACE_DIR)/gbx_reset_race_flops.svh: $(RACE_DIR)/register_block.json tb/gbx_reset_race_flops.py
+	python3 tb/gbx_reset_race_flops.py $< --top gbx_register_block --reset rst_phy_n --clock aclk \
+	  --old 'g_copy[0].u_regs' --new 'g_copy[1].u_regs' --output $@
+
+$(RACE_BIN): $(RACE_TB) $(RACE_DIR)/gbx_reset_race_flops.svh $(BENCH_RTL)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module gbx_reset_race_tb -Mdir $(RACE_DIR)/obj -o ../gbx_reset_race_tb +incdir+$(RACE_DIR) \
+	  $(BENCH_KIT_FILES) $(BENCH_RTL) $(RACE_TB) > $(RACE_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(RACE_DIR)/build.log; exit 1; }
+
+.PHONY: bench-reset_race
+
+bench-reset_race: $(RACE_BIN)
+	@start=$$(date +%s%N); \
+	$(RACE_BIN) +seed=$(RACE_SEED) > $(BENCH_DIR)/reset_race.log 2>&1; \
+	status=$$?; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/reset_race.log | tail -n 1); \
+	printf '%-16s %3d.%03d s  %s\n' reset_race $$((milliseconds / 1000)) $$((milliseconds % 1000)) "$$last"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/reset_race.log; then \
+	  grep -m 1 '^ERROR' $(BENCH_DIR)/reset_race.log; \
+	  exit 1; \
+	fi
+
 bench: $(BENCH_BIN)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) reset_race; do \
 	  $(MAKE) --no-print-directory bench-$$run || failed=$$((failed + 1)); \
 	done; \
-	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	echo "bench: $$failed of $(words $(BENCH_RUNS) reset_race) runs failed"; \
 	test $$failed -eq 0
 
 # BAD INPUTS

@@ -1,0 +1,575 @@
+`timescale 1ns / 1ps
+
+module gbx_reset_race_tb;
+  import gbx_pkg::*;
+
+  localparam real ACLK_HALF = 1.0;
+  localparam real ACLK_PERIOD = 2.0 * ACLK_HALF;
+  localparam real PHY_RISE = 0.5;         // first clk_phy rising edge
+  localparam real FALL_OFFSET = 0.03;     // rst_phy_n falls this long before or after the edge
+  localparam real DRIVE_DELAY = 0.2;
+  localparam int  WINDOW = 30;            // aclk edges given to a response
+  localparam int  INIT_TIMEOUT = 300;     // ns
+  localparam int  EVENT_PULSES = 3;
+  localparam int  PRINT_LIMIT = 40;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] CTRL = 12'h100;
+  localparam logic [11:0] RD_LATENCY = 12'h104;
+  localparam logic [11:0] DERR_LATENCY = 12'h108;
+  localparam logic [11:0] IRQ_MASK = 12'h10C;
+  localparam logic [11:0] COUNT_0 = 12'h140;
+
+  // Accesses at the fall. The contrast accesses are answered from aclk
+  // registers alone.
+  localparam int SCENARIOS = 6;
+  localparam string SCENARIO_NAME [SCENARIOS] = '{"read of COUNT_0", "write of CTRL", "write of RD_LATENCY",
+                                                  "write of DERR_LATENCY", "write of IRQ_MASK", "read of STATUS"};
+  localparam logic [11:0] SCENARIO_ADDRESS [SCENARIOS] = '{COUNT_0, CTRL, RD_LATENCY, DERR_LATENCY, IRQ_MASK, STATUS};
+  localparam logic [31:0] SCENARIO_DATA [SCENARIOS] = '{32'h0, 32'h1, 32'h2D, 32'h11, 32'h3, 32'h0};
+  localparam logic SCENARIO_WRITE [SCENARIOS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+  localparam int SCENARIO_LAST_EDGE [SCENARIOS] = '{14, 14, 14, 14, 4, 4};
+
+  // Start of aclk against the clk_phy rising edges, kept clear of every
+  // clk_phy edge by more than the fall offset
+  localparam int PHASES = 8;
+  localparam real PHASE [PHASES] = '{0.13, 0.37, 0.63, 0.87, 1.13, 1.37, 1.63, 1.87};
+
+  // CLOCKS AND RESETS
+  logic       clk_phy = 1'b0;
+  logic       aclk = 1'b0;
+  real        aclk_stretch = 0.0;
+  realtime    aclk_rise = 0.0;
+  logic [1:0] rst_phy_n = 2'b00;         // 0 old copy, 1 new copy
+  logic       dfi_rst_n = 1'b0;
+  logic       axi_rst_n = 1'b0;
+
+  initial begin
+    forever begin
+      #(PHY_RISE);
+      clk_phy = ~clk_phy;
+    end
+  end
+
+  initial begin
+    #(PHY_RISE + PHASE[0]);
+    forever begin
+      real stretch;
+      stretch = aclk_stretch;
+      aclk_stretch = 0.0;
+      aclk = 1'b1;
+      aclk_rise = $realtime;
+      #(ACLK_HALF + stretch);
+      aclk = 1'b0;
+      #(ACLK_HALF);
+    end
+  end
+
+  // SHARED CLOCKS AND RESET SEQUENCE
+  // Driven by the new copy's rst_phy_n. No clk_phy edge lies between the
+  // two falls, so both copies see the same clk_phy and clk_d2 side.
+  logic       clk_phy_root;
+  logic       clk_d2;
+  logic       clk_d4;
+  logic       aclk_root;
+  logic       dfi_clk;
+  logic       clock_run;
+  logic       divider_step;
+  logic       phy_rst;
+  logic       d2_rst;
+  logic       phy_txn_rst;
+  logic       d2_txn_rst;
+  logic       d4_txn_rst;
+  logic [1:0] phy_phase;
+  logic       d2_phase;
+  logic       d4_accept;
+  logic       d4_out_enable;
+  logic       phy_out_enable;
+  logic       init_complete;
+  logic       dfi_init_complete;
+  logic [1:0] config_loaded;
+
+  gbx_clock_gen u_clock_gen (
+    .clk_phy      (clk_phy),
+    .aclk         (aclk),
+    .scan_clk     (1'b0),
+    .test_mode    (1'b0),
+    .clock_run    (clock_run),
+    .divider_step (divider_step),
+    .clk_phy_root (clk_phy_root),
+    .clk_d2_root  (clk_d2),
+    .clk_d4_root  (clk_d4),
+    .aclk_root    (aclk_root),
+    .dfi_clk      (dfi_clk)
+  );
+
+  gbx_reset_ctrl u_reset_ctrl (
+    .clk_phy           (clk_phy_root),
+    .clk_d2            (clk_d2),
+    .clk_d4            (clk_d4),
+    .rst_phy_n         (rst_phy_n[1]),
+    .dfi_rst_n         (dfi_rst_n),
+    .config_loaded     (config_loaded[1]),
+    .clock_run         (clock_run),
+    .divider_step      (divider_step),
+    .phy_rst           (phy_rst),
+    .d2_rst            (d2_rst),
+    .phy_txn_rst       (phy_txn_rst),
+    .d2_txn_rst        (d2_txn_rst),
+    .d4_txn_rst        (d4_txn_rst),
+    .phy_phase         (phy_phase),
+    .d2_phase          (d2_phase),
+    .d4_accept         (d4_accept),
+    .d4_out_enable     (d4_out_enable),
+    .phy_out_enable    (phy_out_enable),
+    .init_complete     (init_complete),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  // REGISTER BLOCK COPIES
+  // Both copies see one stimulus. In the old copy rst_phy_n falls just after
+  // an aclk edge, in the new copy just before it. Right after that edge the
+  // chosen flops of the new copy take the old copy's values, as if they had
+  // missed the fall, and the new copy runs on and is checked.
+  logic [11:0]             axi_awaddr = '0;
+  logic                    axi_awvalid = 1'b0;
+  logic [31:0]             axi_wdata = '0;
+  logic [3:0]              axi_wstrb = '0;
+  logic                    axi_wvalid = 1'b0;
+  logic                    axi_bready = 1'b1;
+  logic [11:0]             axi_araddr = '0;
+  logic                    axi_arvalid = 1'b0;
+  logic                    axi_rready = 1'b1;
+  logic [2*EVENTS-1:0]     event_count0 = '0;
+  logic [1:0]              axi_awready;
+  logic [1:0]              axi_wready;
+  logic [1:0][1:0]         axi_bresp;
+  logic [1:0]              axi_bvalid;
+  logic [1:0]              axi_arready;
+  logic [1:0][31:0]        axi_rdata;
+  logic [1:0][1:0]         axi_rresp;
+  logic [1:0]              axi_rvalid;
+  logic [1:0]              axi_irq;
+  channel_config_t         cfg0 [2];
+  channel_config_t         cfg1 [2];
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    gbx_register_block u_regs (
+      .aclk          (aclk_root),
+      .axi_rst_n     (axi_rst_n),
+      .axi_awaddr    (axi_awaddr),
+      .axi_awvalid   (axi_awvalid),
+      .axi_awready   (axi_awready[copy]),
+      .axi_wdata     (axi_wdata),
+      .axi_wstrb     (axi_wstrb),
+      .axi_wvalid    (axi_wvalid),
+      .axi_wready    (axi_wready[copy]),
+      .axi_bresp     (axi_bresp[copy]),
+      .axi_bvalid    (axi_bvalid[copy]),
+      .axi_bready    (axi_bready),
+      .axi_araddr    (axi_araddr),
+      .axi_arvalid   (axi_arvalid),
+      .axi_arready   (axi_arready[copy]),
+      .axi_rdata     (axi_rdata[copy]),
+      .axi_rresp     (axi_rresp[copy]),
+      .axi_rvalid    (axi_rvalid[copy]),
+      .axi_rready    (axi_rready),
+      .axi_irq       (axi_irq[copy]),
+      .clk_phy       (clk_phy_root),
+      .clk_d2        (clk_d2),
+      .rst_phy_n     (rst_phy_n[copy]),
+      .phy_rst       (phy_rst),
+      .phy_odd_edge  (~phy_phase[0]),
+      .d2_rst        (d2_rst),
+      .init_complete (init_complete),
+      .cfg0          (cfg0[copy]),
+      .cfg1          (cfg1[copy]),
+      .config_loaded (config_loaded[copy]),
+      .event_count0  (event_count0),
+      .event_count1  ('0)
+    );
+  end
+
+  // Race set and state copy, written from the netlist
+  `include "gbx_reset_race_flops.svh"
+
+  // REPORTING
+  int    seed = 1;
+  int    random_subsets = 6;              // per scenario and edge
+  int    trials = 0;
+  int    failed_trials = 0;
+  string miss = "";                       // first miss of the running trial
+  int    outcome_count [string];
+  int    failed_at [string];
+
+  function automatic void note(string message);
+    if (miss == "")
+      miss = $sformatf("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // String literals of unequal length are avoided in ?:, where they would be
+  // padded to one width
+  function automatic string beats_text(int reads, int writes);
+    string text = $sformatf("%0d R beat", reads);
+    if (reads != 1)
+      text = {text, "s"};
+    text = {text, $sformatf(" and %0d B beat", writes)};
+    if (writes != 1)
+      text = {text, "s"};
+    return text;
+  endfunction
+
+  // RESPONSE MONITOR
+  // Values are read half a cycle before the edge that takes them. The
+  // master keeps both ready inputs high.
+  typedef struct {
+    logic        write;
+    logic [1:0]  response;
+    logic [31:0] data;
+  } beat_t;
+
+  beat_t beats [$];
+  int    irq_edges = -1;                  // aclk edges since the fall, -1 out of reset
+
+  always @(negedge aclk) begin
+    if (axi_rvalid[1] && axi_rready)
+      beats.push_back('{1'b0, axi_rresp[1], axi_rdata[1]});
+    if (axi_bvalid[1] && axi_bready)
+      beats.push_back('{1'b1, axi_bresp[1], 32'h0});
+    if (axi_rst_n && $isunknown(axi_irq[1]))
+      note("axi_irq is unknown");
+    if (irq_edges > 8 && axi_irq[1])
+      note($sformatf("axi_irq high %0d aclk edges after the fall of rst_phy_n", irq_edges));
+  end
+
+  always @(posedge aclk) begin
+    if (irq_edges >= 0)
+      irq_edges++;
+  end
+
+  // AXI MASTER
+  task automatic drive_edge();
+    @(posedge aclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic send_read(input logic [11:0] address);
+    int waited = 0;
+    drive_edge();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    @(negedge aclk);
+    while (!axi_arready[1] && waited < WINDOW) begin
+      @(negedge aclk);
+      waited++;
+    end
+    drive_edge();
+    axi_arvalid = 1'b0;
+    if (waited == WINDOW)
+      note($sformatf("read address %h not taken", address));
+  endtask
+
+  task automatic send_write(input logic [11:0] address, input logic [31:0] data);
+    int   waited = 0;
+    logic address_taken = 1'b0;
+    logic data_taken = 1'b0;
+    drive_edge();
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    while (!(address_taken && data_taken) && waited < WINDOW) begin
+      @(negedge aclk);
+      address_taken |= axi_awvalid && axi_awready[1];
+      data_taken |= axi_wvalid && axi_wready[1];
+      drive_edge();
+      axi_awvalid &= !address_taken;
+      axi_wvalid &= !data_taken;
+      waited++;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (!(address_taken && data_taken))
+      note($sformatf("write to %h not taken", address));
+  endtask
+
+  // Takes every beat since the last call. Exactly one beat of the access's
+  // kind must be among them.
+  task automatic take_response(input string access, input logic write, output logic answered,
+                               output logic [1:0] response, output logic [31:0] data, output string outcome);
+    int reads = 0;
+    int writes = 0;
+    answered = 1'b0;
+    response = OKAY;
+    data = '0;
+    foreach (beats[index]) begin
+      if (beats[index].write)
+        writes++;
+      else
+        reads++;
+      if (beats[index].write == write) begin
+        answered = 1'b1;
+        response = beats[index].response;
+        data = beats[index].data;
+      end
+    end
+    beats.delete();
+    outcome = beats_text(reads, writes);
+    if (reads + writes != 1 || !answered)
+      note($sformatf("%s: %s, expected one %s beat", access, outcome, write ? "B" : "R"));
+  endtask
+
+  // Waits for the response and a few edges more, for a second one
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                        input logic [1:0] expected_response, input logic check_data, input logic [31:0] expected_data);
+    string       name;
+    string       outcome;
+    logic        answered;
+    logic [1:0]  response;
+    logic [31:0] read_data;
+    int          waited = 0;
+    if (write) begin
+      name = $sformatf("write to %h", address);
+      send_write(address, data);
+    end else begin
+      name = $sformatf("read of %h", address);
+      send_read(address);
+    end
+    while (beats.size() == 0 && waited < WINDOW) begin
+      @(posedge aclk);
+      waited++;
+    end
+    repeat (4) @(posedge aclk);
+    take_response(name, write, answered, response, read_data, outcome);
+    if (answered && response !== expected_response)
+      note($sformatf("%s: response %b, expected %b", name, response, expected_response));
+    if (answered && response === OKAY && check_data && read_data !== expected_data)
+      note($sformatf("%s: data %h, expected %h", name, read_data, expected_data));
+  endtask
+
+  // RESETS
+  task automatic wait_init();
+    realtime start = $realtime;
+    while (!dfi_init_complete && $realtime - start < INIT_TIMEOUT)
+      @(posedge clk_phy);
+    if (!dfi_init_complete)
+      note($sformatf("configuration not delivered %0d ns after the rst_phy_n release", INIT_TIMEOUT));
+    repeat (8) @(posedge aclk);
+  endtask
+
+  // Both resets at their minimum length or longer, with aclk moved to the
+  // trial's phase by one longer high phase. The copies then take one state.
+  task automatic reset_both(input real phase);
+    realtime next_rise;
+    real     current;
+    drive_edge();
+    axi_rst_n = 1'b0;
+    rst_phy_n = 2'b00;
+    irq_edges = -1;
+    next_rise = aclk_rise + ACLK_PERIOD;
+    current = next_rise - PHY_RISE - ACLK_PERIOD * $floor((next_rise - PHY_RISE) / ACLK_PERIOD);
+    aclk_stretch = phase >= current ? phase - current : phase - current + ACLK_PERIOD;
+    repeat (20) @(posedge aclk);
+    @(negedge aclk);
+    rst_phy_n = 2'b11;
+    drive_edge();
+    axi_rst_n = 1'b1;
+    dfi_rst_n = 1'b1;
+    wait_init();
+    @(posedge aclk);
+    #(0.05);
+    copy_state();
+    beats.delete();
+  endtask
+
+  // The fall at the given aclk edge, counted from the edge that took the
+  // address. The flops in old take the old copy's values.
+  task automatic fall(input int edges, input logic [63:0] old [RACE_FLOPS]);
+    repeat (edges - 1) @(posedge aclk);
+    @(negedge aclk);
+    #(ACLK_HALF - FALL_OFFSET);
+    rst_phy_n[1] = 1'b0;
+    @(posedge aclk);
+    #(FALL_OFFSET);
+    rst_phy_n[0] = 1'b0;
+    #(0.02);
+    for (int index = 0; index < RACE_FLOPS; index++) begin
+      if (old[index] != 0)
+        take_old(index, old[index]);
+    end
+    irq_edges = 0;
+  endtask
+
+  // SUBSETS
+  // 0 every flop takes the fall, 1 every flop misses it, then each flop
+  // alone missing it, each flop alone taking it, and random bit masks
+  function automatic int deterministic_subsets();
+    return 2 + 2 * RACE_FLOPS;
+  endfunction
+
+  function automatic string subset(input int number, output logic [63:0] old [RACE_FLOPS]);
+    string text = "";
+    int    count = 0;
+    for (int index = 0; index < RACE_FLOPS; index++)
+      old[index] = '0;
+    if (number == 0)
+      return "every flop takes the fall";
+    if (number == 1) begin
+      foreach (old[index])
+        old[index] = '1;
+      return "every flop misses the fall";
+    end
+    if (number < 2 + RACE_FLOPS) begin
+      old[number - 2] = '1;
+      return $sformatf("%s alone misses the fall", race_name(number - 2));
+    end
+    if (number < 2 + 2 * RACE_FLOPS) begin
+      foreach (old[index])
+        old[index] = index == number - 2 - RACE_FLOPS ? '0 : '1;
+      return $sformatf("%s alone takes the fall", race_name(number - 2 - RACE_FLOPS));
+    end
+    for (int index = 0; index < RACE_FLOPS; index++) begin
+      logic [63:0] bits = {$urandom(), $urandom()};
+      logic [63:0] width_mask = race_width(index) == 64 ? '1 : (64'd1 << race_width(index)) - 1;
+      case ($urandom_range(0, 2))
+        0: old[index] = '0;
+        1: old[index] = width_mask;
+        default: old[index] = bits & width_mask;
+      endcase
+      if (old[index] != 0) begin
+        if (count > 0)
+          text = {text, " "};
+        text = {text, race_name(index)};
+        if (old[index] != width_mask)
+          text = {text, "(part)"};
+        count++;
+      end
+    end
+    if (count == 0)
+      text = "none";
+    return {"random, missing the fall: ", text};
+  endfunction
+
+  // TRIAL
+  task automatic trial(input int scenario, input int edges, input int number);
+    logic [63:0]     old [RACE_FLOPS];
+    string           description;
+    string           name = SCENARIO_NAME[scenario];
+    logic [11:0]     address = SCENARIO_ADDRESS[scenario];
+    logic [31:0]     data = SCENARIO_DATA[scenario];
+    logic            write = SCENARIO_WRITE[scenario];
+    channel_config_t expected_config = CONFIG_RESET;
+    logic [31:0]     expected_read;
+    logic            answered;
+    logic [1:0]      response;
+    logic [31:0]     read_data;
+    string           outcome;
+
+    miss = "";
+    trials++;
+    description = subset(number, old);
+    reset_both(PHASE[trials % PHASES]);
+
+    // Counter 0 and its sticky flag set, and the interrupt raised
+    @(negedge clk_d2);
+    event_count0[1:0] = 2'd1;
+    repeat (EVENT_PULSES) @(negedge clk_d2);
+    event_count0 = '0;
+    access(1'b1, IRQ_MASK, 32'h1, OKAY, 1'b0, '0);
+    repeat (12) @(posedge aclk);
+    if (axi_irq[1] !== 1'b1)
+      note("axi_irq not raised by a masked sticky flag");
+
+    // Access at the fall
+    if (write)
+      send_write(address, data);
+    else
+      send_read(address);
+    fall(edges, old);
+    repeat (WINDOW) @(posedge aclk);
+    take_response(name, write, answered, response, read_data, outcome);
+    outcome_count[$sformatf("%s: %s", name, outcome)]++;
+    if (answered) begin
+      if (scenario == 0 && response === OKAY && read_data !== EVENT_PULSES)
+        note($sformatf("%s: data %h, expected %h", name, read_data, EVENT_PULSES));
+      if (scenario == 5 && read_data[31:2] !== '0)
+        note($sformatf("%s: data %h", name, read_data));
+      if (scenario != 0 && response !== OKAY)
+        note($sformatf("%s: response %b, expected OKAY", name, response));
+    end
+
+    // Next access in reset, then after the release
+    access(1'b0, COUNT_0, '0, SLVERR, 1'b0, '0);
+    @(negedge aclk);
+    rst_phy_n = 2'b11;
+    irq_edges = -1;
+    wait_init();
+    access(1'b0, STATUS, '0, OKAY, 1'b1, 32'h1);
+    access(1'b0, COUNT_0, '0, OKAY, 1'b1, 32'h0);
+    case (scenario)
+      1: {expected_config.replay_enable, expected_config.enable} = data[1:0];
+      2: expected_config.rd_latency = data[RD_LATENCY_BITS-1:0];
+      3: expected_config.derr_latency = data[DERR_LATENCY_BITS-1:0];
+      default: ;
+    endcase
+    case (scenario)
+      1: expected_read = {30'h0, expected_config.replay_enable, expected_config.enable};
+      2: expected_read = 32'(expected_config.rd_latency);
+      3: expected_read = 32'(expected_config.derr_latency);
+      4: expected_read = data;
+      default: expected_read = '0;
+    endcase
+    if (scenario >= 1 && scenario <= 4)
+      access(1'b0, address, '0, OKAY, 1'b1, expected_read);
+    if (cfg0[1] !== expected_config)
+      note($sformatf("PC0 configuration in the datapath %h, expected %h", cfg0[1], expected_config));
+    if (axi_rvalid[1] || axi_bvalid[1] || !axi_arready[1] || !axi_awready[1] || !axi_wready[1])
+      note("slave not idle after the reset");
+    if (axi_irq[1] !== 1'b0)
+      note("axi_irq high after the reset, with every sticky flag clear");
+
+    if (miss != "") begin
+      failed_trials++;
+      failed_at[$sformatf("%s, fall at edge %2d", name, edges)]++;
+      if (failed_trials <= PRINT_LIMIT)
+        $display("ERROR trial %0d, %s, fall at edge %0d after the address, %s: %s",
+                 trials, name, edges, description, miss);
+    end
+  endtask
+
+  // RUN
+  initial begin
+    int last_subset;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("random=%d", random_subsets));
+    void'($urandom(seed));
+    $display("%0d flops take the fall as data, %0d random subsets per edge, seed %0d",
+             RACE_FLOPS, random_subsets, seed);
+    for (int index = 0; index < RACE_FLOPS; index++)
+      $display("- %s", race_name(index));
+    last_subset = deterministic_subsets() + random_subsets;
+
+    for (int scenario = 0; scenario < SCENARIOS; scenario++) begin
+      for (int edges = 1; edges <= SCENARIO_LAST_EDGE[scenario]; edges++) begin
+        for (int number = 0; number < last_subset; number++)
+          trial(scenario, edges, number);
+      end
+    end
+
+    foreach (outcome_count[outcome])
+      $display("- %s: %0d trials", outcome, outcome_count[outcome]);
+    foreach (failed_at[point])
+      $display("- %s: %0d of %0d trials failed", point, failed_at[point], last_subset);
+    $display("%0d of %0d trials failed", failed_trials, trials);
+    if (failed_trials == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
