@@ -26,6 +26,12 @@ module gbx_reset_race_tb;
   // Accesses at the fall. The contrast accesses are answered from aclk
   // registers alone.
   localparam int SCENARIOS = 6;
+  localparam int READ_COUNTER = 0;
+  localparam int WRITE_CTRL = 1;
+  localparam int WRITE_RD_LATENCY = 2;
+  localparam int WRITE_DERR_LATENCY = 3;
+  localparam int WRITE_IRQ_MASK = 4;
+  localparam int READ_STATUS = 5;
   localparam string SCENARIO_NAME [SCENARIOS] = '{"read of COUNT_0", "write of CTRL", "write of RD_LATENCY",
                                                   "write of DERR_LATENCY", "write of IRQ_MASK", "read of STATUS"};
   localparam logic [11:0] SCENARIO_ADDRESS [SCENARIOS] = '{COUNT_0, CTRL, RD_LATENCY, DERR_LATENCY, IRQ_MASK, STATUS};
@@ -494,11 +500,11 @@ module gbx_reset_race_tb;
     take_response(name, write, answered, response, read_data, outcome);
     outcome_count[$sformatf("%s: %s", name, outcome)]++;
     if (answered) begin
-      if (scenario == 0 && response === OKAY && read_data !== EVENT_PULSES)
+      if (scenario == READ_COUNTER && response === OKAY && read_data !== EVENT_PULSES)
         note($sformatf("%s: data %h, expected %h", name, read_data, EVENT_PULSES));
-      if (scenario == 5 && read_data[31:2] !== '0)
+      if (scenario == READ_STATUS && read_data[31:2] !== '0)
         note($sformatf("%s: data %h", name, read_data));
-      if (scenario != 0 && response !== OKAY)
+      if (scenario != READ_COUNTER && response !== OKAY)
         note($sformatf("%s: response %b, expected OKAY", name, response));
     end
 
@@ -511,19 +517,18 @@ module gbx_reset_race_tb;
     access(1'b0, STATUS, '0, OKAY, 1'b1, 32'h1);
     access(1'b0, COUNT_0, '0, OKAY, 1'b1, 32'h0);
     case (scenario)
-      1: {expected_config.replay_enable, expected_config.enable} = data[1:0];
-      2: expected_config.rd_latency = data[RD_LATENCY_BITS-1:0];
-      3: expected_config.derr_latency = data[DERR_LATENCY_BITS-1:0];
+      WRITE_CTRL: {expected_config.replay_enable, expected_config.enable} = data[1:0];
+      WRITE_RD_LATENCY: expected_config.rd_latency = data[RD_LATENCY_BITS-1:0];
+      WRITE_DERR_LATENCY: expected_config.derr_latency = data[DERR_LATENCY_BITS-1:0];
       default: ;
     endcase
     case (scenario)
-      1: expected_read = {30'h0, expected_config.replay_enable, expected_config.enable};
-      2: expected_read = 32'(expected_config.rd_latency);
-      3: expected_read = 32'(expected_config.derr_latency);
-      4: expected_read = data;
-      default: expected_read = '0;
+      WRITE_CTRL: expected_read = {30'h0, expected_config.replay_enable, expected_config.enable};
+      WRITE_RD_LATENCY: expected_read = 32'(expected_config.rd_latency);
+      WRITE_DERR_LATENCY: expected_read = 32'(expected_config.derr_latency);
+      default: expected_read = data;
     endcase
-    if (scenario >= 1 && scenario <= 4)
+    if (write)
       access(1'b0, address, '0, OKAY, 1'b1, expected_read);
     if (cfg0[1] !== expected_config)
       note($sformatf("PC0 configuration in the datapath %h, expected %h", cfg0[1], expected_config));
