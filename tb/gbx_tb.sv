@@ -1517,6 +1517,51 @@ module gbx_tb;
     wait_idle();
   endtask
 
+  // Reads in both slots of consecutive cycles on pc0, all late. Read i
+  // expires at E + 2i + 32 and the PHY sends its beat 0 at
+  // E + 2 * count + 34 + 2i, after the last expiry, so the last beat 1 comes
+  // at E + 4 * count + 33. Reads that follow are sampled from
+  // E + 4 * count + 4, while late bursts are still arriving, and their data
+  // comes on time from E + 4 * count + 36.
+  task automatic owed_case(int count, logic follow);
+    phy_burst_t none = '0;
+    int follow_cycles = follow ? 16 : 0;
+    int returned = u_pc0.read_bursts;
+    int failed = total_errors();
+    tally_t at_start = totals(0);
+    tally_t at_end;
+    string label = $sformatf("%0d late reads alone", count);
+    if (follow)
+      label = $sformatf("%0d late reads, then reads on time", count);
+
+    for (int i = 0; i < count; i++)
+      u_pc0.push_plan(2 * count + 2, none, '0);
+    repeat (count / 2)
+      u_pc0.push_command(2'b00, 2'b00, 2'b11);
+    repeat (count / 2 + 1)
+      u_pc0.push_command(2'b00, 2'b00, 2'b00);
+    repeat (follow_cycles)
+      u_pc0.push_command(2'b00, 2'b00, 2'b11);
+    wait_idle();
+
+    // Nothing owed and nothing left in the FIFO
+    u_pc0.push_command(2'b00, 2'b00, 2'b11);
+    wait_idle();
+
+    at_end = totals(0);
+    for (int i = 0; i < EVENTS; i++)
+      if (at_end[i] - at_start[i] != (i == EV_FIFO_LATE ? count : 0))
+        fail($sformatf("%s: model counts %0d %s, the case intends %0d", label, at_end[i] - at_start[i],
+                       event_name(i), i == EV_FIFO_LATE ? count : 0));
+    if (u_pc0.read_bursts - returned != count + 2 * follow_cycles + 2)
+      fail($sformatf("%s: %0d reads returned, %0d were requested", label, u_pc0.read_bursts - returned,
+                     count + 2 * follow_cycles + 2));
+    check_events(0, label);
+    if (total_errors() == failed)
+      pass($sformatf("%s: FIFO_LATE up by %0d, every late read poisoned, every other read with its own data",
+                     label, count));
+  endtask
+
   task automatic test_readpath();
     phy_burst_t none = '0;
     int longest;
@@ -1642,6 +1687,13 @@ module gbx_tb;
     read_stream(32);
     check_events(0, "read path");
     check_events(1, "RD_LATENCY changed to 37 while idle");
+
+    // More than 255 bursts owed, alone and then with reads on time
+    set_rd_latency(0, 32);
+    owed_case(256, 1'b0);
+    owed_case(300, 1'b0);
+    owed_case(256, 1'b1);
+    owed_case(300, 1'b1);
 
     longest = u_pc0.longest_read_latency > u_pc1.longest_read_latency ? u_pc0.longest_read_latency
                                                                        : u_pc1.longest_read_latency;
