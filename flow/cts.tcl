@@ -205,6 +205,27 @@ for {set stage 0} {$stage < $::env(SCAN_CLOCK_DIVIDED_STAGES)} {incr stage} {
   lappend generator [$block findInst [get_full_name [get_cells -of_objects $driver]]]
 }
 
+# aclk's registers would run ahead of the other trees in shift by their
+# whole trunk, and they meet those trees on scan links and in the shift
+# port budgets. scan_clk therefore reaches the aclk mux through buffers
+# that stand in for the clk_phy trunk. The functional aclk is untouched.
+set aclk_mux [$block findInst u_clock_gen.u_mux_aclk.u_cell]
+set aclk_scan_pin [get_pins u_clock_gen.u_mux_aclk.u_cell/B1]
+set aclk_stand_ins {}
+for {set stage 0} {$stage < $::env(SCAN_CLOCK_ACLK_STAGES)} {incr stage} {
+  insert_buffer -buffer_cell $::env(SCAN_CLOCK_DIVIDED_BUFFER) -net [get_full_name [get_nets -of_objects $aclk_scan_pin]] \
+    -load_pins $aclk_scan_pin -buffer_name scan_clk_aclk_$stage -net_name scan_clk_aclk_$stage
+  set driver [get_pins -of_objects [get_nets -of_objects $aclk_scan_pin] -filter "direction == output"]
+  lappend aclk_stand_ins [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+set mux_x [um [lindex [$aclk_mux getLocation] 0]]
+set mux_y [um [lindex [$aclk_mux getLocation] 1]]
+set slot 0
+foreach inst $aclk_stand_ins {
+  place_cell $inst [expr {$mux_x - 6.0 + 1.4 * ($slot % 4)}] [expr {$mux_y + $row_height * (1 - 2 * ($slot / 4))}]
+  incr slot
+}
+
 set slot 0
 foreach inst $generator {
   place_cell $inst [expr {$pin_x - 5.0 + 1.4 * ($slot % 8)}] [expr {$core_y0 + $row_height * (1 + 2 * ($slot / 8))}]
