@@ -41,7 +41,9 @@ module gbx_event_counters (
   // ACLK SIDE
   // The operation is held from start until the acknowledge has fallen again.
   // The request is dropped while the datapath is in reset, and the result of a
-  // handshake that an axi_rst_n cut short is simply not used.
+  // handshake that an axi_rst_n cut short is simply not used. An acknowledge
+  // raised after rst_phy_n falls passes one flop more than the aclk copy of
+  // the reset on its way to done, so its access ends with SLVERR.
   assign ready = ~request_q & ~acknowledge_sync;
 
   always_ff @(posedge aclk) begin
@@ -100,7 +102,10 @@ module gbx_event_counters (
   assign sticky1_aclk = flag_aclk[EVENTS +: EVENTS];
 
   // CLK_D2 SIDE
-  assign fire = request_sync & ~acknowledge_q;
+  // Nothing fires in reset. The aclk copy of the reset falls a few aclk
+  // cycles after d2_rst rises, and until then a result acknowledged before
+  // the reset may still be taken, so it must not change.
+  assign fire = request_sync & ~acknowledge_q & ~d2_rst;
 
   always_ff @(posedge clk_d2) begin
     if (d2_rst) begin

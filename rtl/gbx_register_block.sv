@@ -24,7 +24,6 @@ module gbx_register_block #(
   output logic                         axi_irq,
   input  logic                         clk_phy,
   input  logic                         clk_d2,
-  input  logic                         rst_phy_n,
   input  logic                         phy_rst,
   input  logic                         phy_odd_edge,  // the next clk_phy edge is odd
   input  logic                         d2_rst,
@@ -66,14 +65,15 @@ module gbx_register_block #(
   logic [EVENTS-1:0] sticky1;
 
   // DATAPATH RESET ON ACLK
-  // The copy falls with rst_phy_n at once and rises two aclk edges after the
-  // clk_d2 reset has ended, so the clk_d2 and clk_phy handshake flops are
-  // known and idle before the first request.
-  gbx_sync #(
-    .ASYNC_CLEAR (1'b1)
-  ) u_datapath_ready_sync (
+  // A plain synchronizer, because the bus logic takes the copy as data and
+  // every flop there must see the reset begin at one aclk edge. d2_rst rises
+  // with rst_phy_n at once, so the copy falls two or three aclk edges later.
+  // It rises two or three aclk edges after the clk_d2 reset ends, so the
+  // clk_d2 and clk_phy handshake flops are known and idle before the first
+  // request.
+  gbx_sync u_datapath_ready_sync (
     .clk     (aclk),
-    .clear_n (rst_phy_n),
+    .clear_n (1'b1),
     .d       (~d2_rst),
     .q       (datapath_ready)
   );

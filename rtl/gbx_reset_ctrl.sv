@@ -93,7 +93,10 @@ module gbx_reset_ctrl (
   // Counting clk_d4 edges from the divider restart S, the requests rise at
   // S + 5, S + 9 and S + 10, so that the two-flop synchronizers of all three
   // domains release together at S + 12, a clk_d4 edge, after three clk_d4
-  // cycles with the clocks running.
+  // cycles with the clocks running. sequence_alive falls without a clock, so
+  // a release flop can miss it at one edge. The stale value lasts one clk_phy
+  // cycle and reaches only the domain synchronizers, which rst_phy_n holds
+  // cleared.
   assign sequence_enable = clock_run & sequence_alive;
 
   always_ff @(posedge clk_phy) begin
@@ -113,6 +116,10 @@ module gbx_reset_ctrl (
   end
 
   // DOMAIN RESET SYNCHRONIZERS
+  // The outputs assert without a clock and serve as synchronous resets and
+  // output gates. A flop that misses the assertion at one edge is cleared at
+  // a later edge before the release. The aclk logic takes d2_rst through a
+  // synchronizer of its own.
   gbx_sync #(
     .ASYNC_CLEAR (1'b1)
   ) u_phy_sync (
