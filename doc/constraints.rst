@@ -222,31 +222,60 @@ Asynchronous reset
 ~~~~~~~~~~~~~~~~~~
 
 ``rst_phy_n`` gets ``set_max_delay 2000 -ignore_clock_latency`` and
-``set_false_path -hold``. It reaches only the asynchronous clears of five
-two-flop synchronizers (``gbx_sync`` with ``ASYNC_CLEAR``), which are 10 flops.
-The r17 exceptions cover exactly these 10 endpoints:
+``set_false_path -hold``. It reaches only the asynchronous clears of four
+two-flop synchronizers in the reset controller (``gbx_sync`` with
+``ASYNC_CLEAR``), which are 8 flops: ``u_alive_sync``, ``u_phy_sync``,
+``u_d2_sync`` and ``u_d4_sync``. The exceptions cover exactly these 8
+endpoints.
 
-* ``u_reset_ctrl.u_alive_sync``, ``u_phy_sync``, ``u_d2_sync`` and
-  ``u_d4_sync`` in the reset controller
-* ``u_regs.u_datapath_ready_sync`` in the register block
+At release the recovery check is bounded by 2.0 ns, the specification's
+bound on ``set_max_delay`` (section Crossings), which the sign-off limits also
+apply to asynchronous inputs. In r17 it had +1796.2 ps at SS. Removal is cut
+because the release has no relation to any clock edge. When the clears lift,
+only ``u_alive_sync`` has a 1 at its input. A metastable first stage there is
+taken up by its second stage, and ``u_run_sync`` adds two more stages before
+the dividers see the run request. The other three synchronizers see 0 at
+their inputs, since the release requests stay low until the release sequence
+has started, so their release cannot go metastable.
 
-Assertion needs no timing. At release the recovery check is bounded by
-2.0 ns, the specification's bound on ``set_max_delay`` (section Crossings),
-which the sign-off limits also apply to asynchronous inputs. In r17 it had
-+1796.2 ps at SS. Removal is cut because the release has no relation to any
-clock edge.
+The assertion has no timing at the port, but it is not free of hazards. The
+four outputs fall at once, with no relation to any clock, and flops of their
+own clock take them as data. A flop whose capture window holds the fall can
+take the old value or the new one, or go metastable. We checked every such
+consumer:
 
-This is safe for two reasons. When the clears lift, only ``u_alive_sync`` has
-a 1 at its input. A metastable first stage there is taken up by its second
-stage, and ``u_run_sync`` adds two more stages before the dividers see the
-run request. The other four synchronizers see 0 at their inputs, since the
-release requests stay low until the release sequence has started, so their
-release cannot go metastable. The sign-off crossing check confirms the
-structure (10 reset crossings). The bench runs ``reset_phy`` and
-``reset_random`` assert and release ``rst_phy_n`` at a fraction of a cycle,
-and the divider phase simulation repeats it over 485 restarts. No assertion
-or formal proof covers this path. A zero-delay simulation cannot show
-metastability, so the synchronizer structure is its only backing.
+* ``phy_rst``, ``d2_rst`` and ``d4_rst``, and the transaction resets built
+  from them, are synchronous resets of their own domains. A flop that misses
+  the fall at one edge is cleared at the next edge of its clock. clk_d4 can
+  stop before that edge, and the flop then keeps its stale value until the
+  release sequence runs the clocks in reset for at least two clk_d4 cycles. A
+  stale value reaches only flops that are in reset themselves, replay buffer
+  entries, which are written again before they are read, and output ports
+  whose valids are forced low.
+* ``phy_out_enable`` and ``d4_out_enable`` only gate output ports, which the
+  interface forces low at once.
+* ``sequence_alive`` clears the release sequence on clk_phy. Those flops drive
+  only the inputs of the three domain synchronizers, which ``rst_phy_n`` holds
+  cleared, and they are cleared again at the next clk_phy edge, well within
+  the 16-cycle minimum length. It reaches the dividers through ``u_run_sync``,
+  a plain synchronizer.
+* The domains reach aclk only in the register block. The aclk logic takes its
+  copy of the reset from ``d2_ready`` through ``u_regs.u_datapath_ready_sync``,
+  a plain two-flop synchronizer, so every aclk flop sees the reset begin at
+  the same edge, the second or third after ``rst_phy_n`` falls. A
+  configuration or counter acknowledge raised after the fall passes one aclk
+  flop more than the copy before it can end an access, so it cannot complete
+  an access that the reset cuts short. The counter result does not change
+  while ``d2_rst`` is high. ``init_complete`` and the sticky flags are levels
+  that cross through their own synchronizers.
+
+The sign-off crossing check confirms the structure of the reset crossings. It
+has not yet been run on the design with 8 of them. The bench runs
+``reset_phy`` and ``reset_random`` assert and release ``rst_phy_n`` at a
+fraction of a cycle, and the divider phase simulation repeats it over 485
+restarts. No assertion or formal proof covers these paths.
+A zero-delay simulation shows neither metastability nor a flop that misses
+the fall, so the synchronizer structure is their only backing.
 
 aclk crossings
 ~~~~~~~~~~~~~~
@@ -285,8 +314,7 @@ are:
      - a two-flop synchronizer each, since every flag is a level
    * - ``d2_ready``, ``init_complete``
      - clk_d2 to aclk, clk_phy to aclk
-     - two-flop synchronizer (``u_datapath_ready_sync`` is also cleared by
-       ``rst_phy_n``)
+     - two-flop synchronizer
    * - scan chain links between domains (SI pins)
      - both ways
      - not used in func, where ``scan_en`` is 0

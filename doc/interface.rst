@@ -517,9 +517,18 @@ edge. The logic of all three clocks is held in reset for at least two clk_d4
 cycles with the clocks running, and released together at an edge where clk_d4
 rises. The register file then sends the configuration again, and
 ``dfi_init_complete`` rises when it has arrived, within 100 ns of the release
-with aclk running. AXI accesses that need the datapath (counters and sticky
-flags) are answered with SLVERR at once while the aclk copy of ``rst_phy_n`` is
-low. Configuration registers keep their values.
+with aclk running. Configuration registers keep their values.
+
+The AXI4-Lite side sees the reset through an aclk copy of it, which
+``STATUS.PHY_RESET`` shows. The copy is asserted at the second or third aclk
+rising edge after ``rst_phy_n`` falls, and released at the second or third
+aclk rising edge after the logic of the three clocks is released. While it is
+asserted, accesses that need the datapath (counters and sticky flags) are
+answered with SLVERR at once. An access that waits on the datapath when
+``rst_phy_n`` falls, or that starts before the copy is asserted, gets exactly
+one response. It is the normal one, with a counter's value from before the
+reset, if the handshake with the datapath ends before the copy is asserted,
+and otherwise the one given for an access during the reset.
 
 **dfi_rst_n.** It is sampled at dfi_clk edges and used in the clk_d4 logic
 directly, so a transfer in the first dfi_clk cycle after the reset ends is
@@ -574,7 +583,8 @@ data 0. Reset values are given in hexadecimal.
      - RO
      - 0
      - bit 0 INIT_COMPLETE, bit 1 PHY_RESET (aclk copies; PHY_RESET covers
-       ``rst_phy_n`` and the release sequence after it)
+       ``rst_phy_n`` and the release sequence after it, with the delays given
+       under Resets)
    * - 0x008
      - PARAM
      - RO

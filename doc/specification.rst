@@ -271,7 +271,11 @@ given in the Shannon-GBX interface, section Resets. The length of
 that asserts at once and releases on its clock. The control outputs
 (``dfi_init_complete``, ``dfi<p>_rddata_valid``, ``dfi<p>_rpl_valid``,
 ``phy<p>_wr_valid``) are gated by their domain's synchronized reset, so they
-fall at once and are known while the clocks are stopped and at power-up.
+fall at once and are known while the clocks are stopped and at power-up. The
+logic of each domain takes its reset as a synchronous reset, so a flop whose
+capture window holds the assertion can miss it at that edge. Such a flop is
+cleared at a later edge before the release, and until then it reaches only
+logic that is in reset itself and the gated outputs.
 
 The dividers are reset through their own two-flop clk_phy synchronizer, which
 has no asynchronous clear. Once the stop request has passed it, each divider
@@ -295,9 +299,14 @@ clk_d2 and clk_phy over timed crossings of fixed latency, so a DFI transfer in
 the first cycle after it ends is accepted.
 
 **axi_rst_n** is used alike in the aclk domain. The aclk side also keeps its
-own synchronized copy of ``rst_phy_n``, and answers an access that needs a
-handshake with a domain in reset with SLVERR at once, so the bus never waits
-on a stopped clock.
+own copy of the clk_d2 reset, taken through a two-flop synchronizer without
+asynchronous clear. The assertion of ``rst_phy_n`` thus reaches every aclk
+flop at one edge, two or three aclk edges after it, and an access that waits
+on a handshake at that moment ends once. A handshake with clk_d2 or clk_phy
+takes no new step in reset, and an acknowledge raised after the assertion
+reaches the aclk logic one flop behind the copy. While the copy is low, the
+aclk side answers an access that needs a handshake with a domain in reset
+with SLVERR at once, so the bus never waits on a stopped clock.
 
 Functional flops use a synchronous reset or none, so each maps to a scan flop.
 Only the synchronizers keep asynchronous-reset flops.
