@@ -274,8 +274,9 @@ that asserts at once and releases on its clock. The control outputs
 fall at once and are known while the clocks are stopped and at power-up. The
 logic of each domain takes its reset as a synchronous reset, so a flop whose
 capture window holds the assertion can miss it at that edge. Such a flop is
-cleared at a later edge before the release, and until then it reaches only
-logic that is in reset itself and the gated outputs.
+cleared at a later edge before the release. Until then it reaches only logic
+that is in reset itself, replay buffer entries that are written again before
+they are read, the gated outputs and the aclk handshakes described below.
 
 The dividers are reset through their own two-flop clk_phy synchronizer, which
 has no asynchronous clear. Once the stop request has passed it, each divider
