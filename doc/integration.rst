@@ -181,6 +181,11 @@ What the controller must do:
   ``dfi<p>_wrdata_replay`` and enabled with ``dfi<p>_wrdata_en``. A reissue
   must be at most the 256th burst sent after the failing burst. A later one is
   sent poisoned and counted as ``REPLAY_MISS``.
+* Clear ``ENABLE`` only when the DERRs of the last writes can no longer come
+  (``DERR_LATENCY`` cycles after the last beat 0) and every offered index has
+  been reissued. Marked slots are not served while ``ENABLE`` is 0, so DERRs
+  beyond the queue's eight entries are dropped (``QUEUE_FULL``) and their
+  bursts can never be reissued.
 
 After ``rst_phy_n`` alone the configuration registers keep their values and
 are sent to the datapath again before ``dfi_init_complete`` rises. Counters

@@ -475,8 +475,9 @@ be corrected, and zero for a late or dropped read.
 
 The read path adds a fixed latency: the burst of a read that expires at edge
 ``N = R + RL`` is launched on DFI at a dfi_clk edge ``Q`` with
-``N < Q <= N + 18``. ``Q - N`` depends only on ``N mod 4``. Reads return in the
-order requested, at one burst per clk_d2 cycle at full rate.
+``N < Q <= N + 18``. It leaves at ``Q = N + 8 - (N mod 4)``, in slot 0 when
+``N mod 4`` is 0 or 1 and in slot 1 otherwise. Reads return in the order
+requested, at one burst per clk_d2 cycle at full rate.
 
 Counted per released burst, at most once each: ``CORRECTED`` (any codeword
 corrected), ``UNCORRECTABLE`` (any codeword uncorrectable), ``RD_PARITY`` (any
@@ -516,33 +517,44 @@ dividers restart first, with clk_d2 and clk_d4 rising together on one clk_phy
 edge. The logic of all three clocks is held in reset for at least two clk_d4
 cycles with the clocks running, and released together at an edge where clk_d4
 rises. The register file then sends the configuration again, and
-``dfi_init_complete`` rises when it has arrived, within 100 ns of the release
-with aclk running. AXI accesses that need the datapath (counters and sticky
-flags) are answered with SLVERR at once while the aclk copy of ``rst_phy_n`` is
-low. Configuration registers keep their values.
+``dfi_init_complete`` rises when it has arrived, within 100 ns of the last of
+the release of ``rst_phy_n``, the release of ``axi_rst_n`` and the start of
+aclk. AXI accesses that need the datapath (counters and sticky flags) are
+answered with SLVERR at once while the aclk copy of ``rst_phy_n`` is low.
+Configuration registers keep their values.
+
+``rst_phy_n`` also resets the PHY: no read data of a read accepted before it
+arrives after it, and the PHY sends no read beat before ``dfi_init_complete``
+rises. A DERR pulse captured before then may be counted or not.
 
 **dfi_rst_n.** It is sampled at dfi_clk edges and used in the clk_d4 logic
 directly, so a transfer in the first dfi_clk cycle after the reset ends is
 accepted. While it is low, every DFI input is ignored, ``dfi<p>_rddata_valid``
-and ``dfi<p>_rpl_valid`` are low, PHY read beats and DERR pulses are discarded
-without counting, and the next burst index is 0. ``dfi<p>_rddata_valid`` is
-low from the first dfi_clk edge at which the reset is sampled low. Events
-decided before the reset reached their domain are counted. Transfers accepted before the
-reset was sampled may be lost; those that reach the PHY are complete bursts and
-in order. The minimum length covers the longest read latency (127) plus eight
-cycles of lateness, counted from the last read accepted, so that no read data
-of an earlier read reaches the FIFO after the reset. Counters, sticky flags and
-the configuration are kept.
+and ``dfi<p>_rpl_valid`` are low, and the next burst index is 0.
+``dfi<p>_rddata_valid`` is low from the first dfi_clk edge at which the reset
+is sampled low. A DERR pulse or PHY read beat captured at a clk_phy edge from
+the first dfi_clk edge that samples ``dfi_rst_n`` low to the first that samples
+it high, both included, is discarded, and so is the ``ORPHAN_DERR`` count of a
+DERR captured at the edge before. Other events decided in that window may be
+counted or not. Transfers accepted before the reset was sampled may be lost;
+those that reach the PHY are complete bursts and in order. The minimum length
+covers the longest read latency (127) plus eight cycles of lateness, counted
+from the last read accepted, so that no read data of an earlier read reaches
+the FIFO after the reset. Counters, sticky flags and the configuration are
+kept.
 
-**axi_rst_n.** It resets the AXI4-Lite slave and the register file. A
-configuration word, counter clear or sticky clear already sent to the datapath
-completes. An access that the reset cuts short gets no response. A read whose
-data is ready at the aclk edge that first samples ``axi_rst_n`` low is one of
-them, but its data is still loaded into ``axi_rdata``, which then holds it. An
-access in the first aclk cycle after the reset ends is accepted. The register file sends its
-reset configuration to the datapath, under the rules below for a configuration
-change. Counters and sticky flags are kept. ``axi_irq`` is low while
-``IRQ_MASK`` is 0.
+**axi_rst_n.** It resets the AXI4-Lite slave and the register file. A write
+that the reset cuts after the slave has taken it may be carried out or dropped,
+and one that is carried out completes within 3 aclk cycles of the first aclk
+edge that samples ``axi_rst_n`` low. An access that the reset cuts short gets
+no response. A read whose data is ready at the aclk edge that first samples
+``axi_rst_n`` low is one of them, but its data is still loaded into
+``axi_rdata``, which then holds it. An access in the first aclk cycle after the
+reset ends is accepted. The register file sends its reset configuration to the
+datapath, under the rules below for a configuration change. With the datapath
+out of reset, it arrives within 2 aclk cycles of the first aclk edge that
+samples ``axi_rst_n`` high. Counters and sticky flags are kept. ``axi_irq`` is
+low while ``IRQ_MASK`` is 0.
 
 At power-up all three resets are asserted together. Every control output
 (``dfi_init_complete``, the valids, ``axi_bvalid``, ``axi_rvalid``,
@@ -574,7 +586,10 @@ data 0. Reset values are given in hexadecimal.
      - RO
      - 0
      - bit 0 INIT_COMPLETE, bit 1 PHY_RESET (aclk copies; PHY_RESET covers
-       ``rst_phy_n`` and the release sequence after it)
+       ``rst_phy_n`` and the release sequence after it). INIT_COMPLETE follows
+       ``dfi_init_complete`` within 4 aclk cycles. PHY_RESET is set at the
+       assertion of ``rst_phy_n`` and cleared before ``dfi_init_complete``
+       rises
    * - 0x008
      - PARAM
      - RO
@@ -662,6 +677,10 @@ Event numbers ``i``, used for counters, sticky flags and mask bits alike:
      - SEV_UNCORRECTED
      - a released burst had a codeword with severity 11
 
+An event reaches its counter and its sticky flag within 10 clk_phy cycles of
+the edge at which the DERR is captured, the marked slot is sampled, the read
+expires or the burst arrives.
+
 Bus behaviour:
 
 * The slave takes one access at a time. A write needs both its address and its
@@ -671,14 +690,24 @@ Bus behaviour:
 * While ``axi_rvalid`` is low, ``axi_rdata`` holds the data of the last read
   response, across ``axi_rst_n`` too; before the first read after power-up it
   is undefined.
-* ``axi_wstrb`` selects the bytes written in RW and RW1C registers. A write to
-  a counter clears it whatever the strobes.
+* Bits outside a register's fields read 0 and are ignored on writes, and the
+  latency limits apply to the field. ``axi_wstrb`` selects the bytes written in
+  RW and RW1C registers. A write to a counter clears it whatever the strobes.
 * A write of RD_LATENCY below 12 or DERR_LATENCY below 4 answers SLVERR and
-  leaves the register unchanged. A write to a RO register answers SLVERR.
-* Reads of ID, STATUS, PARAM, CTRL, the latencies and IRQ_MASK are answered
-  from aclk registers within 4 aclk cycles. Counter and sticky accesses take a
-  handshake with clk_d2 and are answered within 24 aclk cycles, or with SLVERR
-  within 4 aclk cycles while the aclk copy of ``rst_phy_n`` is low.
+  leaves the register unchanged. A latency write without byte 0 in its strobes
+  leaves the register unchanged and answers OKAY. A write to a RO register
+  answers SLVERR.
+* Response times count from the aclk edge at which the whole request is
+  presented with the slave idle. Reads of ID, STATUS, PARAM, CTRL, the
+  latencies, IRQ_MASK and unlisted addresses, and writes that need no
+  handshake (IRQ_MASK, read-only and unlisted addresses, refused latency
+  writes), are answered from aclk registers within 1 aclk cycle.
+  Configuration writes are answered within 8 aclk cycles. One that comes in
+  the first 8 aclk cycles after ``axi_rst_n`` ends or PHY_RESET clears waits
+  for the configuration that is sent again then, and is answered within 16.
+  Counter and sticky accesses take a handshake with clk_d2 and are answered
+  within 24 aclk cycles, or with SLVERR within 4 aclk cycles while the aclk
+  copy of ``rst_phy_n`` is low.
 * A counter saturates at 0xFFFF. A clear and an increment at one clk_d2 edge
   leave 0. A sticky flag set and its clear at one edge leave it set.
 * ``axi_irq`` is the OR over both pseudo-channels of ``STICKY & IRQ_MASK``. It
@@ -699,8 +728,11 @@ reset (the value is sent when the reset ends). Then:
 * RD_LATENCY takes effect once no read is unexpired, within four clk_phy
   cycles of the last expiry. A read uses the latency in force when it was
   requested, so no read is shifted.
-* DERR_LATENCY takes effect at the first clk_phy cycle with no burst launched in
-  the last 32 cycles, so no DERR is matched to a wrong burst.
+* DERR_LATENCY is used for the DERRs captured from edge ``L + 32`` on, so no
+  DERR is matched to a wrong burst. ``L`` is the last edge at which a beat 0
+  was launched before the first edge, after the value reached the datapath,
+  that follows 32 cycles with no beat 0 launched. Under continuous writes the
+  old value stays in use.
 
 ENABLE is sampled with the DFI requests at a dfi_clk edge, so both write
 slots and both read slots of one cycle see the same value. REPLAY_EN is
