@@ -43,14 +43,22 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	fi
 
 # RESET RACE
-# The register block's flops that take rst_phy_n as data are found in its
-# netlist after proc and flatten, and the testbench lets each of them take
-# the value before or after the fall. Like the bound checks, this unit test
-# runs in make bench alone.
-RACE_DIR  := $(BENCH_DIR)/reset_race
-RACE_BIN  := $(RACE_DIR)/gbx_reset_race_tb
-RACE_TB   := tb/gbx_reset_race_tb.sv
-RACE_SEED := 1
+# The register block's aclk flops that take an input asserting with
+# rst_phy_n as data are found in its netlist after proc and flatten, and the
+# testbench lets each of them take the value before or after the fall. The
+# inputs are those that the reset controller clears without a clock, and
+# rst_phy_n where the block takes it. The second run has aclk slower than
+# clk_d2. Like the bound checks, this unit test runs in make bench alone.
+RACE_DIR       := $(BENCH_DIR)/reset_race
+RACE_BIN       := $(RACE_DIR)/gbx_reset_race_tb
+RACE_TB        := tb/gbx_reset_race_tb.sv
+RACE_SEED      := 1
+RACE_ASSERTING := rst_phy_n d2_rst phy_rst
+RACE_REQUIRED  := d2_rst phy_rst
+RACE_RUNS      := reset_race reset_race_aclk385
+
+reset_race_aclk_period         := 2.0
+reset_race_aclk385_aclk_period := 2.6
 
 $(RACE_DIR)/register_block.json: $(BENCH_RTL)
 	@mkdir -p $(RACE_DIR)
@@ -59,7 +67,8 @@ $(RACE_DIR)/register_block.json: $(BENCH_RTL)
 	  || { tail -n 20 $(RACE_DIR)/yosys.log; exit 1; }
 
 $(RACE_DIR)/gbx_reset_race_flops.svh: $(RACE_DIR)/register_block.json tb/gbx_reset_race_flops.py
-	python3 tb/gbx_reset_race_flops.py $< --top gbx_register_block --reset rst_phy_n --clock aclk \
+	python3 tb/gbx_reset_race_flops.py $< --top gbx_register_block --clock aclk \
+	  --asserting $(RACE_ASSERTING) --required $(RACE_REQUIRED) \
 	  --old 'g_copy[0].u_regs' --new 'g_copy[1].u_regs' --output $@
 
 $(RACE_BIN): $(RACE_TB) $(RACE_DIR)/gbx_reset_race_flops.svh $(BENCH_RTL)
@@ -68,26 +77,26 @@ $(RACE_BIN): $(RACE_TB) $(RACE_DIR)/gbx_reset_race_flops.svh $(BENCH_RTL)
 	  $(BENCH_KIT_FILES) $(BENCH_RTL) $(RACE_TB) > $(RACE_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(RACE_DIR)/build.log; exit 1; }
 
-.PHONY: bench-reset_race
+.PHONY: $(addprefix bench-,$(RACE_RUNS))
 
-bench-reset_race: $(RACE_BIN)
+$(addprefix bench-,$(RACE_RUNS)): bench-%: $(RACE_BIN)
 	@start=$$(date +%s%N); \
-	$(RACE_BIN) +seed=$(RACE_SEED) > $(BENCH_DIR)/reset_race.log 2>&1; \
+	$(RACE_BIN) +seed=$(RACE_SEED) +aclk_period_ns=$($*_aclk_period) > $(BENCH_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	last=$$(grep -v '^- ' $(BENCH_DIR)/reset_race.log | tail -n 1); \
-	printf '%-16s %3d.%03d s  %s\n' reset_race $$((milliseconds / 1000)) $$((milliseconds % 1000)) "$$last"; \
-	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/reset_race.log; then \
-	  grep -m 1 '^ERROR' $(BENCH_DIR)/reset_race.log; \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1); \
+	printf '%-16s %3d.%03d s  %s\n' $* $$((milliseconds / 1000)) $$((milliseconds % 1000)) "$$last"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log; then \
+	  grep -m 1 '^ERROR' $(BENCH_DIR)/$*.log; \
 	  exit 1; \
 	fi
 
 bench: $(BENCH_BIN)
 	@failed=0; \
-	for run in $(BENCH_RUNS) reset_race; do \
+	for run in $(BENCH_RUNS) $(RACE_RUNS); do \
 	  $(MAKE) --no-print-directory bench-$$run || failed=$$((failed + 1)); \
 	done; \
-	echo "bench: $$failed of $(words $(BENCH_RUNS) reset_race) runs failed"; \
+	echo "bench: $$failed of $(words $(BENCH_RUNS) $(RACE_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
 # BAD INPUTS

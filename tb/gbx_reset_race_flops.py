@@ -26,7 +26,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--reset", required=True, help="asynchronous reset port")
+    parser.add_argument("--asserting", required=True, nargs="+",
+                        help="inputs that assert without a clock, where the block has them")
+    parser.add_argument("--required", nargs="+", default=[], help="those of them that the block must have")
     parser.add_argument("--clock", required=True, help="clock of the flops under test")
     parser.add_argument("--old", required=True, help="path of the copy whose flops missed the reset")
     parser.add_argument("--new", required=True, help="path of the copy under test")
@@ -38,11 +40,21 @@ def main():
     module = design.get("modules", {}).get(args.top)
     if module is None:
         fail(f"module {args.top} not in {args.netlist}")
-    for port in (args.reset, args.clock):
+    for port in args.required:
+        if port not in args.asserting:
+            fail(f"required input {port} is not among the asserting inputs")
+    for port in [args.clock] + args.required:
         if port not in module["ports"]:
             fail(f"{args.top} has no port {port}")
-    reset_bits = signal_bits(module["ports"][args.reset]["bits"])
+    inputs = [port for port in args.asserting if port in module["ports"]]
+    if not inputs:
+        fail(f"{args.top} has none of the inputs {' '.join(args.asserting)}")
+    for port in inputs:
+        if module["ports"][port]["direction"] != "input":
+            fail(f"{args.top} port {port} is not an input")
+    reset_bits = [bit for port in inputs for bit in signal_bits(module["ports"][port]["bits"])]
     clock_bits = signal_bits(module["ports"][args.clock]["bits"])
+    reset_text = " ".join(inputs)
 
     # CELLS BY INPUT BIT
     flops = {}
@@ -91,24 +103,31 @@ def main():
         sources += signal_bits(flops[name]["connections"]["Q"])
 
     # RACE SET
-    race = sorted({name for name, port in fan_out(sources)
-                   if port not in ASYNC_PORTS | CLOCK_PORTS and name not in cleared})
-    if not race:
-        fail(f"no flop takes {args.reset} or a flop cleared by it as data")
-    for name in race:
+    # Flops of the other clocks take these inputs as synchronous resets and
+    # are left to the reset controller's own rules.
+    taking = {name for name, port in fan_out(sources)
+              if port not in ASYNC_PORTS | CLOCK_PORTS and name not in cleared}
+    race = []
+    for name in sorted(taking):
         cell = flops[name]
         variable = name[len(NAME_PREFIX):]
-        clock = signal_bits(cell["connections"]["CLK"])
-        if clock != clock_bits or int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
-            fail(f"{variable} takes {args.reset} as data but is not clocked by the rising edge of {args.clock}")
+        if signal_bits(cell["connections"]["CLK"]) != clock_bits:
+            continue
+        if int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
+            fail(f"{variable} takes {reset_text} as data on the falling edge of {args.clock}")
         if len(cell["connections"]["Q"]) > MASK_BITS:
             fail(f"{variable} is wider than {MASK_BITS} bits")
+        race.append(name)
+    if not race:
+        fail(f"no {args.clock} flop takes {reset_text} or a flop cleared by them as data")
 
     # INCLUDE FILE
     names = [name[len(NAME_PREFIX):] for name in race]
     widths = [len(flops[name]["connections"]["Q"]) for name in race]
-    lines = [
-        f"// {len(race)} flops of {args.top} take {args.reset} as data on {args.clock}",
+    lines = [f"// {args.clock} flops of {args.top} that take {reset_text} as data: {len(race)}"]
+    lines += [f"`define RACE_INPUT_{port.upper()}" for port in inputs]
+    lines += [
+        "",
         f"localparam int RACE_FLOPS = {len(race)};",
         "",
         "function automatic string race_name(int index);",
@@ -151,7 +170,7 @@ def main():
 
     with open(args.output, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print(f"{len(race)} of {len(flops)} flops of {args.top} take {args.reset} as data: {' '.join(names)}")
+    print(f"{len(race)} of {len(flops)} flops of {args.top} take {reset_text} as data on {args.clock}: {' '.join(names)}")
 
 
 if __name__ == "__main__":

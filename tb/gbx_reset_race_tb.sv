@@ -3,9 +3,8 @@
 module gbx_reset_race_tb;
   import gbx_pkg::*;
 
-  localparam real ACLK_HALF = 1.0;
-  localparam real ACLK_PERIOD = 2.0 * ACLK_HALF;
   localparam real PHY_RISE = 0.5;         // first clk_phy rising edge
+  localparam real PHY_HALF = 0.5;
   localparam real FALL_OFFSET = 0.03;     // rst_phy_n falls this long before or after the edge
   localparam real DRIVE_DELAY = 0.2;
   localparam int  WINDOW = 30;            // aclk edges given to a response
@@ -24,27 +23,37 @@ module gbx_reset_race_tb;
   localparam logic [11:0] COUNT_0 = 12'h140;
 
   // Accesses at the fall. The contrast accesses are answered from aclk
-  // registers alone.
-  localparam int SCENARIOS = 6;
+  // registers alone. The acknowledged counter read counts the edges of the
+  // fall from the rise of its clk_d2 acknowledge, the others from the
+  // address.
+  localparam int SCENARIOS = 7;
   localparam int READ_COUNTER = 0;
   localparam int WRITE_CTRL = 1;
   localparam int WRITE_RD_LATENCY = 2;
   localparam int WRITE_DERR_LATENCY = 3;
   localparam int WRITE_IRQ_MASK = 4;
   localparam int READ_STATUS = 5;
+  localparam int READ_COUNTER_ACKNOWLEDGED = 6;
   localparam string SCENARIO_NAME [SCENARIOS] = '{"read of COUNT_0", "write of CTRL", "write of RD_LATENCY",
-                                                  "write of DERR_LATENCY", "write of IRQ_MASK", "read of STATUS"};
-  localparam logic [11:0] SCENARIO_ADDRESS [SCENARIOS] = '{COUNT_0, CTRL, RD_LATENCY, DERR_LATENCY, IRQ_MASK, STATUS};
-  localparam logic [31:0] SCENARIO_DATA [SCENARIOS] = '{32'h0, 32'h1, 32'h2D, 32'h11, 32'h3, 32'h0};
-  localparam logic SCENARIO_WRITE [SCENARIOS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
-  localparam int SCENARIO_LAST_EDGE [SCENARIOS] = '{14, 14, 14, 14, 4, 4};
+                                                  "write of DERR_LATENCY", "write of IRQ_MASK", "read of STATUS",
+                                                  "acknowledged read of COUNT_0"};
+  localparam logic [11:0] SCENARIO_ADDRESS [SCENARIOS] = '{COUNT_0, CTRL, RD_LATENCY, DERR_LATENCY, IRQ_MASK, STATUS,
+                                                           COUNT_0};
+  localparam logic [31:0] SCENARIO_DATA [SCENARIOS] = '{32'h0, 32'h1, 32'h2D, 32'h11, 32'h3, 32'h0, 32'h0};
+  localparam logic SCENARIO_WRITE [SCENARIOS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+  localparam int SCENARIO_LAST_EDGE [SCENARIOS] = '{14, 14, 14, 14, 4, 4, 4};
 
-  // Start of aclk against the clk_phy rising edges, kept clear of every
-  // clk_phy edge by more than the fall offset
+  // Start of aclk against the clk_phy rising edges, so that every aclk
+  // rising edge stays clear of the clk_phy edges by more than the fall
+  // offset. At 2.6 ns each edge lies 50 ps from a clk_phy edge.
   localparam int PHASES = 8;
-  localparam real PHASE [PHASES] = '{0.13, 0.37, 0.63, 0.87, 1.13, 1.37, 1.63, 1.87};
+  localparam real PHASE_2000 [PHASES] = '{0.13, 0.37, 0.63, 0.87, 1.13, 1.37, 1.63, 1.87};
+  localparam real PHASE_2600 [PHASES] = '{0.05, 0.35, 0.65, 0.95, 1.25, 1.55, 1.85, 2.15};
 
   // CLOCKS AND RESETS
+  real        aclk_period = 2.0;         // ns, +aclk_period_ns
+  real        aclk_half = 1.0;
+  real        phase [PHASES];
   logic       clk_phy = 1'b0;
   logic       aclk = 1'b0;
   real        aclk_stretch = 0.0;
@@ -54,48 +63,66 @@ module gbx_reset_race_tb;
   logic       axi_rst_n = 1'b0;
 
   initial begin
+    void'($value$plusargs("aclk_period_ns=%f", aclk_period));
+    aclk_half = aclk_period / 2.0;
+    if (aclk_period == 2.0)
+      phase = PHASE_2000;
+    else if (aclk_period == 2.6)
+      phase = PHASE_2600;
+    else begin
+      $display("ERROR no aclk phases for a period of %0.3f ns", aclk_period);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
     forever begin
-      #(PHY_RISE);
+      #(PHY_HALF);
       clk_phy = ~clk_phy;
     end
   end
 
   initial begin
-    #(PHY_RISE + PHASE[0]);
+    #(PHY_RISE);
+    #(phase[0]);
     forever begin
       real stretch;
       stretch = aclk_stretch;
       aclk_stretch = 0.0;
       aclk = 1'b1;
       aclk_rise = $realtime;
-      #(ACLK_HALF + stretch);
+      #(aclk_half + stretch);
       aclk = 1'b0;
-      #(ACLK_HALF);
+      #(aclk_half);
     end
   end
 
-  // SHARED CLOCKS AND RESET SEQUENCE
-  // Driven by the new copy's rst_phy_n. No clk_phy edge lies between the
-  // two falls, so both copies see the same clk_phy and clk_d2 side.
+  // CLOCKS AND RESET CONTROLLERS
+  // Each copy has a reset controller of its own on its own rst_phy_n, so
+  // every register block input that asserts with rst_phy_n changes just
+  // after the aclk edge in the old copy and just before it in the new one.
+  // The clocks follow the new copy's controller. No clk_phy edge lies
+  // between the two falls, so both controllers hold one state otherwise.
   logic       clk_phy_root;
   logic       clk_d2;
   logic       clk_d4;
   logic       aclk_root;
   logic       dfi_clk;
-  logic       clock_run;
   logic       divider_step;
-  logic       phy_rst;
-  logic       d2_rst;
-  logic       phy_txn_rst;
-  logic       d2_txn_rst;
-  logic       d4_txn_rst;
-  logic [1:0] phy_phase;
-  logic       d2_phase;
-  logic       d4_accept;
-  logic       d4_out_enable;
-  logic       phy_out_enable;
-  logic       init_complete;
-  logic       dfi_init_complete;
+  logic [1:0] clock_run;
+  logic [1:0] phy_rst;
+  logic [1:0] d2_rst;
+  logic [1:0] phy_txn_rst;
+  logic [1:0] d2_txn_rst;
+  logic [1:0] d4_txn_rst;
+  logic [1:0] phy_phase [2];
+  logic [1:0] d2_phase;
+  logic [1:0] d4_accept;
+  logic [1:0] d4_out_enable;
+  logic [1:0] phy_out_enable;
+  logic [1:0] init_complete;
+  logic [1:0] dfi_init_complete;
   logic [1:0] config_loaded;
 
   gbx_clock_gen u_clock_gen (
@@ -103,7 +130,7 @@ module gbx_reset_race_tb;
     .aclk         (aclk),
     .scan_clk     (1'b0),
     .test_mode    (1'b0),
-    .clock_run    (clock_run),
+    .clock_run    (clock_run[1]),
     .divider_step (divider_step),
     .clk_phy_root (clk_phy_root),
     .clk_d2_root  (clk_d2),
@@ -112,28 +139,34 @@ module gbx_reset_race_tb;
     .dfi_clk      (dfi_clk)
   );
 
-  gbx_reset_ctrl u_reset_ctrl (
-    .clk_phy           (clk_phy_root),
-    .clk_d2            (clk_d2),
-    .clk_d4            (clk_d4),
-    .rst_phy_n         (rst_phy_n[1]),
-    .dfi_rst_n         (dfi_rst_n),
-    .config_loaded     (config_loaded[1]),
-    .clock_run         (clock_run),
-    .divider_step      (divider_step),
-    .phy_rst           (phy_rst),
-    .d2_rst            (d2_rst),
-    .phy_txn_rst       (phy_txn_rst),
-    .d2_txn_rst        (d2_txn_rst),
-    .d4_txn_rst        (d4_txn_rst),
-    .phy_phase         (phy_phase),
-    .d2_phase          (d2_phase),
-    .d4_accept         (d4_accept),
-    .d4_out_enable     (d4_out_enable),
-    .phy_out_enable    (phy_out_enable),
-    .init_complete     (init_complete),
-    .dfi_init_complete (dfi_init_complete)
-  );
+  for (genvar copy = 0; copy < 2; copy++) begin : g_reset
+    gbx_reset_ctrl u_reset_ctrl (
+      .clk_phy           (clk_phy_root),
+      .clk_d2            (clk_d2),
+      .clk_d4            (clk_d4),
+      .rst_phy_n         (rst_phy_n[copy]),
+      .dfi_rst_n         (dfi_rst_n),
+      .config_loaded     (config_loaded[copy]),
+      .clock_run         (clock_run[copy]),
+      .divider_step      (divider_step),
+      .phy_rst           (phy_rst[copy]),
+      .d2_rst            (d2_rst[copy]),
+      .phy_txn_rst       (phy_txn_rst[copy]),
+      .d2_txn_rst        (d2_txn_rst[copy]),
+      .d4_txn_rst        (d4_txn_rst[copy]),
+      .phy_phase         (phy_phase[copy]),
+      .d2_phase          (d2_phase[copy]),
+      .d4_accept         (d4_accept[copy]),
+      .d4_out_enable     (d4_out_enable[copy]),
+      .phy_out_enable    (phy_out_enable[copy]),
+      .init_complete     (init_complete[copy]),
+      .dfi_init_complete (dfi_init_complete[copy])
+    );
+  end
+
+  // Race set, state copy and the asynchronously asserting inputs of the
+  // register block, written from its netlist
+  `include "gbx_reset_race_flops.svh"
 
   // REGISTER BLOCK COPIES
   // Both copies see one stimulus. In the old copy rst_phy_n falls just after
@@ -186,11 +219,13 @@ module gbx_reset_race_tb;
       .axi_irq       (axi_irq[copy]),
       .clk_phy       (clk_phy_root),
       .clk_d2        (clk_d2),
+`ifdef RACE_INPUT_RST_PHY_N
       .rst_phy_n     (rst_phy_n[copy]),
-      .phy_rst       (phy_rst),
-      .phy_odd_edge  (~phy_phase[0]),
-      .d2_rst        (d2_rst),
-      .init_complete (init_complete),
+`endif
+      .phy_rst       (phy_rst[copy]),
+      .phy_odd_edge  (~phy_phase[copy][0]),
+      .d2_rst        (d2_rst[copy]),
+      .init_complete (init_complete[copy]),
       .cfg0          (cfg0[copy]),
       .cfg1          (cfg1[copy]),
       .config_loaded (config_loaded[copy]),
@@ -198,9 +233,6 @@ module gbx_reset_race_tb;
       .event_count1  ('0)
     );
   end
-
-  // Race set and state copy, written from the netlist
-  `include "gbx_reset_race_flops.svh"
 
   // REPORTING
   int    seed = 1;
@@ -210,6 +242,8 @@ module gbx_reset_race_tb;
   string miss = "";                       // first miss of the running trial
   int    outcome_count [string];
   int    failed_at [string];
+  int    late_results = 0;                // counter reads answered OKAY from a result taken after the fall
+  int    most_d2_edges = 0;               // clk_d2 rising edges from a fall to its release
 
   function automatic void note(string message);
     if (miss == "")
@@ -239,6 +273,8 @@ module gbx_reset_race_tb;
 
   beat_t beats [$];
   int    irq_edges = -1;                  // aclk edges since the fall, -1 out of reset
+  int    d2_edges = -1;                   // clk_d2 edges since the fall, -1 out of reset
+  logic  result_late = 1'b0;              // the aclk side took the counter result after the fall
 
   always @(negedge aclk) begin
     if (axi_rvalid[1] && axi_rready)
@@ -254,6 +290,21 @@ module gbx_reset_race_tb;
   always @(posedge aclk) begin
     if (irq_edges >= 0)
       irq_edges++;
+  end
+
+  // COUNTER RESULT AFTER THE FALL
+  // A read acknowledged before the fall can have its result taken while the
+  // clk_d2 side is in reset. A handshake fired there would replace the
+  // result from the second clk_d2 edge on, but the dividers stop before
+  // that edge, which the count shows.
+  always @(posedge clk_d2) begin
+    if (d2_edges >= 0)
+      d2_edges++;
+  end
+
+  always @(posedge g_copy[1].u_regs.u_event_counters.done) begin
+    if (d2_edges >= 0)
+      result_late = 1'b1;
   end
 
   // AXI MASTER
@@ -360,25 +411,26 @@ module gbx_reset_race_tb;
   // RESETS
   task automatic wait_init();
     realtime start = $realtime;
-    while (!dfi_init_complete && $realtime - start < INIT_TIMEOUT)
+    while (!dfi_init_complete[1] && $realtime - start < INIT_TIMEOUT)
       @(posedge clk_phy);
-    if (!dfi_init_complete)
+    if (!dfi_init_complete[1])
       note($sformatf("configuration not delivered %0d ns after the rst_phy_n release", INIT_TIMEOUT));
     repeat (8) @(posedge aclk);
   endtask
 
   // Both resets at their minimum length or longer, with aclk moved to the
   // trial's phase by one longer high phase. The copies then take one state.
-  task automatic reset_both(input real phase);
+  task automatic reset_both(input real start_phase);
     realtime next_rise;
     real     current;
     drive_edge();
     axi_rst_n = 1'b0;
     rst_phy_n = 2'b00;
     irq_edges = -1;
-    next_rise = aclk_rise + ACLK_PERIOD;
-    current = next_rise - PHY_RISE - ACLK_PERIOD * $floor((next_rise - PHY_RISE) / ACLK_PERIOD);
-    aclk_stretch = phase >= current ? phase - current : phase - current + ACLK_PERIOD;
+    d2_edges = -1;
+    next_rise = aclk_rise + aclk_period;
+    current = next_rise - PHY_RISE - aclk_period * $floor((next_rise - PHY_RISE) / aclk_period);
+    aclk_stretch = start_phase >= current ? start_phase - current : start_phase - current + aclk_period;
     repeat (20) @(posedge aclk);
     @(negedge aclk);
     rst_phy_n = 2'b11;
@@ -392,13 +444,22 @@ module gbx_reset_race_tb;
     beats.delete();
   endtask
 
-  // The fall at the given aclk edge, counted from the edge that took the
-  // address. The flops in old take the old copy's values.
+  // The fall at the given aclk rising edge, counted from the present time,
+  // which lies clear of every aclk edge. The flops in old take the old
+  // copy's values.
   task automatic fall(input int edges, input logic [63:0] old [RACE_FLOPS]);
-    repeat (edges - 1) @(posedge aclk);
-    @(negedge aclk);
-    #(ACLK_HALF - FALL_OFFSET);
+    realtime edge_time = aclk_rise + edges * aclk_period;
+    real     from_phy = edge_time - PHY_RISE - PHY_HALF * $floor((edge_time - PHY_RISE) / PHY_HALF);
+    if (from_phy < FALL_OFFSET + 0.001 || from_phy > PHY_HALF - FALL_OFFSET - 0.001)
+      note($sformatf("aclk edge at %0.3f ns within the fall offset of a clk_phy edge", edge_time));
+    if (edge_time - $realtime < FALL_OFFSET + 0.001)
+      note($sformatf("fall at the aclk edge at %0.3f ns asked for too late", edge_time));
+    #(edge_time - FALL_OFFSET - $realtime);
+    if (phy_rst[0] !== phy_rst[1] || d2_rst[0] !== d2_rst[1] || init_complete[0] !== init_complete[1]
+        || phy_phase[0] !== phy_phase[1] || clock_run[0] !== clock_run[1])
+      note("the two reset controllers differ before the fall");
     rst_phy_n[1] = 1'b0;
+    d2_edges = 0;
     @(posedge aclk);
     #(FALL_OFFSET);
     rst_phy_n[0] = 1'b0;
@@ -478,7 +539,7 @@ module gbx_reset_race_tb;
     miss = "";
     trials++;
     description = subset(number, old);
-    reset_both(PHASE[trials % PHASES]);
+    reset_both(phase[trials % PHASES]);
 
     // Counter 0 and its sticky flag set, and the interrupt raised
     @(negedge clk_d2);
@@ -491,20 +552,38 @@ module gbx_reset_race_tb;
       note("axi_irq not raised by a masked sticky flag");
 
     // Access at the fall
+    result_late = 1'b0;
     if (write)
       send_write(address, data);
     else
       send_read(address);
+    if (scenario == READ_COUNTER_ACKNOWLEDGED) begin
+      fork
+        @(posedge g_copy[1].u_regs.u_event_counters.acknowledge_q);
+        repeat (WINDOW) @(posedge aclk);
+      join_any
+      disable fork;
+      if (g_copy[1].u_regs.u_event_counters.acknowledge_q !== 1'b1)
+        note($sformatf("%s: no clk_d2 acknowledge within %0d aclk edges", name, WINDOW));
+    end
     fall(edges, old);
     repeat (WINDOW) @(posedge aclk);
     take_response(name, write, answered, response, read_data, outcome);
+    if (answered && response === OKAY)
+      outcome = {outcome, ", OKAY"};
+    else if (answered && response === SLVERR)
+      outcome = {outcome, ", SLVERR"};
+    else if (answered)
+      outcome = {outcome, $sformatf(", response %b", response)};
     outcome_count[$sformatf("%s: %s", name, outcome)]++;
     if (answered) begin
-      if (scenario == READ_COUNTER && response === OKAY && read_data !== EVENT_PULSES)
+      if (SCENARIO_ADDRESS[scenario] == COUNT_0 && response === OKAY && read_data !== EVENT_PULSES)
         note($sformatf("%s: data %h, expected %h", name, read_data, EVENT_PULSES));
+      if (SCENARIO_ADDRESS[scenario] == COUNT_0 && response === OKAY && result_late)
+        late_results++;
       if (scenario == READ_STATUS && read_data[31:2] !== '0)
         note($sformatf("%s: data %h", name, read_data));
-      if (scenario != READ_COUNTER && response !== OKAY)
+      if (SCENARIO_ADDRESS[scenario] != COUNT_0 && response !== OKAY)
         note($sformatf("%s: response %b, expected OKAY", name, response));
     end
 
@@ -513,6 +592,9 @@ module gbx_reset_race_tb;
     @(negedge aclk);
     rst_phy_n = 2'b11;
     irq_edges = -1;
+    if (d2_edges > most_d2_edges)
+      most_d2_edges = d2_edges;
+    d2_edges = -1;
     wait_init();
     access(1'b0, STATUS, '0, OKAY, 1'b1, 32'h1);
     access(1'b0, COUNT_0, '0, OKAY, 1'b1, 32'h0);
@@ -538,11 +620,14 @@ module gbx_reset_race_tb;
       note("axi_irq high after the reset, with every sticky flag clear");
 
     if (miss != "") begin
+      string anchor = "address";
+      if (scenario == READ_COUNTER_ACKNOWLEDGED)
+        anchor = "acknowledge";
       failed_trials++;
       failed_at[$sformatf("%s, fall at edge %2d", name, edges)]++;
       if (failed_trials <= PRINT_LIMIT)
-        $display("ERROR trial %0d, %s, fall at edge %0d after the address, %s: %s",
-                 trials, name, edges, description, miss);
+        $display("ERROR trial %0d, %s, fall at edge %0d after the %s, %s: %s",
+                 trials, name, edges, anchor, description, miss);
     end
   endtask
 
@@ -552,8 +637,8 @@ module gbx_reset_race_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("random=%d", random_subsets));
     void'($urandom(seed));
-    $display("%0d flops take the fall as data, %0d random subsets per edge, seed %0d",
-             RACE_FLOPS, random_subsets, seed);
+    $display("%0d flops take the fall as data, aclk period %0.1f ns, %0d random subsets per edge, seed %0d",
+             RACE_FLOPS, aclk_period, random_subsets, seed);
     for (int index = 0; index < RACE_FLOPS; index++)
       $display("- %s", race_name(index));
     last_subset = deterministic_subsets() + random_subsets;
@@ -569,8 +654,12 @@ module gbx_reset_race_tb;
       $display("- %s: %0d trials", outcome, outcome_count[outcome]);
     foreach (failed_at[point])
       $display("- %s: %0d of %0d trials failed", point, failed_at[point], last_subset);
+    $display("- clk_d2 rising edges from a fall to its release: %0d at most", most_d2_edges);
+    $display("%0d counter reads answered OKAY from a result taken after the fall", late_results);
+    if (late_results == 0)
+      $display("ERROR no counter read was answered OKAY from a result taken after the fall");
     $display("%0d of %0d trials failed", failed_trials, trials);
-    if (failed_trials == 0)
+    if (failed_trials == 0 && late_results > 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
