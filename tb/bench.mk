@@ -101,11 +101,14 @@ bench: $(BENCH_BIN)
 
 # BAD INPUTS
 # Each case patches a copy of rtl/ and tb/, builds the bench there and
-# expects one run to fail with its message. Both patches hold a mutant that
-# survived the sign-off draw. The counter one also cuts an axi_rst_n to one
-# cycle, below its minimum, because no legal reset reaches that mutant.
+# expects one run to fail with its message. The configuration and counter
+# patches hold mutants that survived the sign-off draw. The counter one also
+# cuts an axi_rst_n to one cycle, below its minimum, because no legal reset
+# reaches that mutant. The reset race patch gives the register block an aclk
+# copy of rst_phy_n that is cleared without a clock, and the owed patch
+# narrows the owed-burst count to 8 bits.
 BENCH_BAD_DIR := $(BENCH_DIR)-bad
-BENCH_BAD     := config-edge bound-config-edge bound-counter-start
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed
 
 config-edge_patch   := tests/cases/config_edge_bad.patch
 config-edge_bound   :=
@@ -121,6 +124,16 @@ bound-counter-start_patch   := tests/cases/counter_start_bad.patch
 bound-counter-start_bound   := $(BENCH_BOUND)
 bound-counter-start_run     := reset_axi
 bound-counter-start_message := counter operation started with the last handshake open
+
+reset-race_patch   := tests/cases/reset_race_bad.patch
+reset-race_bound   :=
+reset-race_run     := reset_race
+reset-race_message := read of COUNT_0: data 00000000, expected 00000003
+
+late-owed_patch   := tests/cases/late_owed_bad.patch
+late-owed_bound   :=
+late-owed_run     := readpath
+late-owed_message := expected poison 0 data
 
 .PHONY: bench-bad $(foreach case,$(BENCH_BAD),bench-$(case)-bad)
 
