@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began. Each
 finding below came with a failing case, and the plan now carries its fix.
 Rows R1 to R12 are the findings of the design review, and rows S1 to S3 those
 of a second review of the plan. Rows C1 to C8 are findings from closing the
-layout, and rows G1 to G6 from the first job after release 1.2, each from
-the run records named. Bench runs and scripts are named as in the
+layout, rows G1 to G6 from the first job after release 1.2, each from
+the run records named, and rows D1 to D3 defects found in release 1.2. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -37,7 +37,8 @@ Shannon-GBX specification, section Verification.
      - high
      - Bursts are matched to reads in order by count. Owed bursts are
        discarded on arrival, dropped ones return poison without a pop, and
-       unsolicited ones are discarded, each counted.
+       unsolicited ones are discarded, each counted. The owed count has a
+       limit (row D1).
      - readpath, reset_dfi
    * - R3
      - ``rst_phy_n`` alone clears the datapath's copy of the configuration
@@ -47,7 +48,8 @@ Shannon-GBX specification, section Verification.
      - high
      - The configuration is resent before ``dfi_init_complete`` rises, the
        controller restarts its count then, and the aclk side answers such
-       accesses with SLVERR at once.
+       accesses with SLVERR once its aclk copy of the reset is asserted
+       (row D2).
      - reset_phy, registers
    * - R4
      - With a synchronizer on ``dfi_rst_n``, a transfer on the first
@@ -317,3 +319,29 @@ Shannon-GBX specification, section Verification.
        notes); the crossing skew document and the constraints document give
        the outer bound beside the register pairs.
      - hand-off check in r17 and r18, crossing skew document
+   * - D1
+     - After 255 owed read bursts the owed count stopped at its 8-bit limit,
+       so the 256th late burst went into the FIFO and was released to the
+       next new read unpoisoned, and every later read returned the burst of
+       the read before it.
+     - high
+     - The owed count has 12 bits. A late read beyond 4,095 owed bursts sets
+       a state in which every read returns poison and every arriving burst
+       is discarded until ``dfi_rst_n`` or ``rst_phy_n`` (interface, Read
+       path). Every other count of the matching logic is bounded by the
+       design, with its bound at its declaration.
+     - readpath (256 and 300 late reads), bench-bad late-owed
+   * - D2
+     - The aclk copy of ``rst_phy_n`` fell with ``rst_phy_n``, without
+       aclk, and reached the response and handshake flops of the bus logic
+       over paths of their own. A fall inside the capture window of an aclk
+       edge could give two responses, none, or a write response with no
+       write outstanding.
+     - high
+     - The copy is a plain two-flop synchronizer of the clk_d2 reset, so its
+       fall passes aclk flops before any consumer sees it, two or three aclk
+       edges after ``rst_phy_n`` falls. The counter handshake fires nothing
+       while the clk_d2 reset is asserted. The other signals that assert
+       without a clock are listed with their consumers in the constraints
+       document (Asynchronous reset).
+     - reset_race, reset_race_aclk385, bench-bad reset-race

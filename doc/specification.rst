@@ -527,7 +527,8 @@ someone other than the RTL's author. Its runs:
    * - readpath
      - read latency at the 18-cycle limit for each phase, data late by 1 to 3
        cycles, early by ``ALIGN_DEPTH`` bursts, overflow by one, unsolicited
-       bursts, a latency change under traffic
+       bursts, a latency change under traffic, and 256 and 300 late reads in
+       a row, alone and followed by reads whose data comes on time
    * - reset_phy
      - ``rst_phy_n`` alone in mid-traffic at its minimum length, no duplicate
        or phantom transfer, configuration resent, SLVERR during the reset,
@@ -550,6 +551,12 @@ someone other than the RTL's author. Its runs:
 
 Beyond the bench:
 
+* Two directed runs in ``make bench`` only, since they reach inside the
+  design (``reset_race`` with aclk at 2.0 ns and ``reset_race_aclk385`` at
+  2.6 ns): ``rst_phy_n`` falls just before or just after an aclk edge, and
+  each flop of the register block whose input it reaches without a clock
+  takes the old or the new value. Every access must get exactly one
+  response.
 * Two Murphi models of the replay protocol (``make model``, outside CI): a
   message model with the buffer wrap, and a cycle-by-cycle pipeline model.
   Each counterexample becomes a bench test.
