@@ -35,6 +35,7 @@ step xcheck-bad make --no-print-directory xcheck-bad
 step divider-phase make --no-print-directory divider-phase
 step divider-phase-bad make --no-print-directory divider-phase-bad
 step slvt-share-bad make --no-print-directory slvt-share-bad
+step reset-race make --no-print-directory bench-reset_race bench-reset_race_aclk385
 
 # FLOW THROUGH PLACEMENT
 step place make --no-print-directory place

@@ -62,7 +62,7 @@ reset_race_aclk385_aclk_period := 2.6
 
 $(RACE_DIR)/register_block.json: $(BENCH_RTL)
 	@mkdir -p $(RACE_DIR)
-	yosys -q -m slang -l $(RACE_DIR)/yosys.log \
+	yosys -q -l $(RACE_DIR)/yosys.log \
 	  -p 'read_slang $(BENCH_RTL) --top gbx_register_block; proc; flatten; opt_clean; write_json $@' > /dev/null \
 	  || { tail -n 20 $(RACE_DIR)/yosys.log; exit 1; }
 
