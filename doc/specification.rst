@@ -853,6 +853,11 @@ Budgets at SS, in ps:
 
 As built, the divided trunks have two buffer stages and the clk_phy trunk
 six, and in shift four buffers on ``scan_clk`` stand in for the dividers.
+aclk gets a stock tree around its pin. In shift its registers meet the other
+trees on scan links and in the port budgets, so eight more buffers on
+``scan_clk`` ahead of the aclk mux stand in for the clk_phy trunk; without
+them the aclk registers arrived 125 ps (FF) and 184 ps (SS) ahead of
+clk_phy's at the clock tree stage.
 Measured on the routed design of run r13, at SS:
 
 .. list-table::
