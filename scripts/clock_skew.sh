@@ -18,11 +18,13 @@ mkdir -p "$out_dir"
 rm -f "$out_dir"/*.txt
 
 # One session for each mode and corner, one thread each. The functional
-# sessions find the register pairs of the crossings, so they run first.
+# sessions find the register pairs of the crossings, so they run first. The
+# shift sessions find those between aclk and the other trees.
 session() {
   CLOCK_SKEW_DB=$database CLOCK_SKEW_MODE=$1 CLOCK_SKEW_CORNER=$2 CLOCK_SKEW_EDIT=$edit \
     CLOCK_SKEW_RESULTS=$out_dir/$1_$2.txt CLOCK_SKEW_PAIRS=$out_dir/pairs_$2.txt \
-    CLOCK_SKEW_FANIN=$out_dir/fanin_$2.txt \
+    CLOCK_SKEW_FANIN=$out_dir/fanin_$2.txt CLOCK_SKEW_ACLK_PAIRS=$out_dir/aclk_pairs_$2.txt \
+    CLOCK_SKEW_ACLK_FANIN=$out_dir/aclk_fanin_$2.txt \
     openroad -no_init -no_splash -threads 1 -exit "$root/scripts/clock_skew.tcl" > "$out_dir/$1_$2.log" 2>&1
 }
 for mode in func shift; do

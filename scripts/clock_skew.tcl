@@ -64,14 +64,17 @@ if {$routed} {
 # Each functional root is a clock mux output. Its sinks are found through
 # buffers and clock gates, so that the registers keep their domain in shift,
 # where scan_clk drives every tree. The dividers are the sources of the
-# divided clocks and no sinks.
+# divided clocks and no sinks. aclk has the stock tree, so it has no trunk
+# taps and no insertion limit.
 array set root_cell {
   clk_phy u_clock_gen.u_mux_phy.u_cell
   clk_d2 u_clock_gen.u_mux_d2.u_cell
   clk_d4 u_clock_gen.u_mux_d4.u_cell
+  aclk u_clock_gen.u_mux_aclk.u_cell
 }
-set domains {clk_phy clk_d2 clk_d4}
-array set limit {clk_phy 350 clk_d2 420 clk_d4 420}
+set synchronous {clk_phy clk_d2 clk_d4}
+set domains [concat $synchronous aclk]
+array set limit {clk_phy 350 clk_d2 420 clk_d4 420 aclk -}
 set skew_limit 80
 
 proc collect {net domain} {
@@ -154,6 +157,9 @@ foreach domain $domains {
   set mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
   record domain $domain registers [llength $middle] insertion $latest limit $limit($domain) \
     mean $mean early [tcl::mathfunc::min {*}$middle] late [tcl::mathfunc::max {*}$middle] slew $slew
+  if {$domain ni $synchronous} {
+    continue
+  }
 
   # taps: the clock gates and branch buffers below the trunk, binned along
   # the strip
@@ -195,111 +201,164 @@ if {$mode eq "func"} {
 # taken from its fan-in, which is structural and can hold pairs that case
 # analysis disables, so the range over them is reported as an outer bound
 # and is not judged.
+set path_cap 64
+proc take_pairs {from to paths pairs fanin} {
+  set count 0
+  array set paths_to {}
+  array set capture_at {}
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    incr paths_to([get_full_name $end])
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set capture [plain [get_full_name [get_cells -of_objects $end]]]/CLK
+    if {![info exists ::domain_of($capture)] || $::domain_of($capture) ne $to} {
+      continue
+    }
+    set capture_at([get_full_name $end]) $capture
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
+    if {![info exists ::domain_of($launch)] || $::domain_of($launch) ne $from
+        || [info exists seen($launch,$capture)]} {
+      continue
+    }
+    set seen($launch,$capture) 1
+    puts $pairs [list $from $to $launch $capture]
+    incr count
+  }
+
+  set capped 0
+  set added 0
+  foreach name [array names paths_to] {
+    if {$paths_to($name) < $::path_cap} {
+      continue
+    }
+    incr capped
+    if {![info exists capture_at($name)]} {
+      continue
+    }
+    set capture $capture_at($name)
+    foreach start [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        continue
+      }
+      set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
+      if {![info exists ::domain_of($launch)] || $::domain_of($launch) ne $from
+          || [info exists seen($launch,$capture)]} {
+        continue
+      }
+      set seen($launch,$capture) 1
+      puts $fanin [list $from $to $launch $capture]
+      incr added
+    }
+  }
+  record search $from $to paths [llength $paths] endpoints [array size paths_to] capped $capped cap $::path_cap \
+    added $added
+  return $count
+}
+
 set pairs_file $::env(CLOCK_SKEW_PAIRS)
 set fanin_file $::env(CLOCK_SKEW_FANIN)
-set path_cap 64
+set pair_files [list $pairs_file]
+set fanin_files [list $fanin_file]
 if {$mode eq "func"} {
   set pairs [open $pairs_file w]
   set fanin [open $fanin_file w]
-  foreach from $domains {
-    foreach to $domains {
+  foreach from $synchronous {
+    foreach to $synchronous {
       if {$from eq $to} {
         continue
       }
       set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
         -group_path_count 1000000 -endpoint_path_count $path_cap -unique_paths_to_endpoint]
-      set count 0
-      array unset seen
-      array unset paths_to
-      array unset capture_at
-      foreach path $paths {
-        set start [get_property $path startpoint]
-        set end [get_property $path endpoint]
-        incr paths_to([get_full_name $end])
-        if {[get_property $start is_port] || [get_property $end is_port]} {
-          continue
-        }
-        set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
-        set capture [plain [get_full_name [get_cells -of_objects $end]]]/CLK
-        if {![info exists time_of($launch)] || ![info exists time_of($capture)]
-            || [info exists seen($launch,$capture)]} {
-          continue
-        }
-        set seen($launch,$capture) 1
-        set capture_at([get_full_name $end]) $capture
-        puts $pairs [list $from $to $launch $capture]
-        incr count
-      }
-      if {$count == 0} {
+      if {[take_pairs $from $to $paths $pairs $fanin] == 0} {
         fail "no register pair found from $from to $to"
       }
-
-      set capped 0
-      set added 0
-      foreach name [array names paths_to] {
-        if {$paths_to($name) < $path_cap} {
-          continue
-        }
-        incr capped
-        if {![info exists capture_at($name)]} {
-          continue
-        }
-        set capture $capture_at($name)
-        foreach start [get_fanin -to [get_pins $name] -startpoints_only -flat] {
-          if {[get_property $start is_port]} {
-            continue
-          }
-          set launch [plain [get_full_name [get_cells -of_objects $start]]]/CLK
-          if {![info exists domain_of($launch)] || $domain_of($launch) ne $from
-              || [info exists seen($launch,$capture)]} {
-            continue
-          }
-          set seen($launch,$capture) 1
-          puts $fanin [list $from $to $launch $capture]
-          incr added
-        }
-      }
-      record search $from $to paths [llength $paths] endpoints [array size paths_to] capped $capped cap $path_cap \
-        added $added
     }
   }
   close $pairs
   close $fanin
+  record asynchronous aclk {*}$synchronous
 } elseif {![file exists $pairs_file] || ![file exists $fanin_file]} {
   fail "no crossing pairs in $pairs_file or $fanin_file; run the functional mode first"
+} else {
+  # ACLK IN SHIFT
+  # scan_clk drives aclk as well, so its registers meet the other trees on
+  # scan links and on the functional paths, which shift times as
+  # synchronous. One clock serves every tree here, so the paths are searched
+  # from and to the aclk registers and split by the other register's tree.
+  # A search between clk_phy's 10,000 registers and aclk's did not end
+  # within 40 minutes, so each search names the aclk side only.
+  set aclk_pairs_file $::env(CLOCK_SKEW_ACLK_PAIRS)
+  set aclk_fanin_file $::env(CLOCK_SKEW_ACLK_FANIN)
+  lappend pair_files $aclk_pairs_file
+  lappend fanin_files $aclk_fanin_file
+  set pairs [open $aclk_pairs_file w]
+  set fanin [open $aclk_fanin_file w]
+  set aclk_registers [get_cells -quiet [lmap name $register_pins(aclk) {plain [lindex [split $name /] 0]}]]
+  if {[llength $aclk_registers] != [llength $register_pins(aclk)]} {
+    fail "the timer finds [llength $aclk_registers] of [llength $register_pins(aclk)] aclk registers"
+  }
+  # A new search frees the paths of the one before, so each is split at once.
+  set aclk_count 0
+  foreach side {-from -to} {
+    set paths [find_timing_paths $side $aclk_registers -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count $path_cap -unique_paths_to_endpoint]
+    foreach other $synchronous {
+      lassign [expr {$side eq "-from" ? [list aclk $other] : [list $other aclk]}] from to
+      set count [take_pairs $from $to $paths $pairs $fanin]
+      if {$count == 0} {
+        record crossing $from $to pairs 0
+      }
+      incr aclk_count $count
+    }
+  }
+  close $pairs
+  close $fanin
+  if {$aclk_count == 0} {
+    fail "no register pair found between aclk and the other trees in shift"
+  }
 }
 
-set pairs [open $pairs_file]
-while {[gets $pairs line] >= 0} {
-  lassign $line from to launch capture
-  set skew [expr {$time_of($capture) - $time_of($launch)}]
-  set key $from,$to
-  if {![info exists crossing_low($key)]} {
-    set crossing_low($key) $skew
-    set crossing_high($key) $skew
-    set crossing_count($key) 0
-    set crossing_sum($key) 0.0
+foreach name $pair_files {
+  set pairs [open $name]
+  while {[gets $pairs line] >= 0} {
+    lassign $line from to launch capture
+    set skew [expr {$time_of($capture) - $time_of($launch)}]
+    set key $from,$to
+    if {![info exists crossing_low($key)]} {
+      set crossing_low($key) $skew
+      set crossing_high($key) $skew
+      set crossing_count($key) 0
+      set crossing_sum($key) 0.0
+    }
+    set crossing_low($key) [expr {min($crossing_low($key), $skew)}]
+    set crossing_high($key) [expr {max($crossing_high($key), $skew)}]
+    set crossing_sum($key) [expr {$crossing_sum($key) + $skew}]
+    incr crossing_count($key)
   }
-  set crossing_low($key) [expr {min($crossing_low($key), $skew)}]
-  set crossing_high($key) [expr {max($crossing_high($key), $skew)}]
-  set crossing_sum($key) [expr {$crossing_sum($key) + $skew}]
-  incr crossing_count($key)
+  close $pairs
 }
-close $pairs
 
 foreach key [array names crossing_low] {
   set bound_low($key) $crossing_low($key)
   set bound_high($key) $crossing_high($key)
 }
-set fanin [open $fanin_file]
-while {[gets $fanin line] >= 0} {
-  lassign $line from to launch capture
-  set skew [expr {$time_of($capture) - $time_of($launch)}]
-  set key $from,$to
-  set bound_low($key) [expr {min($bound_low($key), $skew)}]
-  set bound_high($key) [expr {max($bound_high($key), $skew)}]
+foreach name $fanin_files {
+  set fanin [open $name]
+  while {[gets $fanin line] >= 0} {
+    lassign $line from to launch capture
+    set skew [expr {$time_of($capture) - $time_of($launch)}]
+    set key $from,$to
+    set bound_low($key) [expr {min($bound_low($key), $skew)}]
+    set bound_high($key) [expr {max($bound_high($key), $skew)}]
+  }
+  close $fanin
 }
-close $fanin
 
 foreach key [lsort [array names crossing_low]] {
   lassign [split $key ,] from to

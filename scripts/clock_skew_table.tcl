@@ -25,17 +25,19 @@ puts [format "%-6s %-5s %-8s %9s %9s %6s %8s %8s %6s %10s %10s" mode corner doma
   tap_spread pin_slew]
 foreach mode {func shift} {
   foreach corner {slow fast} {
+    set measured {}
     foreach record $records($mode,$corner) {
       switch [lindex $record 0] {
         domain {
           set fields [lrange $record 2 end]
           set domain [lindex $record 1]
+          lappend measured $domain
           set insertion [dict get $fields insertion]
           set limit [dict get $fields limit]
           set skew [expr {[dict get $fields late] - [dict get $fields early]}]
-          set domain_line($domain) [list [dict get $fields registers] $insertion $limit [dict get $fields mean] $skew \
-            [dict get $fields slew]]
-          if {$insertion > $limit} {
+          set slew [dict get $fields slew]
+          set domain_line($domain) [list [dict get $fields registers] $insertion $limit [dict get $fields mean] $skew $slew]
+          if {$limit ne "-" && $insertion > $limit} {
             miss [format "%s %s %s insertion %.1f ps over %d" $mode $corner $domain $insertion $limit]
           }
           if {$skew > $skew_limit} {
@@ -43,13 +45,20 @@ foreach mode {func shift} {
           }
           lappend figures "FIGURE clock_insertion_${mode}_${corner}_${domain}_ps [format %.1f $insertion]"
           lappend figures "FIGURE clock_skew_${mode}_${corner}_${domain}_ps [format %.1f $skew]"
+
+          # aclk has no trunk, so its line has no tap spread
+          if {$domain eq "aclk"} {
+            puts [format "%-6s %-5s %-8s %9d %9.1f %6s %8.1f %8.1f %6d %10s %10.1f" $mode $corner $domain \
+              [dict get $fields registers] $insertion $limit [dict get $fields mean] $skew $skew_limit - $slew]
+            lappend figures "FIGURE clock_pin_slew_${mode}_${corner}_${domain}_ps [format %.1f $slew]"
+          }
         }
         taps {
           set domain [lindex $record 1]
           set times [dict values [lrange $record 2 end]]
           set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
           lassign $domain_line($domain) registers insertion limit mean skew slew
-          puts [format "%-6s %-5s %-8s %9d %9.1f %6d %8.1f %8.1f %6d %10.1f %10.1f" $mode $corner $domain \
+          puts [format "%-6s %-5s %-8s %9d %9.1f %6s %8.1f %8.1f %6d %10.1f %10.1f" $mode $corner $domain \
             $registers $insertion $limit $mean $skew $skew_limit $spread $slew]
           lappend figures "FIGURE clock_pin_slew_${mode}_${corner}_${domain}_ps [format %.1f $slew]"
           lappend figures "FIGURE clock_tap_spread_${mode}_${corner}_${domain}_ps [format %.1f $spread]"
@@ -59,6 +68,10 @@ foreach mode {func shift} {
             [lindex $record 1] - - - [lindex $record 2]]
         }
       }
+    }
+    if {$measured ne {clk_phy clk_d2 clk_d4 aclk}} {
+      puts "CHECK clock-skew FAIL $mode $corner: domain rows found for {$measured}, not for all four trees"
+      exit 1
     }
   }
 }
@@ -102,6 +115,8 @@ foreach mode {func shift} {
 
 # CROSSINGS
 # The margin is the limit less the larger of the two extremes in magnitude.
+# In shift aclk runs on scan_clk with the other trees, and its pairs are
+# judged as the crossings are.
 puts ""
 puts "Skew at the registers of each crossing: capture arrival minus launch arrival, ps"
 puts ""
@@ -109,12 +124,22 @@ puts [format "%-6s %-5s %-18s %7s %8s %8s %8s %6s %7s" mode corner crossing pair
 foreach mode {func shift} {
   foreach corner {slow fast} {
     foreach record $records($mode,$corner) {
+      if {[lindex $record 0] eq "asynchronous"} {
+        set others "[join [lrange $record 2 end-1] ", "] and [lindex $record end]"
+        puts [format "%-6s %-5s %-18s   asynchronous to %s, crossings through synchronizers, no skew" $mode $corner \
+          [lindex $record 1] $others]
+        continue
+      }
       if {[lindex $record 0] ne "crossing"} {
         continue
       }
       lassign $record - from to
       set fields [lrange $record 3 end]
       set pairs [dict get $fields pairs]
+      if {$pairs == 0} {
+        puts [format "%-6s %-5s %-18s %7d   no path joins the two trees" $mode $corner $from->$to $pairs]
+        continue
+      }
       set low [dict get $fields low]
       set high [dict get $fields high]
       set mean [dict get $fields mean]
@@ -133,26 +158,30 @@ foreach mode {func shift} {
 }
 
 # PATH SEARCH
+# func searches the crossings among the three synchronous clocks, shift
+# those between aclk and the other trees.
 puts ""
-puts "Setup paths searched in func for the register pairs, endpoints whose search stopped"
+puts "Setup paths searched for the register pairs, endpoints whose search stopped"
 puts "at the path cap, and pairs added from the fan-in of those endpoints"
 puts ""
-puts [format "%-5s %-18s %8s %9s %7s %4s %7s" corner crossing paths endpoints capped cap added]
-foreach corner {slow fast} {
-  set searched 0
-  foreach record $records(func,$corner) {
-    if {[lindex $record 0] ne "search"} {
-      continue
+puts [format "%-6s %-5s %-18s %8s %9s %7s %4s %7s" mode corner crossing paths endpoints capped cap added]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set searched 0
+    foreach record $records($mode,$corner) {
+      if {[lindex $record 0] ne "search"} {
+        continue
+      }
+      lassign $record - from to
+      set fields [lrange $record 3 end]
+      puts [format "%-6s %-5s %-18s %8d %9d %7d %4d %7d" $mode $corner $from->$to [dict get $fields paths] \
+        [dict get $fields endpoints] [dict get $fields capped] [dict get $fields cap] [dict get $fields added]]
+      incr searched
     }
-    lassign $record - from to
-    set fields [lrange $record 3 end]
-    puts [format "%-5s %-18s %8d %9d %7d %4d %7d" $corner $from->$to [dict get $fields paths] [dict get $fields endpoints] \
-      [dict get $fields capped] [dict get $fields cap] [dict get $fields added]]
-    incr searched
-  }
-  if {$searched != 6} {
-    puts "CHECK clock-skew FAIL func $corner: $searched of 6 crossings have a path search record"
-    exit 1
+    if {$searched != 6} {
+      puts "CHECK clock-skew FAIL $mode $corner: $searched of 6 crossings have a path search record"
+      exit 1
+    }
   }
 }
 
@@ -166,7 +195,7 @@ puts [format "%-6s %-5s %-18s %8s %8s %6s %7s" mode corner crossing lowest highe
 foreach mode {func shift} {
   foreach corner {slow fast} {
     foreach record $records($mode,$corner) {
-      if {[lindex $record 0] ne "crossing"} {
+      if {[lindex $record 0] ne "crossing" || [dict get [lrange $record 3 end] pairs] == 0} {
         continue
       }
       lassign $record - from to

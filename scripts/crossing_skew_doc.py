@@ -11,23 +11,31 @@ CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 MODE_NAMES = {"func": "functional mode", "shift": "scan shift mode"}
 DOMAINS = ["clk_phy", "clk_d2", "clk_d4"]
 CROSSINGS = [(source, target) for source in DOMAINS for target in DOMAINS if source != target]
+ACLK_CROSSINGS = [pair for domain in DOMAINS for pair in [("aclk", domain), (domain, "aclk")]]
 TAPS = list(range(8))
 
 SESSION_FILES = [f"{mode}_{corner}.txt" for mode in MODES for corner in CORNERS]
 PAIRS_FILES = {corner: f"pairs_{corner}.txt" for corner in CORNERS}
 FANIN_FILES = {corner: f"fanin_{corner}.txt" for corner in CORNERS}
-RECORD_KINDS = {"domain", "taps", "tap_cells", "macro", "port", "crossing", "search"}
+ACLK_PAIRS_FILES = {corner: f"aclk_pairs_{corner}.txt" for corner in CORNERS}
+ACLK_FANIN_FILES = {corner: f"aclk_fanin_{corner}.txt" for corner in CORNERS}
+RECORD_KINDS = {"domain", "taps", "tap_cells", "macro", "port", "crossing", "search", "asynchronous"}
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 KEY = r"(func|shift) (slow|fast)"
 DOMAIN = r"(clk_phy|clk_d2|clk_d4)"
+TREE = r"(clk_phy|clk_d2|clk_d4|aclk)"
 DOMAIN_ROW = re.compile(rf"^{KEY} {DOMAIN} (\d+) ({NUMBER}) (\d+) ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER}) ({NUMBER})$")
+ACLK_ROW = re.compile(rf"^{KEY} aclk (\d+) ({NUMBER}) - ({NUMBER}) ({NUMBER}) (\d+) - ({NUMBER})$")
 PORT_ROW = re.compile(rf"^{KEY} dfi_clk - - - ({NUMBER}) \(arrival at the pin's driver\)$")
 TAP_ROW = re.compile(rf"^{KEY} {DOMAIN} ([0-7]) (\d+) ({NUMBER}) ({NUMBER})$")
-CROSSING_ROW = re.compile(rf"^{KEY} {DOMAIN}->{DOMAIN} (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER})$")
-SEARCH_ROW = re.compile(rf"^(slow|fast) {DOMAIN}->{DOMAIN} (\d+) (\d+) (\d+) (\d+) (\d+)$")
-BOUND_ROW = re.compile(rf"^{KEY} {DOMAIN}->{DOMAIN} ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER})$")
-PAIR_LINE = re.compile(rf"^{DOMAIN} {DOMAIN} (\{{[^{{}}]*\}}|\S+) (\{{[^{{}}]*\}}|\S+)$")
+CROSSING_ROW = re.compile(rf"^{KEY} {TREE}->{TREE} (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER})$")
+NO_PAIR_ROW = re.compile(rf"^shift (slow|fast) {TREE}->{TREE} 0 no path joins the two trees$")
+ASYNCHRONOUS_ROW = re.compile(r"^func (slow|fast) aclk asynchronous to clk_phy, clk_d2 and clk_d4, "
+                              r"crossings through synchronizers, no skew$")
+SEARCH_ROW = re.compile(rf"^{KEY} {TREE}->{TREE} (\d+) (\d+) (\d+) (\d+) (\d+)$")
+BOUND_ROW = re.compile(rf"^{KEY} {TREE}->{TREE} ({NUMBER}) ({NUMBER}) (\d+) ({NUMBER})$")
+PAIR_LINE = re.compile(rf"^{TREE} {TREE} (\{{[^{{}}]*\}}|\S+) (\{{[^{{}}]*\}}|\S+)$")
 FIGURE_LINE = re.compile(rf"^FIGURE \w+ {NUMBER}$")
 MISS_LINE = re.compile(r"^MISS (.+)$")
 CHECK_LINE = re.compile(r"^CHECK clock-skew (PASS|FAIL) (.+)$")
@@ -42,9 +50,9 @@ FIXED_LINES = {
     "mode corner domain tap cells arrival offset",
     "Skew at the registers of each crossing: capture arrival minus launch arrival, ps",
     "mode corner crossing pairs lowest highest mean limit margin",
-    "Setup paths searched in func for the register pairs, endpoints whose search stopped",
+    "Setup paths searched for the register pairs, endpoints whose search stopped",
     "at the path cap, and pairs added from the fan-in of those endpoints",
-    "corner crossing paths endpoints capped cap added",
+    "mode corner crossing paths endpoints capped cap added",
     "Skew over the pairs found and the pairs added from the fan-in, an outer bound, ps",
     "mode corner crossing lowest highest limit margin",
 }
@@ -67,6 +75,7 @@ def read_report(path):
     crossings = {}
     searches = {}
     bounds = {}
+    asynchronous = set()
     misses = []
     verdict = None
 
@@ -85,6 +94,29 @@ def read_report(path):
                 "registers": int(registers), "insertion": float(insertion), "limit": int(limit),
                 "mean": float(mean), "skew": float(skew), "skew_limit": int(skew_limit),
                 "spread": float(spread), "slew": float(slew)}, line_number)
+            continue
+
+        match = ACLK_ROW.match(line)
+        if match:
+            mode, corner = match.group(1, 2)
+            registers, insertion, mean, skew, skew_limit, slew = match.groups()[2:]
+            put(domains, (mode, corner, "aclk"), {
+                "registers": int(registers), "insertion": float(insertion), "limit": None,
+                "mean": float(mean), "skew": float(skew), "skew_limit": int(skew_limit),
+                "spread": None, "slew": float(slew)}, line_number)
+            continue
+
+        match = NO_PAIR_ROW.match(line)
+        if match:
+            corner, source, target = match.group(1, 2, 3)
+            put(crossings, ("shift", corner, source, target), {"pairs": 0}, line_number)
+            continue
+
+        match = ASYNCHRONOUS_ROW.match(line)
+        if match:
+            if match.group(1) in asynchronous:
+                raise ReportError(f"line {line_number}: a second aclk row for func {match.group(1)}")
+            asynchronous.add(match.group(1))
             continue
 
         match = PORT_ROW.match(line)
@@ -111,9 +143,9 @@ def read_report(path):
 
         match = SEARCH_ROW.match(line)
         if match:
-            corner, source, target = match.group(1, 2, 3)
-            paths, endpoints, capped, cap, added = (int(value) for value in match.groups()[3:])
-            put(searches, (corner, source, target),
+            mode, corner, source, target = match.group(1, 2, 3, 4)
+            paths, endpoints, capped, cap, added = (int(value) for value in match.groups()[4:])
+            put(searches, (mode, corner, source, target),
                 {"paths": paths, "endpoints": endpoints, "capped": capped, "cap": cap, "added": added}, line_number)
             continue
 
@@ -143,22 +175,27 @@ def read_report(path):
     # every row that the document shows
     for mode in MODES:
         for corner in CORNERS:
-            for domain in DOMAINS:
+            for domain in DOMAINS + ["aclk"]:
                 if (mode, corner, domain) not in domains:
                     raise ReportError(f"no {domain} row for {mode} at {corner}")
+            for domain in DOMAINS:
                 for tap in TAPS:
                     if (mode, corner, domain, tap) not in taps:
                         raise ReportError(f"no row for {domain} tap {tap} in {mode} at {corner}")
-            for source, target in CROSSINGS:
+            for source, target in CROSSINGS + (ACLK_CROSSINGS if mode == "shift" else []):
                 if (mode, corner, source, target) not in crossings:
                     raise ReportError(f"no {source}->{target} crossing row for {mode} at {corner}")
-                if (corner, source, target) not in searches:
-                    raise ReportError(f"no {source}->{target} path search row at {corner}")
-                if (mode, corner, source, target) not in bounds:
+                if crossings[(mode, corner, source, target)]["pairs"] and (mode, corner, source, target) not in bounds:
                     raise ReportError(f"no {source}->{target} fan-in bound row for {mode} at {corner}")
+            searched = CROSSINGS if mode == "func" else ACLK_CROSSINGS
+            for source, target in searched:
+                if (mode, corner, source, target) not in searches:
+                    raise ReportError(f"no {source}->{target} path search row for {mode} at {corner}")
     for corner in CORNERS:
         if ("func", corner) not in ports:
             raise ReportError(f"no dfi_clk row for func at {corner}")
+        if corner not in asynchronous:
+            raise ReportError(f"no aclk crossing row for func at {corner}")
 
     # one table of tap cells serves all four sessions
     for domain in DOMAINS:
@@ -170,11 +207,11 @@ def read_report(path):
     return domains, ports, taps, crossings, searches, bounds, misses, verdict
 
 
-def count_pairs(path):
-    counts = {crossing: 0 for crossing in CROSSINGS}
+def count_pairs(path, crossings):
+    counts = {crossing: 0 for crossing in crossings}
     for line_number, line in enumerate(path.read_text().splitlines(), 1):
         match = PAIR_LINE.match(line)
-        if not match or match.group(1) == match.group(2):
+        if not match or match.group(1, 2) not in counts:
             raise ReportError(f"{path.name} line {line_number}: not understood: {line}")
         counts[match.group(1, 2)] += 1
     return counts
@@ -188,20 +225,22 @@ def check_sessions(skew_dir, crossings, searches):
 
     # the report's pair counts must be those of the pair lists beside it
     for corner in CORNERS:
-        added = count_pairs(skew_dir / FANIN_FILES[corner])
-        for source, target in CROSSINGS:
-            reported = searches[(corner, source, target)]["added"]
-            if reported != added[(source, target)]:
-                raise ReportError(f"at {corner}: the report adds {reported} {source}->{target} pairs from the fan-in, "
-                                  f"{FANIN_FILES[corner]} holds {added[(source, target)]}")
-        name = PAIRS_FILES[corner]
-        counts = count_pairs(skew_dir / name)
-        for mode in MODES:
-            for source, target in CROSSINGS:
-                reported = crossings[(mode, corner, source, target)]["pairs"]
-                if reported != counts[(source, target)]:
-                    raise ReportError(f"{mode} at {corner}: the report gives {reported} {source}->{target} pairs, "
-                                      f"{name} holds {counts[(source, target)]}")
+        for search_mode, searched, modes, pairs_name, fanin_name in [
+                ("func", CROSSINGS, MODES, PAIRS_FILES[corner], FANIN_FILES[corner]),
+                ("shift", ACLK_CROSSINGS, ["shift"], ACLK_PAIRS_FILES[corner], ACLK_FANIN_FILES[corner])]:
+            added = count_pairs(skew_dir / fanin_name, searched)
+            for source, target in searched:
+                reported = searches[(search_mode, corner, source, target)]["added"]
+                if reported != added[(source, target)]:
+                    raise ReportError(f"at {corner}: the report adds {reported} {source}->{target} pairs from the "
+                                      f"fan-in, {fanin_name} holds {added[(source, target)]}")
+            counts = count_pairs(skew_dir / pairs_name, searched)
+            for mode in modes:
+                for source, target in searched:
+                    reported = crossings[(mode, corner, source, target)]["pairs"]
+                    if reported != counts[(source, target)]:
+                        raise ReportError(f"{mode} at {corner}: the report gives {reported} {source}->{target} pairs, "
+                                          f"{pairs_name} holds {counts[(source, target)]}")
 
 
 def list_table(header, rows, widths=None):
@@ -226,7 +265,8 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
     if len(caps) != 1:
         raise ReportError(f"the path searches used different caps: {sorted(caps)}")
     cap = caps.pop()
-    closest = min(crossings, key=lambda key: crossings[key]["margin"])
+    measured = {key: crossing for key, crossing in crossings.items() if crossing["pairs"]}
+    closest = min(measured, key=lambda key: measured[key]["margin"])
     close_mode, close_corner, close_source, close_target = closest
     close = crossings[closest]
     extreme = close["low"] if -close["low"] >= close["high"] else close["high"]
@@ -250,6 +290,13 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
         "at SS and FF. This note gives that skew for the routed design, in the",
         "functional mode and in scan shift, where every flop runs on scan_clk with the",
         "dividers bypassed.",
+        "",
+        "aclk, which runs the register file, has a tree of its own near its pin on",
+        "the north edge. It is asynchronous to the other clocks in the functional",
+        "mode, where its crossings pass through synchronizers and have no skew. In",
+        "shift it runs on scan_clk with the other trees, and its registers meet",
+        "theirs on scan links and on the functional paths between them, so the",
+        "scan shift tables include those pairs.",
         "",
         "This is the hand-off figure for the crossing skew. It replaces no sign-off",
         "check. Setup and hold on every crossing path are judged by the sign-off timing",
@@ -281,6 +328,8 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
         "  runs at each corner, so the pair counts at SS and FF can differ slightly.",
         "  The check's verdict is over these pairs. The section Pairs beyond the",
         "  path cap covers the endpoints where the search stopped early.",
+        "* The pairs between aclk and the other trees are found in the same way in",
+        "  shift, from the paths between the registers of the two trees.",
         "* The outer bound is the range over the pairs found and the pairs added",
         "  from the fan-in of those endpoints. The crossing tables give it beside the",
         "  register-pair figures.",
@@ -326,15 +375,22 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
             offsets = [f"{domain} {signed(domains[(mode, corner, domain)]['mean'] - reference)} ps"
                        for domain in ["clk_d2", "clk_d4"]]
             out.append(f"* {MODE_NAMES[mode].capitalize()} at {CORNER_NAMES[corner]}: {offsets[0]}, {offsets[1]}")
+    out += ["", "In shift the mean arrival at the aclk registers, less that of clk_phy, is:", ""]
+    for corner in CORNERS:
+        offset = domains[("shift", corner, "aclk")]["mean"] - domains[("shift", corner, "clk_phy")]["mean"]
+        out.append(f"* Scan shift mode at {CORNER_NAMES[corner]}: aclk {signed(offset)} ps")
     out += [""]
     for mode in MODES:
         title = MODE_NAMES[mode].capitalize()
         out += [title, "~" * len(title), ""]
         out += ["Register pairs, and the outer bound with the pairs added from the fan-in, in ps:", ""]
         rows = []
-        for source, target in CROSSINGS:
+        for source, target in CROSSINGS + (ACLK_CROSSINGS if mode == "shift" else []):
             for corner in CORNERS:
                 crossing = crossings[(mode, corner, source, target)]
+                if not crossing["pairs"]:
+                    rows.append([source, target, CORNER_NAMES[corner], "0", "no path"] + [""] * 6)
+                    continue
                 bound = bounds[(mode, corner, source, target)]
                 if crossing["limit"] != limit or bound["limit"] != limit:
                     raise ReportError(f"{source}->{target} in {mode} at {corner} has a limit other than {limit} ps")
@@ -356,10 +412,11 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
     rows = []
     for mode in MODES:
         for corner in CORNERS:
-            for domain in DOMAINS:
+            for domain in DOMAINS + ["aclk"]:
                 figures = domains[(mode, corner, domain)]
+                insertion_limit = "none" if figures["limit"] is None else str(figures["limit"])
                 rows.append([mode, CORNER_NAMES[corner], domain, f"{figures['registers']:,}",
-                             f"{figures['insertion']:.1f}", str(figures["limit"]), f"{figures['mean']:.1f}",
+                             f"{figures['insertion']:.1f}", insertion_limit, f"{figures['mean']:.1f}",
                              f"{figures['skew']:.1f}", str(figures["skew_limit"])])
             if mode == "func":
                 rows.append([mode, CORNER_NAMES[corner], "dfi_clk", "", "", "", f"{ports[(mode, corner)]:.1f}", "", ""])
@@ -404,12 +461,13 @@ def write_document(domains, ports, taps, crossings, searches, bounds, misses, ve
         "",
     ]
     rows = []
-    for source, target in CROSSINGS:
-        for corner in CORNERS:
-            search = searches[(corner, source, target)]
-            rows.append([source, target, CORNER_NAMES[corner], f"{search['paths']:,}", f"{search['endpoints']:,}",
-                         f"{search['capped']:,}", f"{search['added']:,}"])
-    out += list_table(["launch", "capture", "corner", "paths", "endpoints", f"endpoints at {cap} paths",
+    for mode, searched in [("func", CROSSINGS), ("shift", ACLK_CROSSINGS)]:
+        for source, target in searched:
+            for corner in CORNERS:
+                search = searches[(mode, corner, source, target)]
+                rows.append([mode, source, target, CORNER_NAMES[corner], f"{search['paths']:,}",
+                             f"{search['endpoints']:,}", f"{search['capped']:,}", f"{search['added']:,}"])
+    out += list_table(["mode", "launch", "capture", "corner", "paths", "endpoints", f"endpoints at {cap} paths",
                        "pairs added"], rows)
 
     out += [
@@ -434,7 +492,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        for name in SESSION_FILES + list(PAIRS_FILES.values()) + list(FANIN_FILES.values()) + ["report.txt"]:
+        listed = [PAIRS_FILES, FANIN_FILES, ACLK_PAIRS_FILES, ACLK_FANIN_FILES]
+        for name in SESSION_FILES + [name for files in listed for name in files.values()] + ["report.txt"]:
             if not (args.skew_dir / name).is_file():
                 raise ReportError(f"no {args.skew_dir / name}")
         tables = read_report(args.skew_dir / "report.txt")
