@@ -308,26 +308,36 @@ final: $(final_stage)
 
 # CLOCK SKEW
 # Insertion delay, skew per domain and between taps, and skew at the
-# registers of every crossing, at SS and FF in both modes.
+# registers of every crossing, at SS and FF in both modes; aclk against the
+# other trees in shift.
 SKEW_DB ?= $(FLOW_DIR)/6_final.odb
 SKEW_DIR = $(GBX_ROOT)/build/checks/clock-skew
 SKEW_BAD_MESSAGE = MISS func slow clk_phy skew
+SKEW_ACLK_BAD_MESSAGE = MISS func slow aclk skew
 
-.PHONY: clock-skew clock-skew-bad
+.PHONY: clock-skew clock-skew-bad clock-skew-aclk-bad
 clock-skew:
 	@mkdir -p $(SKEW_DIR)
 	@$(GBX_ROOT)/scripts/clock_skew.sh $(SKEW_DB) $(SKEW_DIR) > $(SKEW_DIR).txt; status=$$?; \
 	  cat $(SKEW_DIR).txt; exit $$status
 
+# target, edit script, expected message
+define skew_bad
+@output=$$($(GBX_ROOT)/scripts/clock_skew.sh $(SKEW_DB) $(GBX_ROOT)/build/checks/$(1) $(2) 2>&1); status=$$?; \
+  message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(3)'); \
+  if [ $$status -eq 0 ]; then echo "CHECK $(1) FAIL (the check passed the bad input)"; exit 1; \
+  elif [ -z "$$message" ]; then printf '%s\n' "$$output" | tail -n 3; \
+    echo "CHECK $(1) FAIL (failed without the expected message)"; exit 1; \
+  else echo "CHECK $(1) PASS (failed as expected: $$message)"; fi
+endef
+
 # tap 7 of clk_phy four buffers late
 clock-skew-bad:
-	@output=$$($(GBX_ROOT)/scripts/clock_skew.sh $(SKEW_DB) $(SKEW_DIR)-bad \
-	    $(GBX_ROOT)/tests/cases/clock_skew_bad.tcl 2>&1); status=$$?; \
-	  message=$$(printf '%s\n' "$$output" | grep -m 1 -F -- '$(SKEW_BAD_MESSAGE)'); \
-	  if [ $$status -eq 0 ]; then echo "CHECK clock-skew-bad FAIL (the check passed the bad input)"; exit 1; \
-	  elif [ -z "$$message" ]; then printf '%s\n' "$$output" | tail -n 3; \
-	    echo "CHECK clock-skew-bad FAIL (failed without the expected message)"; exit 1; \
-	  else echo "CHECK clock-skew-bad PASS (failed as expected: $$message)"; fi
+	$(call skew_bad,clock-skew-bad,$(GBX_ROOT)/tests/cases/clock_skew_bad.tcl,$(SKEW_BAD_MESSAGE))
+
+# one aclk leaf buffer's registers six buffers late
+clock-skew-aclk-bad:
+	$(call skew_bad,clock-skew-aclk-bad,$(GBX_ROOT)/tests/cases/clock_skew_aclk_bad.tcl,$(SKEW_ACLK_BAD_MESSAGE))
 
 # The crossing skew document, from a skew folder, its run and the commit
 # at which the skew script ran

@@ -41,6 +41,7 @@ check floorplan check-floorplan CHECK_DB=$final_db
 check floorplan-bad check-floorplan-bad
 check clock-skew clock-skew SKEW_DB=$final_db
 check clock-skew-bad clock-skew-bad SKEW_DB=$final_db
+check clock-skew-aclk-bad clock-skew-aclk-bad SKEW_DB=$final_db
 check scan-flush scan-flush
 check scan-flush-bad scan-flush-bad
 check divider-phase-netlist divider-phase-netlist

@@ -151,7 +151,8 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 3 h 32 min on 8 threads in r18 |
 | `make power-groups` | sign-off's power on the bench workload by group: macros, clock network, registers, hold cells and other logic (after `make signoff`) |
 | `make model` | the two Murphi models of the replay protocol |
-| `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make clock-skew`, `make scan-flush`, `make handoff-check`, `make power-groups` | own checks, each with a `-bad` target that must fail (`handoff-check` has a second, `handoff-check-scan-bad`) |
+| `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make scan-flush`, `make handoff-check`, `make power-groups` | own checks, each with a `-bad` target that must fail (`handoff-check` has a second, `handoff-check-scan-bad`) |
+| `make clock-skew` | insertion delay and skew of clk_phy, clk_d2, clk_d4 and aclk, and skew at the registers of every crossing, at SS and FF in both modes. aclk is asynchronous in func, so its registers are compared with the other trees in shift only. `clock-skew-bad` (a late clk_phy tap) and `clock-skew-aclk-bad` (a late aclk leaf) must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` is a working folder and is never committed.
