@@ -345,3 +345,16 @@ Shannon-GBX specification, section Verification.
        without a clock are listed with their consumers in the constraints
        document (Asynchronous reset).
      - reset_race, reset_race_aclk385, bench-bad reset-race
+   * - D3
+     - The clock skew report left out aclk, so its skew and its offset
+       against the other trees in shift were never measured. At the clock
+       tree stage its registers arrived 124.5 ps (FF) and 183.8 ps (SS)
+       ahead of clk_phy's in shift, where they meet the other trees on scan
+       links and in the port budgets.
+     - medium
+     - ``make clock-skew`` gives aclk's insertion and skew in both modes and
+       its register pairs with the other trees in shift. Eight buffers on
+       ``scan_clk`` ahead of the aclk mux stand in for the clk_phy trunk. In
+       r19 aclk's skew is 2.5 ps and its pairs in shift lie within -14.6 to
+       +14.4 ps.
+     - clock-skew and clock-skew-aclk-bad in r19

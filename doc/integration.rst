@@ -106,9 +106,9 @@ The skew within each domain is at most 43.0 ps at SS and 34.0 ps at FF
   ``clk_phy``, the Liberty views of r17 give the rise of ``dfi_clk`` at its
   pin 359.1 ps (late) and 311.5 ps (early) after clk_phy at our pin at SS,
   and 219.9 ps and 191.7 ps at FF.
-* **AXI4-Lite master.** The mean aclk arrival at our registers is 139.9 ps
-  after the ``aclk`` pin at SS and 83.6 ps at FF (r17 sign-off report, since
-  the skew report does not cover aclk).
+* **AXI4-Lite master.** The mean aclk arrival at our registers is 137.6 ps
+  after the ``aclk`` pin at SS and 82.3 ps at FF, with 2.5 ps of skew
+  (``make clock-skew``, r19).
 * **Tester.** In shift every port counts from the mean scan_clk arrival,
   292.4 ps at SS and 194.6 ps at FF (r17 sign-off report).
 
