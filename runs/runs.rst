@@ -171,6 +171,17 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 51,185
      - 9,294
+   * - r19 release run: one clean make signoff, flow of 53d5ff4 (owed-burst
+       limit, aclk copy of rst_phy_n, aclk stand-ins), sign-off and own
+       checks at 695256f
+     - GDS, hand-off views; SIGNOFF PASS, own checks 22 of 22
+     - +26.3 (signoff)
+     - 0
+     - +5.5 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 50,886
+     - 9,265
 
 Records:
 
@@ -201,3 +212,4 @@ Records:
 * ``r18_tree_offsets.rst``
 * ``r18_repeatability.rst``
 * ``r18_release.rst``
+* ``r19_release.rst``
