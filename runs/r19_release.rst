@@ -8,7 +8,9 @@ began, the clone was moved to 695256f. Between the two commits only tests
 (the reset race runs and bad inputs), the clock skew script, CI and
 documents changed; no file that a stage reads and no stage setting did, so
 sign-off, its bench and our own checks ran at 695256f on the layout of
-53d5ff4. Sign-off ended:
+53d5ff4. After the run, ``make final`` at 695256f in the same clone found
+every stage from synthesis to final up to date, since each stage's stamp
+hashes the content of its inputs and its settings. Sign-off ended:
 
 ::
 
