@@ -230,7 +230,7 @@ endpoints.
 
 At release the recovery check is bounded by 2.0 ns, the specification's
 bound on ``set_max_delay`` (section Crossings), which the sign-off limits also
-apply to asynchronous inputs. In r17 it had +1796.2 ps at SS. Removal is cut
+apply to asynchronous inputs. In r19 it had +1811.9 ps at SS. Removal is cut
 because the release has no relation to any clock edge. When the clears lift,
 only ``u_alive_sync`` has a 1 at its input. A metastable first stage there is
 taken up by its second stage, and ``u_run_sync`` adds two more stages before
@@ -241,8 +241,8 @@ has started, so their release cannot go metastable.
 The assertion has no timing at the port, but it is not free of hazards. The
 four outputs fall at once, with no relation to any clock, and flops of their
 own clock take them as data. A flop whose capture window holds the fall can
-take the old value or the new one, or go metastable. We checked every such
-consumer:
+take the old value or the new one, or go metastable. Each such consumer, as
+read in the RTL:
 
 * ``phy_rst``, ``d2_rst`` and ``d4_rst``, and the transaction resets built
   from them, are synchronous resets of their own domains. A flop that misses
@@ -269,13 +269,15 @@ consumer:
   while ``d2_rst`` is high. ``init_complete`` and the sticky flags are levels
   that cross through their own synchronizers.
 
-The sign-off crossing check confirms the structure of the reset crossings. It
-has not yet been run on the design with 8 of them. The bench runs
+The sign-off crossing check confirms the structure of the reset crossings
+(r19, with the 8 endpoints above). The bench runs
 ``reset_phy`` and ``reset_random`` assert and release ``rst_phy_n`` at a
 fraction of a cycle, and the divider phase simulation repeats it over 485
 restarts. No assertion or formal proof covers these paths.
 A zero-delay simulation shows neither metastability nor a flop that misses
-the fall, so the synchronizer structure is their only backing.
+the fall. In the aclk logic the reset race runs let each flop that takes the
+fall without a clock take the old or the new value at that edge; in the
+other domains the synchronizer structure is the only backing.
 
 aclk crossings
 ~~~~~~~~~~~~~~
