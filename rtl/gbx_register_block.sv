@@ -24,6 +24,7 @@ module gbx_register_block #(
   output logic                         axi_irq,
   input  logic                         clk_phy,
   input  logic                         clk_d2,
+  input  logic                         rst_phy_n,
   input  logic                         phy_rst,
   input  logic                         phy_odd_edge,  // the next clk_phy edge is odd
   input  logic                         d2_rst,
@@ -37,6 +38,7 @@ module gbx_register_block #(
 
   import gbx_pkg::*;
 
+  logic              phy_reset_record_n;
   logic              datapath_ready;
   logic              init_complete_aclk;
   logic              access_start;
@@ -65,16 +67,26 @@ module gbx_register_block #(
   logic [EVENTS-1:0] sticky1;
 
   // DATAPATH RESET ON ACLK
-  // A plain synchronizer, because the bus logic takes the copy as data and
-  // every flop there must see the reset begin at one aclk edge. d2_rst rises
-  // with rst_phy_n at once, so the copy falls two or three aclk edges later.
-  // It rises two or three aclk edges after the clk_d2 reset ends, so the
-  // clk_d2 and clk_phy handshake flops are known and idle before the first
-  // request.
+  // rst_phy_n clears the record at once, so a PHY reset that begins and ends
+  // while aclk is stopped still reaches the aclk side once aclk runs. The
+  // record passes a plain synchronizer, because the bus logic takes the copy
+  // as data and every flop there must see the reset begin at one aclk edge.
+  // The copy falls two or three aclk edges after rst_phy_n, and rises four
+  // or five aclk edges after the clk_d2 reset ends, so the clk_d2 and
+  // clk_phy handshake flops are known and idle before the first request.
+  gbx_sync #(
+    .ASYNC_CLEAR (1'b1)
+  ) u_phy_reset_record (
+    .clk     (aclk),
+    .clear_n (rst_phy_n),
+    .d       (~d2_rst),
+    .q       (phy_reset_record_n)
+  );
+
   gbx_sync u_datapath_ready_sync (
     .clk     (aclk),
     .clear_n (1'b1),
-    .d       (~d2_rst),
+    .d       (phy_reset_record_n),
     .q       (datapath_ready)
   );
 

@@ -259,6 +259,7 @@ module shannon_gbx #(
     .axi_irq       (axi_irq),
     .clk_phy       (clk_phy_root),
     .clk_d2        (clk_d2_root),
+    .rst_phy_n     (rst_phy_n),
     .phy_rst       (phy_rst),
     .phy_odd_edge  (~phy_phase[0]),
     .d2_rst        (d2_rst),
