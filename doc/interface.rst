@@ -715,7 +715,8 @@ Bus behaviour:
   leaves the register unchanged and answers OKAY. A write to a RO register
   answers SLVERR.
 * Response times count from the aclk edge at which the whole request is
-  presented with the slave idle. Reads of ID, STATUS, PARAM, CTRL, the
+  presented with the slave idle to the aclk edge that launches the response.
+  Reads of ID, STATUS, PARAM, CTRL, the
   latencies, IRQ_MASK and unlisted addresses, and writes that need no
   handshake (IRQ_MASK, read-only and unlisted addresses, refused latency
   writes), are answered from aclk registers within 1 aclk cycle.
