@@ -716,16 +716,15 @@ Bus behaviour:
   answers SLVERR.
 * Response times count from the aclk edge at which the whole request is
   presented with the slave idle to the aclk edge that launches the response.
-  Reads of ID, STATUS, PARAM, CTRL, the
-  latencies, IRQ_MASK and unlisted addresses, and writes that need no
-  handshake (IRQ_MASK, read-only and unlisted addresses, refused latency
-  writes), are answered from aclk registers within 1 aclk cycle.
-  Configuration writes are answered within 8 aclk cycles. One that comes in
-  the first 8 aclk cycles after ``axi_rst_n`` ends or PHY_RESET clears waits
-  for the configuration that is sent again then, and is answered within 16.
-  Counter and sticky accesses take a handshake with clk_d2 and are answered
-  within 24 aclk cycles, or with SLVERR within 4 aclk cycles while the aclk
-  copy of ``rst_phy_n`` is low.
+  Reads of ID, STATUS, PARAM, CTRL, the latencies, IRQ_MASK and unlisted
+  addresses, and writes that need no handshake (IRQ_MASK, read-only and
+  unlisted addresses, refused latency writes), are answered from aclk registers
+  within 1 aclk cycle. Configuration writes are answered within 8 aclk cycles.
+  One that comes in the first 8 aclk cycles after ``axi_rst_n`` ends or
+  PHY_RESET clears waits for the configuration that is sent again then, and is
+  answered within 16. Counter and sticky accesses take a handshake with clk_d2
+  and are answered within 24 aclk cycles, or with SLVERR within 4 aclk cycles
+  while the aclk copy of ``rst_phy_n`` is low.
 * A counter saturates at 0xFFFF. A clear and an increment at one clk_d2 edge
   leave 0. A sticky flag set and its clear at one edge leave it set.
 * ``axi_irq`` is the OR over both pseudo-channels of ``STICKY & IRQ_MASK``. It
