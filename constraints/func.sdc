@@ -92,11 +92,11 @@ set_output_delay {*}$outside -max 350 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # ASYNCHRONOUS RESET
-# rst_phy_n is asserted without a clock and only clears the synchronizers of
-# the reset controller, whose second stage takes up any metastability at
-# release. Its delay is bounded to the 2 ns that the
-# specification allows an asynchronous input, and it has no hold relation to
-# any clock.
+# rst_phy_n is asserted without a clock and only clears synchronizers, those of
+# the reset controller and the register block's aclk record of the reset,
+# whose second stage takes up any metastability at release. Its delay is
+# bounded to the 2 ns that the specification allows an asynchronous input, and
+# it has no hold relation to any clock.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_phy_n]
 set_false_path -hold -from [get_ports rst_phy_n]
 
