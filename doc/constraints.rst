@@ -222,11 +222,11 @@ Asynchronous reset
 ~~~~~~~~~~~~~~~~~~
 
 ``rst_phy_n`` gets ``set_max_delay 2000 -ignore_clock_latency`` and
-``set_false_path -hold``. It reaches only the asynchronous clears of four
-two-flop synchronizers in the reset controller (``gbx_sync`` with
-``ASYNC_CLEAR``), which are 8 flops: ``u_alive_sync``, ``u_phy_sync``,
-``u_d2_sync`` and ``u_d4_sync``. The exceptions cover exactly these 8
-endpoints.
+``set_false_path -hold``. It reaches only the asynchronous clears of five
+two-flop synchronizers (``gbx_sync`` with ``ASYNC_CLEAR``), which are 10
+flops: ``u_alive_sync``, ``u_phy_sync``, ``u_d2_sync`` and ``u_d4_sync`` in
+the reset controller, and ``u_regs.u_phy_reset_record`` on aclk. The
+exceptions cover exactly these 10 endpoints.
 
 At release the recovery check is bounded by 2.0 ns, the specification's
 bound on ``set_max_delay`` (section Crossings), which the sign-off limits also
@@ -236,10 +236,11 @@ only ``u_alive_sync`` has a 1 at its input. A metastable first stage there is
 taken up by its second stage, and ``u_run_sync`` adds two more stages before
 the dividers see the run request. The other three synchronizers see 0 at
 their inputs, since the release requests stay low until the release sequence
-has started, so their release cannot go metastable.
+has started, and ``u_regs.u_phy_reset_record`` sees ``d2_ready``, which
+``rst_phy_n`` clears too, so their release cannot go metastable.
 
 The assertion has no timing at the port, but it is not free of hazards. The
-four outputs fall at once, with no relation to any clock, and flops of their
+five outputs fall at once, with no relation to any clock, and flops of their
 own clock take them as data. A flop whose capture window holds the fall can
 take the old value or the new one, or go metastable. Each such consumer, as
 read in the RTL:
@@ -259,10 +260,13 @@ read in the RTL:
   cleared, and they are cleared again at the next clk_phy edge, well within
   the 16-cycle minimum length. It reaches the dividers through ``u_run_sync``,
   a plain synchronizer.
-* The domains reach aclk only in the register block. The aclk logic takes its
-  copy of the reset from ``d2_ready`` through ``u_regs.u_datapath_ready_sync``,
-  a plain two-flop synchronizer, so every aclk flop sees the reset begin at
-  the same edge, the second or third after ``rst_phy_n`` falls. A
+* The domains reach aclk only in the register block. ``rst_phy_n`` clears
+  ``u_regs.u_phy_reset_record`` at once, which then takes ``d2_ready`` at
+  aclk edges, so a reset that begins and ends while aclk is stopped still
+  reaches the aclk logic once aclk runs. The record falls without a clock and
+  reaches the aclk logic only through ``u_regs.u_datapath_ready_sync``, a
+  plain two-flop synchronizer, so every aclk flop sees the reset begin at the
+  same edge, the second or third after ``rst_phy_n`` falls. A
   configuration or counter acknowledge raised after the fall passes one aclk
   flop more than the copy before it can end an access, so it cannot complete
   an access that the reset cuts short. The counter result does not change

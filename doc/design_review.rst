@@ -6,7 +6,8 @@ finding below came with a failing case, and the plan now carries its fix.
 Rows R1 to R12 are the findings of the design review, and rows S1 to S3 those
 of a second review of the plan. Rows C1 to C8 are findings from closing the
 layout, rows G1 to G6 from the first job after release 1.2, each from
-the run records named, and rows D1 to D3 defects found in release 1.2. Bench runs and scripts are named as in the
+the run records named, rows D1 to D3 defects found in release 1.2, and row D4
+a defect found in release 1.3. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -338,9 +339,9 @@ Shannon-GBX specification, section Verification.
        edge could give two responses, none, or a write response with no
        write outstanding.
      - high
-     - The copy is a plain two-flop synchronizer of the clk_d2 reset, so its
-       fall passes aclk flops before any consumer sees it, two or three aclk
-       edges after ``rst_phy_n`` falls. The counter handshake fires nothing
+     - The copy passes a plain two-flop synchronizer on aclk, so its fall
+       passes aclk flops before any consumer sees it, two or three aclk edges
+       after ``rst_phy_n`` falls. The counter handshake fires nothing
        while the clk_d2 reset is asserted. The other signals that assert
        without a clock are listed with their consumers in the constraints
        document (Asynchronous reset).
@@ -358,3 +359,14 @@ Shannon-GBX specification, section Verification.
        r19 aclk's skew is 2.5 ps and its pairs in shift lie within -14.6 to
        +14.4 ps.
      - clock-skew and clock-skew-aclk-bad in r19
+   * - D4
+     - A ``rst_phy_n`` that began and ended while aclk was stopped never
+       reached the aclk copy, because its synchronizer took the clk_d2 reset
+       only at aclk edges. The configuration was never sent again, so
+       ``dfi_init_complete`` stayed low after aclk started.
+     - high
+     - ``rst_phy_n`` clears an aclk record of the reset at once, and the
+       record reaches the bus logic through the plain synchronizer. The copy
+       still falls at one aclk edge.
+     - reset_phy (aclk stopped across the reset), bench-bad aclk-stop,
+       reset_race, reset_race_aclk385

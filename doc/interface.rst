@@ -535,14 +535,16 @@ rises. A DERR pulse captured before then may be counted or not.
 
 The AXI4-Lite side sees the reset through an aclk copy of it, which
 ``STATUS.PHY_RESET`` shows. The copy is asserted at the second or third aclk
-rising edge after ``rst_phy_n`` falls, and released at the second or third
-aclk rising edge after the logic of the three clocks is released. While it is
-asserted, accesses that need the datapath (counters and sticky flags) are
+rising edge after ``rst_phy_n`` falls, and released at the fourth or fifth aclk
+rising edge after the logic of the three clocks is released. A reset that
+begins and ends while aclk is stopped asserts the copy too, at the second aclk
+rising edge after aclk starts, so the configuration is still sent again. While
+it is asserted, accesses that need the datapath (counters and sticky flags) are
 answered with SLVERR at once. An access that waits on the datapath when
 ``rst_phy_n`` falls, or that starts before the copy is asserted, gets exactly
 one response. It is the normal one, with a counter's value from before the
-reset, if the handshake with the datapath ends before the copy is asserted,
-and otherwise the one given for an access during the reset.
+reset, if the handshake with the datapath ends before the copy is asserted, and
+otherwise the one given for an access during the reset.
 
 **dfi_rst_n.** It is sampled at dfi_clk edges and used in the clk_d4 logic
 directly, so a transfer in the first dfi_clk cycle after the reset ends is
