@@ -9,6 +9,7 @@ module gbx_tb;
   real      period_ns = 1.0;
   real      aclk_stretch = 0.0;
   real      aclk_half = 1.0;
+  logic     aclk_held = 1'b0;
   logic     clk_phy = 1'b0;
   logic     aclk = 1'b0;
   logic     scan_clk = 1'b0;
@@ -22,6 +23,7 @@ module gbx_tb;
   realtime  dfi_fall_time = -1.0;
   realtime  phy_reset_time = -1.0;
   realtime  phy_release_time = -1.0;
+  realtime  init_rise_time = -1.0;
   logic     axi_reset_since_release = 1'b0;
 
   string    test_name = "workload";
@@ -248,7 +250,8 @@ module gbx_tb;
   end
 
   // aclk is asynchronous: it starts off the clk_phy grid, a test can stretch
-  // one high phase to move it further, or run it slower than clk_d2
+  // one high phase to move it further, or run it slower than clk_d2. A test
+  // can also hold it low after a low phase, and it rises at once on release.
   initial begin
     #0.37;
     forever begin
@@ -256,6 +259,7 @@ module gbx_tb;
       aclk_stretch = 0.0;
       aclk = 1'b0;
       #(aclk_half);
+      wait (!aclk_held);
       aclk = 1'b1;
     end
   end
@@ -310,21 +314,27 @@ module gbx_tb;
   end
 
   // The start value of rst_phy_n is no release
-  // A later rst_phy_n is judged from its own release
+  // A later rst_phy_n is judged from its own release, and one with aclk held
+  // low by the test that holds it
   always @(posedge rst_phy_n) begin
     if ($realtime > 0.0) begin
       automatic realtime release_time = $realtime;
+      automatic logic aclk_stopped = aclk_held;
       released = 1'b1;
       phy_release_time = release_time;
       axi_reset_since_release = !axi_rst_n;
       #100.0;
-      if (rst_phy_n && phy_release_time == release_time && !axi_reset_since_release && !dfi_init_complete)
+      if (rst_phy_n && phy_release_time == release_time && !axi_reset_since_release && !aclk_stopped
+          && !dfi_init_complete)
         fail("dfi_init_complete did not rise within 100 ns of the rst_phy_n release");
     end
   end
 
   always @(negedge axi_rst_n)
     axi_reset_since_release = 1'b1;
+
+  always @(posedge dfi_init_complete)
+    init_rise_time = $realtime;
 
   // DFI outputs are timed to dfi_clk, so they change only at its edges
   logic [1083:0] dfi_outputs = '0;
@@ -1738,9 +1748,44 @@ module gbx_tb;
     end
   endtask
 
+  // rst_phy_n begins and ends while aclk is held low, and aclk starts a given
+  // time after the release. The release monitor leaves this case to the test.
+  task automatic phy_reset_aclk_stopped(int delay, output logic risen);
+    string label = $sformatf("rst_phy_n with aclk stopped, aclk started %0d ns after the release", delay);
+    longint first_edge;
+    realtime start;
+    @(posedge aclk);
+    aclk_held = 1'b1;
+    @(negedge aclk);
+    wait_cycles(4);
+    phy_reset(20, 0.6);
+
+    #(delay);
+    aclk_held = 1'b0;
+    start = $realtime;
+    first_transfers_after_reset();
+    while (!dfi_init_complete && $realtime - start < 100.0)
+      wait_cycles(1);
+    risen = dfi_init_complete && init_rise_time - start <= 100.0;
+    if (!risen) begin
+      fail($sformatf("dfi_init_complete did not rise within 100 ns of the start of aclk (%s)", label));
+      stop_traffic();
+      return;
+    end
+    first_edge = cycle + 4;
+    pass($sformatf("%s: dfi_init_complete rose %0.1f ns after the start of aclk", label,
+                   init_rise_time - start));
+
+    wait_idle();
+    check_first_burst(label, first_edge);
+    reg_expect(REG_STATUS, 32'h1, 32'h3);
+  endtask
+
   task automatic test_reset_phy();
     logic [31:0] data;
     longint first_edge;
+    int delays [2] = '{50, 300};
+    logic risen;
     set_rd_latency(0, 40);
     set_rd_latency(1, 24);
     set_derr_latency(0, 11);
@@ -1780,6 +1825,14 @@ module gbx_tb;
     wait_idle();
     check_events(0, "after rst_phy_n, RL 40 and D 11 in force");
     check_events(1, "after rst_phy_n, RL 24 and D 6 in force");
+
+    // aclk stopped through rst_phy_n
+    foreach (delays[i]) begin
+      phy_reset_aclk_stopped(delays[i], risen);
+      if (!risen)
+        return;
+    end
+    check_events(0, "after rst_phy_n with aclk stopped");
   endtask
 
   task automatic test_reset_dfi();
