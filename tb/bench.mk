@@ -106,9 +106,11 @@ bench: $(BENCH_BIN)
 # cuts an axi_rst_n to one cycle, below its minimum, because no legal reset
 # reaches that mutant. The reset race patch gives the register block an aclk
 # copy of rst_phy_n that is cleared without a clock, and the owed patch
-# narrows the owed-burst count to 8 bits.
+# narrows the owed-burst count to 8 bits. The aclk stop patch takes the aclk
+# copy from d2_rst through the plain synchronizer alone, which misses a PHY
+# reset that begins and ends while aclk is stopped.
 BENCH_BAD_DIR := $(BENCH_DIR)-bad
-BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop
 
 config-edge_patch   := tests/cases/config_edge_bad.patch
 config-edge_bound   :=
@@ -134,6 +136,11 @@ late-owed_patch   := tests/cases/late_owed_bad.patch
 late-owed_bound   :=
 late-owed_run     := readpath
 late-owed_message := expected poison 0 data
+
+aclk-stop_patch   := tests/cases/aclk_stop_bad.patch
+aclk-stop_bound   :=
+aclk-stop_run     := reset_phy
+aclk-stop_message := dfi_init_complete did not rise within 100 ns of the start of aclk
 
 .PHONY: bench-bad $(foreach case,$(BENCH_BAD),bench-$(case)-bad)
 
