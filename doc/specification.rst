@@ -532,8 +532,9 @@ someone other than the RTL's author. Its runs:
    * - reset_phy
      - ``rst_phy_n`` alone in mid-traffic at its minimum length, no duplicate
        or phantom transfer, configuration resent, SLVERR during the reset,
-       an access in the first cycle that ``dfi_init_complete`` allows, and the
-       ``dfi_clk`` pulse widths around the stop and restart
+       an access in the first cycle that ``dfi_init_complete`` allows, the
+       ``dfi_clk`` pulse widths around the stop and restart, and two resets
+       taken and released while aclk is stopped
    * - reset_dfi
      - ``dfi_rst_n`` alone in mid-traffic at its minimum length with reads in
        flight at the longest latency plus lateness, a write and a read on the
