@@ -839,6 +839,73 @@ module gbx_tb;
     check_events(pc, label);
   endtask
 
+  // SINGLE ERROR SWEEP
+  // Reads return in order, so each delivered burst takes the next label.
+  // The poison check runs ahead of the agent's own so that a failure names
+  // the bits.
+  string sweep_labels [2][$];
+
+  function automatic void sweep_check(int pc, logic [3:0] valid, logic [1:0] poison);
+    for (int s = 0; s < 2; s++)
+      if (valid[2*s] && sweep_labels[pc].size() != 0) begin
+        string label = sweep_labels[pc].pop_front();
+        if (poison[s])
+          fail($sformatf("%s: single errors delivered poisoned", label));
+      end
+  endfunction
+
+  always @(posedge clk_phy) begin
+    #0.15;
+    if (dfi_edge) begin
+      sweep_check(0, dfi0_rddata_valid, dfi0_rddata_poison);
+      sweep_check(1, dfi1_rddata_valid, dfi1_rddata_poison);
+    end
+  end
+
+  // Every data bit and every check bit of each codeword takes a single error,
+  // one bit in each of the four codewords of a burst. Codeword k is shifted
+  // by k UI, so every parity mismatch has a UI and group of its own.
+  task automatic single_error_sweep();
+    phy_burst_t sample = encode_burst(u_pc0.random_burst(), 1'b0);
+    events_t corrected = events_t'((1 << EV_CORRECTED) | (1 << EV_RD_PARITY));
+    for (int pc = 0; pc < 2; pc++) begin
+      for (int n = 0; n < 72; n++) begin
+        phy_burst_t flip = '0;
+        phy_burst_t received;
+        decoded_t verdict;
+        string label;
+        if (n < 64) begin
+          for (int k = 0; k < LANES; k++)
+            flip = flip_data_bit(flip, k, (n + 8 * k) % 64);
+          label = $sformatf("pc%0d data bits %0d %0d %0d %0d of codewords 0 to 3", pc, n, (n + 8) % 64,
+                            (n + 16) % 64, (n + 24) % 64);
+        end else begin
+          for (int k = 0; k < LANES; k++)
+            flip = flip_check_bit(flip, k, (n + k) % 8);
+          label = $sformatf("pc%0d check bits %0d %0d %0d %0d of codewords 0 to 3", pc, n % 8, (n + 1) % 8,
+                            (n + 2) % 8, (n + 3) % 8);
+        end
+        received = sample;
+        received.data ^= flip.data;
+        received.ecc ^= flip.ecc;
+        verdict = decode(received);
+        if (verdict.poison || verdict.events !== corrected || verdict.data !== sample.data)
+          fail($sformatf("%s: model gives poison %b events %b", label, verdict.poison, verdict.events));
+        `AGENT(pc, push_plan(0, flip, '0));
+        sweep_labels[pc].push_back(label);
+      end
+      for (int i = 0; i < 36; i++)
+        `AGENT(pc, push_command(2'b00, 2'b00, 2'b11));
+    end
+    wait_idle();
+    for (int pc = 0; pc < 2; pc++) begin
+      if (sweep_labels[pc].size() != 0)
+        fail($sformatf("pc%0d sweep: %0d reads not delivered", pc, sweep_labels[pc].size()));
+      sweep_labels[pc].delete();
+      check_events(pc, "single error at every data and check bit");
+    end
+  endtask
+
   task automatic test_ecc();
     phy_burst_t none = '0;
     phy_burst_t flip;
@@ -873,6 +940,8 @@ module gbx_tb;
       ecc_case(pc, "severity 11 alone poisoned", none, severity_lines(1, 2'b11), 1'b1,
                events_t'(1 << EV_SEV_UNCORRECTED));
     end
+
+    single_error_sweep();
 
     irq_sweep("flags of the ECC cases");
 
