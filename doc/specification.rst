@@ -516,9 +516,9 @@ someone other than the RTL's author. Its runs:
        injected error, prints ``FIGURE throughput_gbps`` as the lowest of the
        four streams over a steady window, and gives the activity for power
    * - ecc
-     - single-bit errors in data and check bits corrected and counted, two
-       bits in a codeword, parity-only errors, every severity code, the poison
-       rule for each UI and pin group
+     - a single-bit error at every data and check bit of every codeword
+       corrected and counted, two bits in a codeword, parity-only errors,
+       every severity code, the poison rule for each UI and pin group
    * - replay
      - DERR in each of the four clk_d4 phases with a slot marked at the
        12-cycle limit, DERR on every burst of a 32-burst run, reissue 255 and
