@@ -108,9 +108,12 @@ bench: $(BENCH_BIN)
 # copy of rst_phy_n that is cleared without a clock, and the owed patch
 # narrows the owed-burst count to 8 bits. The aclk stop patch takes the aclk
 # copy from d2_rst through the plain synchronizer alone, which misses a PHY
-# reset that begins and ends while aclk is stopped.
+# reset that begins and ends while aclk is stopped. The ECC column patch
+# holds a surviving decoder mutant: syndrome bit 2 is inverted in the
+# comparison for data bit 17. The source has no lane or pseudo-channel to
+# single out, so every codeword of both pseudo-channels takes it.
 BENCH_BAD_DIR := $(BENCH_DIR)-bad
-BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop ecc-column
 
 config-edge_patch   := tests/cases/config_edge_bad.patch
 config-edge_bound   :=
@@ -141,6 +144,11 @@ aclk-stop_patch   := tests/cases/aclk_stop_bad.patch
 aclk-stop_bound   :=
 aclk-stop_run     := reset_phy
 aclk-stop_message := dfi_init_complete did not rise within 100 ns of the start of aclk
+
+ecc-column_patch   := tests/cases/ecc_column_bad.patch
+ecc-column_bound   :=
+ecc-column_run     := ecc
+ecc-column_message := pc0 data bits 1 9 17 25 of codewords 0 to 3: single errors delivered poisoned
 
 .PHONY: bench-bad $(foreach case,$(BENCH_BAD),bench-$(case)-bad)
 
