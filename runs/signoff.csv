@@ -3,16 +3,16 @@ shannon_gbx,bench_cycles,6889
 shannon_gbx,bench_read_latency_cycles,8
 shannon_gbx,bench_replay_loop_cycles,8
 shannon_gbx,bench_throughput_gbps,128
-shannon_gbx,cell_area_um2,9264.58
+shannon_gbx,cell_area_um2,9277.3
 shannon_gbx,core_area_um2,24687.3
 shannon_gbx,die_area_um2,26685.3
-shannon_gbx,excepted_endpoints,1168
+shannon_gbx,excepted_endpoints,1172
 shannon_gbx,exceptions,10
-shannon_gbx,hold_slack_ns,0.00553
+shannon_gbx,hold_slack_ns,0.005421
 shannon_gbx,max_delays_ns,2
 shannon_gbx,period_ns,1
-shannon_gbx,power_mw,54.9234
-shannon_gbx,setup_slack_ns,0.026317
-shannon_gbx,synth_cells,44978
-shannon_gbx,timed_endpoints,63061
-shannon_gbx,wire_length_um,332313
+shannon_gbx,power_mw,54.9624
+shannon_gbx,setup_slack_ns,0.045556
+shannon_gbx,synth_cells,45004
+shannon_gbx,timed_endpoints,63069
+shannon_gbx,wire_length_um,333537
