@@ -230,7 +230,7 @@ exceptions cover exactly these 10 endpoints.
 
 At release the recovery check is bounded by 2.0 ns, the specification's
 bound on ``set_max_delay`` (section Crossings), which the sign-off limits also
-apply to asynchronous inputs. In r19 it had +1811.9 ps at SS. Removal is cut
+apply to asynchronous inputs. In r20 it had +1790.2 ps at SS. Removal is cut
 because the release has no relation to any clock edge. When the clears lift,
 only ``u_alive_sync`` has a 1 at its input. A metastable first stage there is
 taken up by its second stage, and ``u_run_sync`` adds two more stages before
@@ -274,7 +274,7 @@ read in the RTL:
   that cross through their own synchronizers.
 
 The sign-off crossing check confirms the structure of the reset crossings
-(r19, with the 8 endpoints above). The bench runs
+(r20, with the 10 endpoints above). The bench runs
 ``reset_phy`` and ``reset_random`` assert and release ``rst_phy_n`` at a
 fraction of a cycle, and the divider phase simulation repeats it over 485
 restarts. No assertion or formal proof covers these paths.
