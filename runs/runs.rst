@@ -182,6 +182,18 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 50,886
      - 9,265
+   * - r20 release run: make handoff of bbf69f0 (aclk record of
+       rst_phy_n) in a fresh clone, then make signoff at f5d5b80, which
+       changes tests and documents only
+     - GDS, hand-off views; SIGNOFF PASS, own checks 21 of 22 (divider-phase-netlist-bad
+       stopped at its 900 s time-out, passed alone at 5d4da8f in 1,482 s)
+     - +45.6 (signoff)
+     - 0
+     - +5.4 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 50,781
+     - 9,277
 
 Records:
 
@@ -213,3 +225,4 @@ Records:
 * ``r18_repeatability.rst``
 * ``r18_release.rst``
 * ``r19_release.rst``
+* ``r20_release.rst``

@@ -4,40 +4,42 @@ Shannon-GBX is the HBM3 PHY-side data gearbox of one 64-DQ channel: two
 pseudo-channels at 4.0 Gb/s per pin, DFI 5.1 in 1:4 ratio on the controller
 side, SEC-DED (72,64) check bits on the ECC pins, data-bus parity for every UI,
 and a 256-burst replay buffer that reissues a write the device reports on DERR.
-It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 50,886
+It is one flat block, `shannon_gbx`, in ASAP7 at 1.0 GHz, with 50,781
 cells after routing and eight `fakeram_256x64` macros. The RTL is SystemVerilog, synthesis
 runs through OpenROAD-flow-scripts, and our own Tcl stages do the rest.
 
-![routed layout, run r19](runs/r19_final.png)
+![routed layout, run r20](runs/r20_final.png)
 
-The picture is the routed design of run r19 (release 1.3): the eight replay buffer macros
+The picture is the routed design of run r20 (release 1.4): the eight replay buffer macros
 in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
 pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
-**Status: release 1.3, run r19, `SIGNOFF PASS`, own checks 22 of 22.**
-A fresh clone of 53d5ff4 with an empty `build/` and an empty HOME ran
-`make signoff` on 8 threads from 14:03 UTC. It built every stage to the GDS
-and the hand-off views, and before sign-off began the clone was moved to
-695256f, which changes tests, checks and documents but no input of any
-stage, so sign-off and our own checks ran at 695256f. Record
-`runs/r19_release.rst`. Release 1.2 (33ca7a7, run r17) is recorded in
-`runs/r17_release.rst`, 1.1 (fb2be60, r16) in `runs/r16_release.rst` and 1.0
-(a3d0b6f, r14) in `runs/r14_release.rst`.
+**Status: release 1.4, run r20, `SIGNOFF PASS`; own checks 21 of 22 in
+`make signoff`, and the 22nd passed when run again with a longer time-out.**
+A fresh clone of bbf69f0 with an empty `build/` and an empty HOME ran
+`make handoff` on 8 threads from 20:23 UTC, which built every stage to the
+GDS and the hand-off views. The clone was then moved to f5d5b80, which
+changes tests and documents but no input of any stage, and `make signoff`
+there found every stage up to date and ran sign-off and our own checks.
+`divider-phase-netlist-bad` was stopped by its 900 s time-out before its
+report, since this host ran the simulator about a third slower than during
+r19. Run alone in the same clone at 5d4da8f with a time-out of 1,800 s, it
+passed in 1,482 s, and d165fff sets the time-out to 3,000 s. Record
+`runs/r20_release.rst`. Release 1.3 (8a74aaa, run r19) is recorded in
+`runs/r19_release.rst`, 1.2 (33ca7a7, r17) in `runs/r17_release.rst`, 1.1
+(fb2be60, r16) in `runs/r16_release.rst` and 1.0 (a3d0b6f, r14) in
+`runs/r14_release.rst`.
 
-Release 1.3 repairs three faults of release 1.2 (design review rows D1 to
-D3):
-
-* The read path counts up to 4,095 owed bursts. Beyond that it answers every
-  read poisoned until `dfi_rst_n` or `rst_phy_n` (interface, Read path). The
-  readpath bench run gives 256 and 300 late reads in a row.
-* The aclk copy of `rst_phy_n` is a plain synchronizer, so its assertion
-  reaches the bus logic at one aclk edge, two or three edges after the fall.
-  `make bench-reset_race` lets every flop that takes the fall without a
-  clock take the old or the new value.
-* `make clock-skew` measures aclk too, and in shift scan_clk reaches the aclk
-  mux through eight stand-ins for the clk_phy trunk, so that aclk's
-  registers arrive with the other trees.
+Release 1.4 repairs one fault of release 1.3 (design review row D4).
+`rst_phy_n` clears an aclk record of the PHY reset at once, and the record
+reaches the bus logic through a plain synchronizer. A PHY reset that begins
+and ends while aclk is stopped then still reaches the aclk side once aclk
+runs, and the configuration is sent again, while the aclk copy of the reset
+still falls at one aclk edge, two or three edges after `rst_phy_n`. The
+reset_phy bench run takes two such resets, and `make bench-reset_race` lets
+every flop that takes the fall without a clock take the old or the new
+value.
 
 **The flow.** Our own Tcl stages follow ORFS synthesis: floorplan, power
 grid, scan, global placement, chain stitching, placement, our own clock
@@ -45,18 +47,21 @@ trunks, global route, detailed route, an ECO and a fix stage on the
 extracted wires, and a trim stage. The trim stage removes the hold cells
 that every mode and corner can spare on the routed wires, repairs hold again
 at SS and FF in both modes with a 5.5 ps margin, and gives each endpoint
-still under 5 ps one hold cell at its pin. In r19 it removed 157 cells and
-left 5.5 ps of hold. Shift sessions pick the port reference register as
+still under 5 ps one hold cell at its pin. In r20 it removed 226 cells and
+left 5.4 ps of hold. Shift sessions pick the port reference register as
 sign-off does. On 8 threads two clean builds of one commit gave identical
 databases, netlist and DEF (record `runs/r18_repeatability.rst`).
 
 **Open.** `signoff/pending` lists the two targets that were set for release
-1.3 and are missed: at most 3,500 hold cells (r19 has 4,121) and power at
-most 54.91 mW (r19 54.92 mW). One mutant survives the bench,
+1.3 and are missed: at most 3,500 hold cells (r20 has 4,078) and power at
+most 54.91 mW (r20 54.96 mW). One mutant survives the bench,
 `rtl/gbx_event_counters.sv:47`, reachable only through an `axi_rst_n`
 shorter than its 16-cycle minimum (records r04 and r15 mutant tests). The
 counter handshake's gate on the clk_d2 reset guards a case that no bench
 reaches, since clk_d2 stops within two clk_phy edges of the reset. The
+reset_phy run restarts a stopped aclk at one offset to clk_phy and at 2.0 ns
+only, and no bench reads `STATUS.PHY_RESET` in the two aclk cycles in which
+the copy is asserted after aclk starts. The
 hand-off Liberty's functional arcs read the SPEF once per session, which
 leaves up to 6.9 ps at 40 fF (integration notes), and the hand-off shift SDC
 still refers its ports to an ungated register. The clock tree and global
@@ -64,39 +69,40 @@ route sessions read their constraints before the parasitics, since the
 estimates need the clocks. The macros have a typical-only view, so every
 figure at their pins is an estimate.
 
-**RTL:** frozen at 3648e80, with three changes since: b2b516a loads the
-configuration word at odd clk_phy edges only, and release 1.3 changes the
-owed count and the aclk copy of the datapath reset. The outline is the
+**RTL:** frozen at 3648e80, with four changes since: b2b516a loads the
+configuration word at odd clk_phy edges only, release 1.3 changes the owed
+count and the aclk copy of the datapath reset, and release 1.4 adds the aclk
+record of the PHY reset. The outline is the
 frozen one: a die of 400.14 x 66.69 um (26,685 um2) and a core of 395.82 x
 62.37 um (24,687 um2).
 
 ## Targets and results
 
-Figures are from run r19 (release 1.3) on the routed design unless a row
+Figures are from run r20 (release 1.4) on the routed design unless a row
 says otherwise; paths and power that touch the macros rest on their typical-only view and
 are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r19 |
-| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r19 |
-| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r19 |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30 of 30, control 19 of 20 | signoff, r19 |
-| cells | about 50,000 | 44,978 synthesized, 50,886 routed (4,121 hold cells) | r19 |
+| throughput, lowest of four streams | 128 Gb/s | 128.0 Gb/s | bench workload, r20 |
+| replay loop, DERR register to PHY output | at most 12 clk_phy | 8 | bench replay, `make latency`, r20 |
+| read path beyond the trained latency | at most 18 clk_phy | 8 | bench readpath, `make latency`, r20 |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30 of 30, control 19 of 20 | signoff, r20 |
+| cells | about 50,000 | 45,004 synthesized, 50,781 routed (4,078 hold cells) | r20 |
 | ALIGN_DEPTH | 6 to 10 | 10 | r01 |
-| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.7% routed | r19 |
-| setup at SS, 5% OCV, extracted | no violation | +26.3 ps (func), +1614.4 ps (shift) | signoff, r19 |
-| hold at SS and FF, extracted | no violation | +5.5 ps worst (FF, func and shift) | signoff, r19 |
-| slew | Liberty limits | none over | signoff, r19 |
-| SLVT share | at most 28% | 2.34% | `make slvt-share`, r19 |
-| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; every chain flushed on the final netlist | `make check-floorplan`, `make scan-flush`, r19 |
-| clock skew per domain | 80 ps | at most 44.1 ps (clk_d4, SS); aclk 2.5 ps | `make clock-skew`, r19 |
-| clock skew at the crossings, SS and FF, both modes | 80 ps | -61.9 to +33.7 ps; closest clk_d4 to clk_phy at SS, 18.1 ps inside; aclk with the other trees in shift -14.6 to +14.4 ps | `make clock-skew`, r19 |
-| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | clk_phy 327.6 (func), 341.7 (shift); clk_d2 336.9, clk_d4 353.9 | `make clock-skew`, r19 |
-| static IR drop | 3% per rail | 0.50% (3.5 mV), fed at the M7 pins | signoff, r19 |
-| power, bench workload | | 54.9 mW | signoff, r19 |
-| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r19 |
-| divider phase after every reset | same phase, no short pulse | RTL: 485 of 485 restarts aligned; final netlist: 242 of 242; dfi_clk pulses at least 2.0 ns | `make divider-phase`, `make divider-phase-netlist`, r19 |
+| outline | 6:1, 52% at the start | die 400.14 x 66.69 um, 60.8% routed | r20 |
+| setup at SS, 5% OCV, extracted | no violation | +45.6 ps (func), +1610.0 ps (shift) | signoff, r20 |
+| hold at SS and FF, extracted | no violation | +5.4 ps worst (FF, func and shift) | signoff, r20 |
+| slew | Liberty limits | none over | signoff, r20 |
+| SLVT share | at most 28% | 2.39% | `make slvt-share`, r20 |
+| scan | 16 chains within 2%, every chain flushed | 916 to 917 flops per chain; every chain flushed on the final netlist | `make check-floorplan`, `make scan-flush`, r20 |
+| clock skew per domain | 80 ps | at most 40.2 ps (clk_phy, SS); aclk 3.3 ps | `make clock-skew`, r20 |
+| clock skew at the crossings, SS and FF, both modes | 80 ps | -54.4 to +34.3 ps; closest clk_d4 to clk_phy at SS, 25.6 ps inside; aclk with the other trees in shift -15.0 to +14.5 ps | `make clock-skew`, r20 |
+| clock insertion delay at SS | 350 ps (clk_phy), 420 ps (divided) | clk_phy 331.4 (func), 343.0 (shift); clk_d2 338.7, clk_d4 350.1 | `make clock-skew`, r20 |
+| static IR drop | 3% per rail | 0.81% (5.7 mV, VSS), fed at the M7 pins | signoff, r20 |
+| power, bench workload | | 54.96 mW | signoff, r20 |
+| DRC, LVS, routing | clean | 0 router markers, 0 judged DRC markers, LVS passes | signoff, r20 |
+| divider phase after every reset | same phase, no short pulse | RTL: 485 of 485 restarts aligned; final netlist: 242 of 242; dfi_clk pulses at least 2.0 ns | `make divider-phase`, `make divider-phase-netlist`, r20 |
 | control outputs after reset, four-state | none unknown | 16 of 16 known | `make xcheck` |
 
 ## Hand-off
@@ -113,14 +119,14 @@ DFI arcs on the `dfi_clk` output, which hold within 5 ps for 7.6 to 12.7 fF
 on `dfi_clk` at SS, and scan arcs on `scan_clk` measured in shift
 (`scan_in` setup and hold, `scan_out` clock to output). `make handoff-check` reads each view once as an
 integrator would and times a wrapper through the LEF and Liberty against the
-same port budgets: in r19 every functional port group is within 1.1 ps of
-flat timing on the SPEF at SS and FF, and the scan arcs within 2.4 ps in
+same port budgets: in r20 every functional port group is within 2.2 ps of
+flat timing on the SPEF at SS and FF, and the scan arcs within 3.5 ps in
 shift, tolerance 5 ps (records `runs/r12_handoff_views.rst`,
-`runs/r14_handoff_liberty.rst`). The pin order of r19 is the committed one.
+`runs/r14_handoff_liberty.rst`). The pin order of r20 is the committed one.
 The two hand-off results are `doc/crossing_skew.rst` (`make
-crossing-skew-doc RUN=r19 COMMIT=695256f`) and `doc/divider_phase.rst`
-(`make divider-phase-doc DIVIDER_RUN=r19 DIVIDER_COMMIT=695256f`), both
-generated from run r19. The constraints and
+crossing-skew-doc RUN=r20 COMMIT=f5d5b80`) and `doc/divider_phase.rst`
+(`make divider-phase-doc DIVIDER_RUN=r20 DIVIDER_COMMIT=f5d5b80`), both
+generated from run r20. The constraints and
 their reasons are in the Shannon-GBX constraints document, and the
 integration notes give what the chip must balance to.
 
@@ -141,10 +147,10 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design, and the two reset race runs of the register block (`make bench-reset_race`, `make bench-reset_race_aclk385`) |
 | `make place` | synthesis through detailed placement into `build/flow/` |
-| `make final` | every stage to the GDS and final netlist, 3 h 30 min on 8 threads in r19 (2 h 39 min in r18) |
+| `make final` | every stage to the GDS and final netlist, 4 h 9 min on 8 threads in r20 (3 h 30 min in r19) |
 | `make hold-classes`, `make worst-paths` | hold cells by session and class, and the worst setup and hold endpoints of a run |
 | `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 15 minutes after `final` |
-| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; 5 h 5 min on 8 threads in r19 (3 h 32 min in r18) |
+| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; in r20 on 8 threads 4 h 25 min to the hand-off views and 1 h 49 min for sign-off and our own checks (5 h 5 min in all in r19) |
 | `make power-groups` | sign-off's power on the bench workload by group: macros, clock network, registers, hold cells and other logic (after `make signoff`) |
 | `make model` | the two Murphi models of the replay protocol |
 | `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make scan-flush`, `make handoff-check`, `make power-groups` | own checks, each with a `-bad` target that must fail (`handoff-check` has a second, `handoff-check-scan-bad`) |
