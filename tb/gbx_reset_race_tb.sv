@@ -20,7 +20,9 @@ module gbx_reset_race_tb;
   localparam logic [11:0] RD_LATENCY = 12'h104;
   localparam logic [11:0] DERR_LATENCY = 12'h108;
   localparam logic [11:0] IRQ_MASK = 12'h10C;
+  localparam logic [11:0] STICKY = 12'h110;
   localparam logic [11:0] COUNT_0 = 12'h140;
+  localparam logic [11:0] DERR_LATENCY_PC1 = 12'h208;
 
   // Accesses at the fall. The contrast accesses are answered from aclk
   // registers alone. The acknowledged counter read counts the edges of the
@@ -58,6 +60,9 @@ module gbx_reset_race_tb;
   logic       aclk = 1'b0;
   real        aclk_stretch = 0.0;
   realtime    aclk_rise = 0.0;
+  logic       aclk_hold = 1'b0;
+  logic       aclk_hold_high = 1'b0;     // stop after a high phase, else after a low one
+  logic       aclk_stopped = 1'b0;
   logic [1:0] rst_phy_n = 2'b00;         // 0 old copy, 1 new copy
   logic       dfi_rst_n = 1'b0;
   logic       axi_rst_n = 1'b0;
@@ -83,6 +88,14 @@ module gbx_reset_race_tb;
     end
   end
 
+  // A held aclk stops after its running phase and moves on at once when
+  // released, so a clock stopped low rises at its release
+  task automatic hold_aclk();
+    aclk_stopped = 1'b1;
+    wait (!aclk_hold);
+    aclk_stopped = 1'b0;
+  endtask
+
   initial begin
     #(PHY_RISE);
     #(phase[0]);
@@ -93,8 +106,12 @@ module gbx_reset_race_tb;
       aclk = 1'b1;
       aclk_rise = $realtime;
       #(aclk_half + stretch);
+      if (aclk_hold && aclk_hold_high)
+        hold_aclk();
       aclk = 1'b0;
       #(aclk_half);
+      if (aclk_hold && !aclk_hold_high)
+        hold_aclk();
     end
   end
 
@@ -269,18 +286,23 @@ module gbx_reset_race_tb;
     logic        write;
     logic [1:0]  response;
     logic [31:0] data;
+    int          edge_number;             // launching aclk edge, counted from the start of aclk
   } beat_t;
 
   beat_t beats [$];
   int    irq_edges = -1;                  // aclk edges since the fall, -1 out of reset
   int    d2_edges = -1;                   // clk_d2 edges since the fall, -1 out of reset
   logic  result_late = 1'b0;              // the aclk side took the counter result after the fall
+  int    start_edges = -1;                // aclk rising edges since the start of aclk, -1 uncounted
+  logic  ready_probe [int];               // u_regs datapath_ready after each of them
 
   always @(negedge aclk) begin
     if (axi_rvalid[1] && axi_rready)
-      beats.push_back('{1'b0, axi_rresp[1], axi_rdata[1]});
+      beats.push_back('{1'b0, axi_rresp[1], axi_rdata[1], start_edges});
     if (axi_bvalid[1] && axi_bready)
-      beats.push_back('{1'b1, axi_bresp[1], 32'h0});
+      beats.push_back('{1'b1, axi_bresp[1], 32'h0, start_edges});
+    if (start_edges > 0)
+      ready_probe[start_edges] = g_copy[1].u_regs.datapath_ready;
     if (axi_rst_n && $isunknown(axi_irq[1]))
       note("axi_irq is unknown");
     if (irq_edges > 8 && axi_irq[1])
@@ -290,6 +312,8 @@ module gbx_reset_race_tb;
   always @(posedge aclk) begin
     if (irq_edges >= 0)
       irq_edges++;
+    if (start_edges >= 0)
+      start_edges++;
   end
 
   // COUNTER RESULT AFTER THE FALL
@@ -631,6 +655,287 @@ module gbx_reset_race_tb;
     end
   endtask
 
+  // ACLK STOPPED THROUGH A PHY RESET
+  // rst_phy_n falls and rises at its minimum length while aclk is stopped,
+  // and aclk starts at one of the phases a given time after the release.
+  // Each access is taken at a given aclk edge after the start, or is in
+  // flight at the stop with a given number of aclk edges from its address
+  // to the stop.
+  localparam int    STOP_KINDS = 6;
+  localparam int    STOP_STATUS = 0;
+  localparam int    STOP_COUNTER = 1;
+  localparam int    STOP_STICKY = 2;
+  localparam int    STOP_LATENCY = 3;
+  localparam int    STOP_IN_FLIGHT_COUNTER = 4;
+  localparam int    STOP_IN_FLIGHT_CTRL = 5;
+  localparam string STOP_NAME [STOP_KINDS] = '{"read of STATUS", "read of COUNT_0", "write of STICKY",
+                                               "write of RD_LATENCY", "read of COUNT_0", "write of CTRL"};
+  localparam logic [11:0] STOP_ADDRESS [STOP_KINDS] = '{STATUS, COUNT_0, STICKY, RD_LATENCY, COUNT_0, CTRL};
+  localparam logic [31:0] STOP_DATA [STOP_KINDS] = '{32'h0, 32'h0, 32'h3FFF, 32'h3C, 32'h0, 32'h1};
+  localparam logic STOP_WRITE [STOP_KINDS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+  localparam int    STOP_LAST_EDGE [STOP_KINDS] = '{6, 6, 6, 6, 14, 8};
+  localparam int    STOP_DELAYS = 4;
+  localparam real   STOP_DELAY [STOP_DELAYS] = '{300.0, 40.0, 10.0, 1.0};   // ns from the release of rst_phy_n
+  localparam int    PHY_RESET_CYCLES = 16;
+  localparam real   D2_PERIOD = 4.0 * PHY_HALF;
+  localparam real   INIT_LIMIT = 100.0;                                    // ns from the start of aclk
+
+  int      stop_trials = 0;
+  int      stop_failed = 0;
+  int      stop_outcome [string];
+  int      stop_failed_at [string];
+  int      release_edges = -1;            // aclk edges from the start to the clk_d2 logic release
+  realtime init_rise = -1.0;
+  real     latest_init = 0.0;             // ns from the start of aclk to dfi_init_complete
+  int      copy_release [int];            // trials by aclk edge of the probed release after the logic release
+
+  always @(negedge d2_rst[1]) begin
+    if (start_edges >= 0 && release_edges < 0)
+      release_edges = start_edges;
+  end
+
+  always @(posedge dfi_init_complete[1])
+    init_rise = $realtime;
+
+  // State of the aclk copy after the given edge since the start: 1 asserted,
+  // 0 released, 2 either
+  function automatic int copy_after(int edge_number);
+    if (edge_number < 2)
+      return 0;
+    if (release_edges < 0 || edge_number < release_edges + 4)
+      return 1;
+    if (edge_number == release_edges + 4)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic int response_edge(input logic write);
+    foreach (beats[index]) begin
+      if (beats[index].write == write)
+        return beats[index].edge_number;
+    end
+    return -1;
+  endfunction
+
+  // The valid inputs stay high until the caller drops them after the edge
+  // that takes them
+  task automatic present(input logic write, input logic [11:0] address, input logic [31:0] data);
+    if (write) begin
+      if (!axi_awready[1] || !axi_wready[1])
+        note($sformatf("write to %h presented to a busy slave", address));
+      axi_awaddr = address;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end else begin
+      if (!axi_arready[1])
+        note($sformatf("read of %h presented to a busy slave", address));
+      axi_araddr = address;
+      axi_arvalid = 1'b1;
+    end
+  endtask
+
+  task automatic stop_trial(input int kind, input int edge_number, input logic high, input int delay_index,
+                            input int phase_index);
+    string           label;
+    string           setting;
+    string           level = "low";
+    logic            in_flight = kind >= STOP_IN_FLIGHT_COUNTER;
+    logic [11:0]     address = STOP_ADDRESS[kind];
+    logic [31:0]     data = STOP_DATA[kind];
+    logic            write = STOP_WRITE[kind];
+    channel_config_t expected_config0 = CONFIG_RESET;
+    channel_config_t expected_config1 = CONFIG_RESET;
+    realtime         release_time;
+    realtime         earliest;
+    realtime         first_rise;
+    realtime         start;
+    int              answer_edge;
+    int              copy;
+    logic            allowed;
+    string           expected;
+    logic            answered;
+    logic [1:0]      response;
+    logic [31:0]     read_data;
+    string           outcome;
+
+    if (high)
+      level = "high";
+    if (in_flight)
+      label = $sformatf("%s with %0d aclk edges from its address to the stop", STOP_NAME[kind], edge_number);
+    else if (edge_number == 1)
+      label = $sformatf("%s presented while aclk is stopped", STOP_NAME[kind]);
+    else
+      label = $sformatf("%s taken at aclk edge %0d after the start", STOP_NAME[kind], edge_number);
+    setting = $sformatf("aclk stopped %s and started %0.0f ns after the release, first edge at phase %0.2f ns",
+                        level, STOP_DELAY[delay_index], phase[phase_index]);
+    miss = "";
+    stop_trials++;
+    reset_both(phase[phase_index]);
+
+    // Configuration away from its reset values, counter 0 at 3 and its flag raising axi_irq
+    expected_config0.rd_latency = RD_LATENCY_BITS'(8'h2D);
+    expected_config1.derr_latency = DERR_LATENCY_BITS'(8'h11);
+    access(1'b1, RD_LATENCY, 32'h2D, OKAY, 1'b0, '0);
+    access(1'b1, DERR_LATENCY_PC1, 32'h11, OKAY, 1'b0, '0);
+    @(negedge clk_d2);
+    event_count0[1:0] = 2'd1;
+    repeat (EVENT_PULSES) @(negedge clk_d2);
+    event_count0 = '0;
+    access(1'b1, IRQ_MASK, 32'h1, OKAY, 1'b0, '0);
+    repeat (12) @(posedge aclk);
+    if (axi_irq[1] !== 1'b1)
+      note("axi_irq not raised by a masked sticky flag");
+
+    // Stop
+    if (in_flight) begin
+      if (write)
+        send_write(address, data);
+      else
+        send_read(address);
+      repeat (edge_number - 1) drive_edge();
+    end else begin
+      drive_edge();
+    end
+    aclk_hold_high = high;
+    aclk_hold = 1'b1;
+    wait (aclk_stopped);
+
+    // PHY reset
+    @(posedge clk_phy);
+    #(0.3);
+    rst_phy_n = 2'b00;
+    init_rise = -1.0;
+    repeat (PHY_RESET_CYCLES) @(posedge clk_phy);
+    #(0.3);
+    rst_phy_n = 2'b11;
+    release_time = $realtime;
+
+    // Start, with the first rising edge at the trial's phase against clk_phy
+    earliest = release_time + STOP_DELAY[delay_index];
+    if (high)
+      earliest += aclk_half;
+    first_rise = PHY_RISE + phase[phase_index];
+    first_rise += D2_PERIOD * $ceil((earliest - first_rise) / D2_PERIOD);
+    start = high ? first_rise - aclk_half : first_rise;
+    if (!in_flight && edge_number == 1)
+      present(write, address, data);
+    #(start - $realtime);
+    start_edges = 0;
+    release_edges = d2_rst[1] ? -1 : 0;
+    ready_probe.delete();
+    aclk_hold = 1'b0;
+    if (!in_flight) begin
+      if (edge_number > 1) begin
+        wait (start_edges == edge_number - 1);
+        #(DRIVE_DELAY);
+        present(write, address, data);
+      end
+      wait (start_edges == edge_number);
+      #(DRIVE_DELAY);
+      axi_arvalid = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+    end
+
+    // Answer
+    repeat (WINDOW) @(posedge aclk);
+    answer_edge = response_edge(write);
+    take_response(label, write, answered, response, read_data, outcome);
+    copy = copy_after(edge_number);
+    if (kind == STOP_STATUS) begin
+      allowed = response === OKAY && read_data[31:2] === '0 && (copy == 2 || read_data[1] === copy[0]);
+      expected = copy == 2 ? "OKAY" : $sformatf("OKAY with PHY_RESET %0d", copy);
+      if (response === OKAY)
+        outcome = {outcome, $sformatf(", PHY_RESET %b", read_data[1])};
+    end else if (kind == STOP_COUNTER || kind == STOP_STICKY || kind == STOP_IN_FLIGHT_COUNTER) begin
+      logic before_copy = in_flight || edge_number == 1;
+      logic [31:0] count = before_copy ? EVENT_PULSES : 0;
+      logic okay = response === OKAY && (write || read_data === count);
+      if (before_copy || copy == 2) begin
+        allowed = response === SLVERR || okay;
+        expected = write ? "SLVERR or OKAY" : $sformatf("SLVERR or OKAY with %h", count);
+      end else if (copy == 1) begin
+        allowed = response === SLVERR;
+        expected = "SLVERR";
+      end else begin
+        allowed = okay;
+        expected = write ? "OKAY" : $sformatf("OKAY with %h", count);
+      end
+      if (!before_copy && copy == 1 && response === SLVERR && answer_edge > edge_number + 4)
+        note($sformatf("%s: SLVERR launched at aclk edge %0d", label, answer_edge));
+    end else begin
+      allowed = response === OKAY;
+      expected = "OKAY";
+    end
+    if (answered && !allowed)
+      note($sformatf("%s: response %b, data %h, expected %s", label, response, read_data, expected));
+    if (answered && response === OKAY)
+      outcome = {outcome, ", OKAY"};
+    else if (answered && response === SLVERR)
+      outcome = {outcome, ", SLVERR"};
+    else if (answered)
+      outcome = {outcome, $sformatf(", response %b", response)};
+    stop_outcome[$sformatf("%s: %s", label, outcome)]++;
+
+    // Configuration sent again
+    if (kind == STOP_LATENCY)
+      expected_config0.rd_latency = data[RD_LATENCY_BITS-1:0];
+    if (kind == STOP_IN_FLIGHT_CTRL)
+      {expected_config0.replay_enable, expected_config0.enable} = data[1:0];
+    while (!dfi_init_complete[1] && $realtime - start < INIT_LIMIT)
+      @(posedge clk_phy);
+    if (!dfi_init_complete[1] || init_rise - start > INIT_LIMIT)
+      note($sformatf("dfi_init_complete low %0.0f ns after the start of aclk", INIT_LIMIT));
+    else if (init_rise - start > latest_init)
+      latest_init = init_rise - start;
+    repeat (8) @(posedge aclk);
+    access(1'b0, STATUS, '0, OKAY, 1'b1, 32'h1);
+    access(1'b0, COUNT_0, '0, OKAY, 1'b1, 32'h0);
+    if (cfg0[1] !== expected_config0)
+      note($sformatf("PC0 configuration in the datapath %h, expected %h", cfg0[1], expected_config0));
+    if (cfg1[1] !== expected_config1)
+      note($sformatf("PC1 configuration in the datapath %h, expected %h", cfg1[1], expected_config1));
+    if (axi_rvalid[1] || axi_bvalid[1] || !axi_arready[1] || !axi_awready[1] || !axi_wready[1])
+      note("slave not idle after the reset");
+    if (axi_irq[1] !== 1'b0)
+      note("axi_irq high after the reset, with every sticky flag clear");
+
+    // Internal probe of the copy, u_regs datapath_ready high when released
+    if (release_edges < 0)
+      note("clk_d2 logic not released");
+    for (int number = 1; number <= release_edges + 6; number++) begin
+      copy = copy_after(number);
+      if (!ready_probe.exists(number))
+        note($sformatf("no probe of datapath_ready after aclk edge %0d", number));
+      else if (copy != 2 && ready_probe[number] !== !copy[0])
+        note($sformatf("datapath_ready of the register block (internal probe) %b after aclk edge %0d",
+                       ready_probe[number], number));
+    end
+    if (release_edges >= 0 && ready_probe.exists(release_edges + 4))
+      copy_release[ready_probe[release_edges + 4] ? 4 : 5]++;
+    start_edges = -1;
+    release_edges = -1;
+
+    if (miss != "") begin
+      failed_trials++;
+      stop_failed++;
+      stop_failed_at[label]++;
+      if (failed_trials <= PRINT_LIMIT)
+        $display("ERROR stop trial %0d, %s, %s: %s", stop_trials, label, setting, miss);
+    end
+  endtask
+
+  task automatic stop_trials_of(input int kind, input int edge_number);
+    for (int level = 0; level < 2; level++) begin
+      for (int delay_index = 0; delay_index < STOP_DELAYS; delay_index++) begin
+        for (int phase_index = 0; phase_index < PHASES; phase_index++)
+          stop_trial(kind, edge_number, level[0], delay_index, phase_index);
+      end
+    end
+  endtask
+
   // RUN
   initial begin
     int last_subset;
@@ -650,16 +955,39 @@ module gbx_reset_race_tb;
       end
     end
 
+    // Stopped aclk: accesses taken at the second to last edge after the
+    // start, then those presented during the stop, then those in flight
+    for (int kind = 0; kind < STOP_KINDS; kind++) begin
+      if (kind < STOP_IN_FLIGHT_COUNTER) begin
+        for (int edge_number = 2; edge_number <= STOP_LAST_EDGE[kind]; edge_number++)
+          stop_trials_of(kind, edge_number);
+        stop_trials_of(kind, 1);
+      end else begin
+        for (int edge_number = 1; edge_number <= STOP_LAST_EDGE[kind]; edge_number++)
+          stop_trials_of(kind, edge_number);
+      end
+    end
+
     foreach (outcome_count[outcome])
       $display("- %s: %0d trials", outcome, outcome_count[outcome]);
     foreach (failed_at[point])
       $display("- %s: %0d of %0d trials failed", point, failed_at[point], last_subset);
     $display("- clk_d2 rising edges from a fall to its release: %0d at most", most_d2_edges);
+    foreach (stop_outcome[outcome])
+      $display("- aclk stopped, %s: %0d trials", outcome, stop_outcome[outcome]);
+    foreach (stop_failed_at[point])
+      $display("- aclk stopped, %s: %0d of %0d trials failed", point, stop_failed_at[point],
+               2 * STOP_DELAYS * PHASES);
+    foreach (copy_release[number])
+      $display("- aclk stopped, copy released at aclk edge %0d after the logic release: %0d trials", number,
+               copy_release[number]);
+    $display("- aclk stopped, dfi_init_complete %0.1f ns after the start of aclk at most", latest_init);
     $display("%0d counter reads answered OKAY from a result taken after the fall", late_results);
     if (late_results == 0)
       $display("ERROR no counter read was answered OKAY from a result taken after the fall");
-    $display("%0d of %0d trials failed", failed_trials, trials);
-    if (failed_trials == 0 && late_results > 0)
+    $display("%0d of %0d trials failed, %0d of %0d with aclk stopped through the reset", failed_trials,
+             trials + stop_trials, stop_failed, stop_trials);
+    if (failed_trials == 0 && late_results > 0 && stop_trials > 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
