@@ -47,8 +47,10 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 # rst_phy_n as data are found in its netlist after proc and flatten, and the
 # testbench lets each of them take the value before or after the fall. The
 # inputs are those that the reset controller clears without a clock, and
-# rst_phy_n where the block takes it. The second run has aclk slower than
-# clk_d2. Like the bound checks, this unit test runs in make bench alone.
+# rst_phy_n where the block takes it. The same bench then stops aclk, gives
+# a PHY reset inside the stop and starts aclk again at each phase. The second
+# run has aclk slower than clk_d2. Like the bound checks, this unit test runs
+# in make bench alone.
 RACE_DIR       := $(BENCH_DIR)/reset_race
 RACE_BIN       := $(RACE_DIR)/gbx_reset_race_tb
 RACE_TB        := tb/gbx_reset_race_tb.sv
@@ -108,12 +110,13 @@ bench: $(BENCH_BIN)
 # copy of rst_phy_n that is cleared without a clock, and the owed patch
 # narrows the owed-burst count to 8 bits. The aclk stop patch takes the aclk
 # copy from d2_rst through the plain synchronizer alone, which misses a PHY
-# reset that begins and ends while aclk is stopped. The ECC column patch
+# reset that begins and ends while aclk is stopped, in the full bench and in
+# the reset race bench. The ECC column patch
 # holds a surviving decoder mutant: syndrome bit 2 is inverted in the
 # comparison for data bit 17. The source has no lane or pseudo-channel to
 # single out, so every codeword of both pseudo-channels takes it.
 BENCH_BAD_DIR := $(BENCH_DIR)-bad
-BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop ecc-column
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop aclk-stop-race ecc-column
 
 config-edge_patch   := tests/cases/config_edge_bad.patch
 config-edge_bound   :=
@@ -144,6 +147,11 @@ aclk-stop_patch   := tests/cases/aclk_stop_bad.patch
 aclk-stop_bound   :=
 aclk-stop_run     := reset_phy
 aclk-stop_message := dfi_init_complete did not rise within 100 ns of the start of aclk
+
+aclk-stop-race_patch   := tests/cases/aclk_stop_bad.patch
+aclk-stop-race_bound   :=
+aclk-stop-race_run     := reset_race
+aclk-stop-race_message := read of STATUS taken at aclk edge 2 after the start: response 00, data 00000000, expected OKAY with PHY_RESET 1
 
 ecc-column_patch   := tests/cases/ecc_column_bad.patch
 ecc-column_bound   :=
