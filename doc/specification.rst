@@ -557,7 +557,15 @@ Beyond the bench:
   2.6 ns): ``rst_phy_n`` falls just before or just after an aclk edge, and
   each flop of the register block whose input it reaches without a clock
   takes the old or the new value. Every access must get exactly one
-  response.
+  response. The same runs also stop aclk low or high, give a PHY reset of
+  the minimum length inside the stop and start aclk 1, 10, 40 or 300 ns
+  after the release, at eight phases against clk_phy, with an access taken
+  at each of the first six aclk edges or in flight at the stop.
+  ``STATUS.PHY_RESET``, the answers to counter and sticky accesses and a
+  probe of the copy must show it asserted at the second aclk edge and
+  released at the fourth or fifth after the logic release, the
+  configuration must be sent again, and ``dfi_init_complete`` must rise
+  within 100 ns of the start of aclk.
 * Two Murphi models of the replay protocol (``make model``, outside CI): a
   message model with the buffer wrap, and a cycle-by-cycle pipeline model.
   Each counterexample becomes a bench test.
