@@ -32,6 +32,7 @@ module gbx_event_counters (
   logic                                      acknowledge_q;
   logic                                      acknowledge_sync;
   logic                                      fire;
+  logic                                      armed_q;        // request seen low since d2_rst
   logic [15:0]                               result_q;
   logic [4*EVENTS-1:0]                       event_count;
   logic [2*EVENTS*COUNTER_BITS-1:0]          count;          // counter EVENTS*p + i
@@ -104,8 +105,20 @@ module gbx_event_counters (
   // CLK_D2 SIDE
   // Nothing fires in reset. The aclk copy of the reset falls a few aclk
   // cycles after d2_rst rises, and until then a result acknowledged before
-  // the reset may still be taken, so it must not change.
-  assign fire = request_sync & ~acknowledge_q & ~d2_rst;
+  // the reset may still be taken, so it must not change. A request that is
+  // still raised when d2_rst ends was made before the reset, with aclk
+  // stopped through it, and the aclk side answers it from the old result or
+  // with SLVERR. It must not fire again, so a request fires only once the
+  // request has been seen low after the reset.
+  assign fire = request_sync & armed_q & ~acknowledge_q & ~d2_rst;
+
+  always_ff @(posedge clk_d2) begin
+    if (d2_rst) begin
+      armed_q <= 1'b0;
+    end else if (!request_sync) begin
+      armed_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_d2) begin
     if (d2_rst) begin
