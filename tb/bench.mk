@@ -111,12 +111,14 @@ bench: $(BENCH_BIN)
 # narrows the owed-burst count to 8 bits. The aclk stop patch takes the aclk
 # copy from d2_rst through the plain synchronizer alone, which misses a PHY
 # reset that begins and ends while aclk is stopped, in the full bench and in
-# the reset race bench. The ECC column patch
+# the reset race bench. The counter refire patch lets the clk_d2 side serve
+# a counter request again when it is still raised at the end of a PHY reset
+# that aclk was stopped through. The ECC column patch
 # holds a surviving decoder mutant: syndrome bit 2 is inverted in the
 # comparison for data bit 17. The source has no lane or pseudo-channel to
 # single out, so every codeword of both pseudo-channels takes it.
 BENCH_BAD_DIR := $(BENCH_DIR)-bad
-BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop aclk-stop-race ecc-column
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop aclk-stop-race counter-refire ecc-column
 
 config-edge_patch   := tests/cases/config_edge_bad.patch
 config-edge_bound   :=
@@ -152,6 +154,11 @@ aclk-stop-race_patch   := tests/cases/aclk_stop_bad.patch
 aclk-stop-race_bound   :=
 aclk-stop-race_run     := reset_race
 aclk-stop-race_message := read of STATUS taken at aclk edge 2 after the start: response 00, data 00000000, expected OKAY with PHY_RESET 1
+
+counter-refire_patch   := tests/cases/counter_refire_bad.patch
+counter-refire_bound   :=
+counter-refire_run     := reset_race
+counter-refire_message := response 00, data 00000000, expected SLVERR or OKAY with 00000003
 
 ecc-column_patch   := tests/cases/ecc_column_bad.patch
 ecc-column_bound   :=
