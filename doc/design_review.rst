@@ -6,8 +6,8 @@ finding below came with a failing case, and the plan now carries its fix.
 Rows R1 to R12 are the findings of the design review, and rows S1 to S3 those
 of a second review of the plan. Rows C1 to C8 are findings from closing the
 layout, rows G1 to G6 from the first job after release 1.2, each from
-the run records named, rows D1 to D3 defects found in release 1.2, and row D4
-a defect found in release 1.3. Bench runs and scripts are named as in the
+the run records named, rows D1 to D3 defects found in release 1.2, row D4
+a defect found in release 1.3 and row D5 one found in release 1.4. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -370,3 +370,16 @@ Shannon-GBX specification, section Verification.
        still falls at one aclk edge.
      - reset_phy (aclk stopped across the reset), bench-bad aclk-stop,
        reset_race, reset_race_aclk385
+   * - D5
+     - A counter read whose acknowledge had crossed to aclk but had not yet
+       been taken when aclk stopped, followed by a ``rst_phy_n`` inside the
+       stop, was answered OKAY with the counter's value from after the
+       reset. The clk_d2 side served the still raised request again once its
+       reset ended, and aclk took that result at its first edge, before the
+       copy was asserted.
+     - medium
+     - The clk_d2 side serves a counter request only after it has seen the
+       request low since its reset, so the answer is the value from before
+       the reset or SLVERR, as the interface states.
+     - reset_race, reset_race_aclk385 (aclk stopped through the reset),
+       bench-bad counter-refire and aclk-stop-race

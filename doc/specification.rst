@@ -300,14 +300,19 @@ clk_d2 and clk_phy over timed crossings of fixed latency, so a DFI transfer in
 the first cycle after it ends is accepted.
 
 **axi_rst_n** is used alike in the aclk domain. The aclk side also keeps its
-own copy of the clk_d2 reset, taken through a two-flop synchronizer without
-asynchronous clear. The assertion of ``rst_phy_n`` thus reaches every aclk
-flop at one edge, two or three aclk edges after it, and an access that waits
-on a handshake at that moment ends once. A handshake with clk_d2 or clk_phy
-takes no new step in reset, and an acknowledge raised after the assertion
-reaches the aclk logic one flop behind the copy. While the copy is low, the
-aclk side answers an access that needs a handshake with a domain in reset
-with SLVERR at once, so the bus never waits on a stopped clock.
+own copy of the clk_d2 reset. ``rst_phy_n`` clears an aclk record of the
+reset at once, and the record reaches the bus logic through a plain two-flop
+synchronizer. The assertion of ``rst_phy_n`` thus reaches every aclk flop at
+one edge, two or three aclk edges after it, or at the second edge after aclk
+starts if aclk was stopped through the reset. An access that waits on a
+handshake at that moment ends once. A handshake with clk_d2 or clk_phy takes
+no new step in reset, and an acknowledge raised after the assertion reaches
+the aclk logic one flop behind the copy. A counter request that is still
+raised when the clk_d2 reset ends was made before a reset that aclk was
+stopped through, so the clk_d2 side serves it only after it has been seen
+low. While the copy is low, the aclk side answers an access that needs a
+handshake with a domain in reset with SLVERR at once, so the bus never waits
+on a stopped clock.
 
 Functional flops use a synchronous reset or none, so each maps to a scan flop.
 Only the synchronizers keep asynchronous-reset flops.
