@@ -194,6 +194,15 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 50,781
      - 9,277
+   * - r21 make signoff at 078079b in r20's clone, every stage up to date
+     - hand-off views; SIGNOFF PASS, own checks 22 of 22
+     - +45.6 (signoff)
+     - 0
+     - +5.4 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 50,781
+     - 9,277
 
 Records:
 
@@ -226,3 +235,4 @@ Records:
 * ``r18_release.rst``
 * ``r19_release.rst``
 * ``r20_release.rst``
+* ``r21_signoff.rst``
