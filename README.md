@@ -15,21 +15,18 @@ in one row at mid-height, PC0 in the west half and PC1 in the east half, DFI
 pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
-**Status: release 1.4, run r20, `SIGNOFF PASS`; own checks 21 of 22 in
-`make signoff`, and the 22nd passed when run again with a longer time-out.**
-A fresh clone of bbf69f0 with an empty `build/` and an empty HOME ran
-`make handoff` on 8 threads from 20:23 UTC, which built every stage to the
-GDS and the hand-off views. The clone was then moved to f5d5b80, which
-changes tests and documents but no input of any stage, and `make signoff`
-there found every stage up to date and ran sign-off and our own checks.
-`divider-phase-netlist-bad` was stopped by its 900 s time-out before its
-report, since this host ran the simulator about a third slower than during
-r19. Run alone in the same clone at 5d4da8f with a time-out of 1,800 s, it
-passed in 1,482 s, and d165fff sets the time-out to 3,000 s. Record
-`runs/r20_release.rst`. Release 1.3 (8a74aaa, run r19) is recorded in
-`runs/r19_release.rst`, 1.2 (33ca7a7, r17) in `runs/r17_release.rst`, 1.1
-(fb2be60, r16) in `runs/r16_release.rst` and 1.0 (a3d0b6f, r14) in
-`runs/r14_release.rst`.
+**Status: release 1.4 (078079b), `SIGNOFF PASS` with all 22 own checks in
+run r21. The head of main carries one RTL repair made after release 1.4,
+which has not been laid out or signed off.** Run r20, a fresh clone of
+bbf69f0 with an empty `build/` and an empty HOME, ran `make handoff` on 8
+threads, which built every stage to the GDS and the hand-off views. Run r21
+then ran `make signoff` in the same clone at 078079b, which changes no input
+of any stage. It found every stage up to date, wrote the hand-off views
+again, and ran sign-off and our own checks, all of which passed. Records
+`runs/r20_release.rst` and `runs/r21_signoff.rst`. Release 1.3 (8a74aaa, run
+r19) is recorded in `runs/r19_release.rst`, 1.2 (33ca7a7, r17) in
+`runs/r17_release.rst`, 1.1 (fb2be60, r16) in `runs/r16_release.rst` and 1.0
+(a3d0b6f, r14) in `runs/r14_release.rst`.
 
 Release 1.4 repairs one fault of release 1.3 (design review row D4).
 `rst_phy_n` clears an aclk record of the PHY reset at once, and the record
@@ -40,6 +37,15 @@ still falls at one aclk edge, two or three edges after `rst_phy_n`. The
 reset_phy bench run takes two such resets, and `make bench-reset_race` lets
 every flop that takes the fall without a clock take the old or the new
 value.
+
+After release 1.4 the reset race runs gained trials that stop aclk through
+a PHY reset, and they found one more fault (design review row D5). A
+counter read whose acknowledge had crossed to aclk, but had not yet been
+taken when aclk stopped, was answered OKAY with the counter's value from
+after the reset. From 449d441 the clk_d2 side serves a counter request only
+after it has seen the request low since its reset. `make
+bench-counter-refire-bad` keeps the old form in view. The layout, the
+figures below and the hand-off views are still those of release 1.4.
 
 **The flow.** Our own Tcl stages follow ORFS synthesis: floorplan, power
 grid, scan, global placement, chain stitching, placement, our own clock
@@ -52,16 +58,21 @@ left 5.4 ps of hold. Shift sessions pick the port reference register as
 sign-off does. On 8 threads two clean builds of one commit gave identical
 databases, netlist and DEF (record `runs/r18_repeatability.rst`).
 
-**Open.** `signoff/pending` lists the two targets that were set for release
+**Open.** The RTL at the head of main, with the repair of row D5, has no
+layout and no sign-off yet. `signoff/pending` lists the two targets that were set for release
 1.3 and are missed: at most 3,500 hold cells (r20 has 4,078) and power at
-most 54.91 mW (r20 54.96 mW). One mutant survives the bench,
-`rtl/gbx_event_counters.sv:47`, reachable only through an `axi_rst_n`
+most 54.91 mW (r20 54.96 mW). One mutant of r20's draw survives the bench,
+`rtl/gbx_event_counters.sv:47` (`ready`), reachable only through an `axi_rst_n`
 shorter than its 16-cycle minimum (records r04 and r15 mutant tests). The
 counter handshake's gate on the clk_d2 reset guards a case that no bench
 reaches, since clk_d2 stops within two clk_phy edges of the reset. The
-reset_phy run restarts a stopped aclk at one offset to clk_phy and at 2.0 ns
-only, and no bench reads `STATUS.PHY_RESET` in the two aclk cycles in which
-the copy is asserted after aclk starts. The
+stopped-aclk trials of the reset race runs restart aclk at eight phases
+against clk_phy, 1 to 300 ns after the release, at 2.0 and 2.6 ns. They
+give one minimum PHY reset a stop with no `axi_rst_n` or `dfi_rst_n`, hold
+only counter reads and CTRL writes in flight at the stop, and, with no
+delays in the simulation, never see the copy released at the fifth aclk
+edge. The full bench's reset_phy run restarts aclk at one phase and at 2.0
+ns only. The
 hand-off Liberty's functional arcs read the SPEF once per session, which
 leaves up to 6.9 ps at 40 fF (integration notes), and the hand-off shift SDC
 still refers its ports to an ungated register. The clock tree and global
@@ -69,17 +80,19 @@ route sessions read their constraints before the parasitics, since the
 estimates need the clocks. The macros have a typical-only view, so every
 figure at their pins is an estimate.
 
-**RTL:** frozen at 3648e80, with four changes since: b2b516a loads the
+**RTL:** frozen at 3648e80, with five changes since: b2b516a loads the
 configuration word at odd clk_phy edges only, release 1.3 changes the owed
-count and the aclk copy of the datapath reset, and release 1.4 adds the aclk
-record of the PHY reset. The outline is the
+count and the aclk copy of the datapath reset, release 1.4 adds the aclk
+record of the PHY reset, and 449d441, after release 1.4, makes the counter
+handshake wait for its request to fall after a reset. The outline is the
 frozen one: a die of 400.14 x 66.69 um (26,685 um2) and a core of 395.82 x
 62.37 um (24,687 um2).
 
 ## Targets and results
 
-Figures are from run r20 (release 1.4) on the routed design unless a row
-says otherwise; paths and power that touch the macros rest on their typical-only view and
+Figures are from run r20 (release 1.4, whose RTL lacks the repair of row
+D5) on the routed design unless a row says otherwise, and r21's sign-off
+gave the same; paths and power that touch the macros rest on their typical-only view and
 are estimates.
 
 | target | specification | measured | run |
@@ -145,12 +158,12 @@ The block is flat, so no flat-timing script across levels is needed.
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
-| `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design, and the two reset race runs of the register block (`make bench-reset_race`, `make bench-reset_race_aclk385`) |
+| `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design, and the two reset race runs of the register block, which also stop aclk through a PHY reset (`make bench-reset_race`, `make bench-reset_race_aclk385`) |
 | `make place` | synthesis through detailed placement into `build/flow/` |
 | `make final` | every stage to the GDS and final netlist, 4 h 9 min on 8 threads in r20 (3 h 30 min in r19) |
 | `make hold-classes`, `make worst-paths` | hold cells by session and class, and the worst setup and hold endpoints of a run |
 | `make handoff` | the hand-off views: GDS, netlist, LEF, Liberty (late and early) and SPEF at SS and FF, SDC; about 15 minutes after `final` |
-| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; in r20 on 8 threads 4 h 25 min to the hand-off views and 1 h 49 min for sign-off and our own checks (5 h 5 min in all in r19) |
+| `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; in r20 on 8 threads 4 h 25 min to the hand-off views; in r21, with every stage up to date, 2 h 1 min for the hand-off views, sign-off and our own checks |
 | `make power-groups` | sign-off's power on the bench workload by group: macros, clock network, registers, hold cells and other logic (after `make signoff`) |
 | `make model` | the two Murphi models of the replay protocol |
 | `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make scan-flush`, `make handoff-check`, `make power-groups` | own checks, each with a `-bad` target that must fail (`handoff-check` has a second, `handoff-check-scan-bad`) |
