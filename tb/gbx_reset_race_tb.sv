@@ -660,25 +660,52 @@ module gbx_reset_race_tb;
   // and aclk starts at one of the phases a given time after the release.
   // Each access is taken at a given aclk edge after the start, or is in
   // flight at the stop with a given number of aclk edges from its address
-  // to the stop.
-  localparam int    STOP_KINDS = 6;
+  // to the stop. The other forms of the stop move the fall later, give two
+  // resets, or hold axi_rst_n low through the stop and the first 16 aclk
+  // edges after the start.
+  localparam int    STOP_KINDS = 12;
   localparam int    STOP_STATUS = 0;
   localparam int    STOP_COUNTER = 1;
   localparam int    STOP_STICKY = 2;
   localparam int    STOP_LATENCY = 3;
   localparam int    STOP_IN_FLIGHT_COUNTER = 4;
   localparam int    STOP_IN_FLIGHT_CTRL = 5;
+  localparam int    STOP_IN_FLIGHT_STICKY = 6;
+  localparam int    STOP_IN_FLIGHT_CLEAR = 7;
+  localparam int    STOP_IN_FLIGHT_LATENCY = 8;
+  localparam int    STOP_IN_FLIGHT_STATUS = 9;
+  localparam int    STOP_AFTER_AXI_RESET = 10;
+  localparam int    STOP_NO_ACCESS = 11;
   localparam string STOP_NAME [STOP_KINDS] = '{"read of STATUS", "read of COUNT_0", "write of STICKY",
-                                               "write of RD_LATENCY", "read of COUNT_0", "write of CTRL"};
-  localparam logic [11:0] STOP_ADDRESS [STOP_KINDS] = '{STATUS, COUNT_0, STICKY, RD_LATENCY, COUNT_0, CTRL};
-  localparam logic [31:0] STOP_DATA [STOP_KINDS] = '{32'h0, 32'h0, 32'h3FFF, 32'h3C, 32'h0, 32'h1};
-  localparam logic STOP_WRITE [STOP_KINDS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
-  localparam int    STOP_LAST_EDGE [STOP_KINDS] = '{6, 6, 6, 6, 14, 8};
+                                               "write of RD_LATENCY", "read of COUNT_0", "write of CTRL",
+                                               "write of STICKY", "write of COUNT_0", "write of RD_LATENCY",
+                                               "read of STATUS", "write of RD_LATENCY", "no access"};
+  localparam logic [11:0] STOP_ADDRESS [STOP_KINDS] = '{STATUS, COUNT_0, STICKY, RD_LATENCY, COUNT_0, CTRL, STICKY,
+                                                        COUNT_0, RD_LATENCY, STATUS, RD_LATENCY, 12'h0};
+  localparam logic [31:0] STOP_DATA [STOP_KINDS] = '{32'h0, 32'h0, 32'h3FFF, 32'h3C, 32'h0, 32'h1, 32'h3FFF, 32'h0,
+                                                     32'h3C, 32'h0, 32'h3C, 32'h0};
+  localparam logic STOP_WRITE [STOP_KINDS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0};
+  localparam int    STOP_LAST_EDGE [STOP_KINDS] = '{6, 6, 6, 6, 14, 8, 14, 14, 12, 3, 18, 1};
   localparam int    STOP_DELAYS = 4;
   localparam real   STOP_DELAY [STOP_DELAYS] = '{300.0, 40.0, 10.0, 1.0};   // ns from the release of rst_phy_n
   localparam int    PHY_RESET_CYCLES = 16;
   localparam real   D2_PERIOD = 4.0 * PHY_HALF;
-  localparam real   INIT_LIMIT = 100.0;                                    // ns from the start of aclk
+  localparam real   INIT_LIMIT = 100.0;                                    // ns from the last release or start
+
+  localparam int    STOP_FORMS = 5;
+  localparam int    ONE_RESET = 0;
+  localparam int    LATE_RESET = 1;
+  localparam int    TWO_RESETS = 2;
+  localparam int    TWO_RESETS_RELEASED = 3;
+  localparam int    AXI_RESET = 4;
+  localparam string FORM_NAME [STOP_FORMS] = '{"one PHY reset", "PHY reset 40 ns after the stop",
+                                               "two PHY resets 6 ns apart",
+                                               "two PHY resets, the second after the logic release",
+                                               "axi_rst_n through the stop"};
+  localparam real   LATE_FALL = 40.0;                                      // ns from the stop to the fall
+  localparam real   SECOND_FALL = 6.0;                                     // ns, inside the release sequence
+  localparam int    AXI_RESET_EDGES = 16;
+  localparam int    FED_PULSES = 2;
 
   int      stop_trials = 0;
   int      stop_failed = 0;
@@ -687,7 +714,9 @@ module gbx_reset_race_tb;
   int      release_edges = -1;            // aclk edges from the start to the clk_d2 logic release
   realtime init_rise = -1.0;
   real     latest_init = 0.0;             // ns from the start of aclk to dfi_init_complete
+  real     latest_axi_init = 0.0;         // ns from the release of axi_rst_n to dfi_init_complete
   int      copy_release [int];            // trials by aclk edge of the probed release after the logic release
+  logic    events_fed = 1'b0;
 
   always @(negedge d2_rst[1]) begin
     if (start_edges >= 0 && release_edges < 0)
@@ -717,6 +746,10 @@ module gbx_reset_race_tb;
     return -1;
   endfunction
 
+  function automatic logic stop_in_flight(input int kind);
+    return kind >= STOP_IN_FLIGHT_COUNTER && kind <= STOP_IN_FLIGHT_STATUS;
+  endfunction
+
   // The valid inputs stay high until the caller drops them after the edge
   // that takes them
   task automatic present(input logic write, input logic [11:0] address, input logic [31:0] data);
@@ -736,21 +769,63 @@ module gbx_reset_race_tb;
     end
   endtask
 
-  task automatic stop_trial(input int kind, input int edge_number, input logic high, input int delay_index,
-                            input int phase_index);
+  task automatic phy_reset();
+    @(posedge clk_phy);
+    #(0.3);
+    rst_phy_n = 2'b00;
+    init_rise = -1.0;
+    repeat (PHY_RESET_CYCLES) @(posedge clk_phy);
+    #(0.3);
+    rst_phy_n = 2'b11;
+  endtask
+
+  // Events on counter 0 of PC0 once the clk_d2 logic is out of reset
+  task automatic feed_events(input int pulses);
+    wait (!d2_rst[1]);
+    @(negedge clk_d2);
+    event_count0[1:0] = 2'd1;
+    repeat (pulses) @(negedge clk_d2);
+    event_count0 = '0;
+  endtask
+
+  // The fields that the trials change, read from the register file and
+  // held against the datapath's copy. A read leaves its data on axi_rdata.
+  task automatic check_config();
+    channel_config_t registers0 = cfg0[1];
+    channel_config_t registers1 = cfg1[1];
+    access(1'b0, CTRL, '0, OKAY, 1'b0, '0);
+    {registers0.replay_enable, registers0.enable} = axi_rdata[1][1:0];
+    access(1'b0, RD_LATENCY, '0, OKAY, 1'b0, '0);
+    registers0.rd_latency = axi_rdata[1][RD_LATENCY_BITS-1:0];
+    access(1'b0, DERR_LATENCY_PC1, '0, OKAY, 1'b0, '0);
+    registers1.derr_latency = axi_rdata[1][DERR_LATENCY_BITS-1:0];
+    if (cfg0[1] !== registers0)
+      note($sformatf("PC0 configuration in the datapath %h, in the register file %h", cfg0[1], registers0));
+    if (cfg1[1] !== registers1)
+      note($sformatf("PC1 configuration in the datapath %h, in the register file %h", cfg1[1], registers1));
+  endtask
+
+  task automatic stop_trial(input int form, input int kind, input int edge_number, input logic high,
+                            input int delay_index, input int phase_index);
     string           label;
+    string           point;
     string           setting;
     string           level = "low";
-    logic            in_flight = kind >= STOP_IN_FLIGHT_COUNTER;
+    logic            in_flight = stop_in_flight(kind);
+    logic            presented = !in_flight && kind != STOP_NO_ACCESS;
+    logic            cut = form == AXI_RESET && kind != STOP_AFTER_AXI_RESET;
+    logic            feed = in_flight || form != ONE_RESET;
     logic [11:0]     address = STOP_ADDRESS[kind];
     logic [31:0]     data = STOP_DATA[kind];
     logic            write = STOP_WRITE[kind];
     channel_config_t expected_config0 = CONFIG_RESET;
     channel_config_t expected_config1 = CONFIG_RESET;
+    logic            expected_irq;
     realtime         release_time;
     realtime         earliest;
     realtime         first_rise;
     realtime         start;
+    realtime         last_release;
     int              answer_edge;
     int              copy;
     logic            allowed;
@@ -764,10 +839,15 @@ module gbx_reset_race_tb;
       level = "high";
     if (in_flight)
       label = $sformatf("%s with %0d aclk edges from its address to the stop", STOP_NAME[kind], edge_number);
+    else if (kind == STOP_NO_ACCESS)
+      label = STOP_NAME[kind];
+    else if (kind == STOP_AFTER_AXI_RESET)
+      label = $sformatf("%s taken in the first aclk cycle after axi_rst_n", STOP_NAME[kind]);
     else if (edge_number == 1)
       label = $sformatf("%s presented while aclk is stopped", STOP_NAME[kind]);
     else
       label = $sformatf("%s taken at aclk edge %0d after the start", STOP_NAME[kind], edge_number);
+    point = form == ONE_RESET ? label : {FORM_NAME[form], ", ", label};
     setting = $sformatf("aclk stopped %s and started %0.0f ns after the release, first edge at phase %0.2f ns",
                         level, STOP_DELAY[delay_index], phase[phase_index]);
     miss = "";
@@ -801,16 +881,33 @@ module gbx_reset_race_tb;
     aclk_hold_high = high;
     aclk_hold = 1'b1;
     wait (aclk_stopped);
+    if (form == AXI_RESET)
+      axi_rst_n = 1'b0;
 
-    // PHY reset
-    @(posedge clk_phy);
-    #(0.3);
-    rst_phy_n = 2'b00;
-    init_rise = -1.0;
-    repeat (PHY_RESET_CYCLES) @(posedge clk_phy);
-    #(0.3);
-    rst_phy_n = 2'b11;
+    // PHY reset, and events after the last release that no clear taken
+    // before the copy is asserted may touch. The accesses taken after the
+    // start with one reset include counter reads and clears that would race
+    // the events, so those trials go without.
+    if (form == LATE_RESET)
+      #(LATE_FALL);
+    phy_reset();
+    if (form == TWO_RESETS) begin
+      #(SECOND_FALL);
+      phy_reset();
+    end else if (form == TWO_RESETS_RELEASED) begin
+      feed_events(1);
+      phy_reset();
+    end
     release_time = $realtime;
+    events_fed = 1'b0;
+    if (feed) begin
+      fork
+        begin
+          feed_events(FED_PULSES);
+          events_fed = 1'b1;
+        end
+      join_none
+    end
 
     // Start, with the first rising edge at the trial's phase against clk_phy
     earliest = release_time + STOP_DELAY[delay_index];
@@ -819,14 +916,21 @@ module gbx_reset_race_tb;
     first_rise = PHY_RISE + phase[phase_index];
     first_rise += D2_PERIOD * $ceil((earliest - first_rise) / D2_PERIOD);
     start = high ? first_rise - aclk_half : first_rise;
-    if (!in_flight && edge_number == 1)
+    if (presented && edge_number == 1)
       present(write, address, data);
     #(start - $realtime);
     start_edges = 0;
     release_edges = d2_rst[1] ? -1 : 0;
     ready_probe.delete();
     aclk_hold = 1'b0;
-    if (!in_flight) begin
+    last_release = start;
+    if (form == AXI_RESET) begin
+      wait (start_edges == AXI_RESET_EDGES);
+      #(DRIVE_DELAY);
+      axi_rst_n = 1'b1;
+      last_release = $realtime;
+    end
+    if (presented) begin
       if (edge_number > 1) begin
         wait (start_edges == edge_number - 1);
         #(DRIVE_DELAY);
@@ -839,17 +943,55 @@ module gbx_reset_race_tb;
       axi_wvalid = 1'b0;
     end
 
-    // Answer
+    // Answer. An access that axi_rst_n cuts short gets no response, and
+    // the reset is sampled at the first aclk edge after the start. A beat
+    // launched at the last edge before a stop in the high phase is taken at
+    // the start, as at edge 0.
     repeat (WINDOW) @(posedge aclk);
     answer_edge = response_edge(write);
-    take_response(label, write, answered, response, read_data, outcome);
+    if (cut) begin
+      int reads = 0;
+      int writes = 0;
+      answered = 1'b0;
+      response = OKAY;
+      read_data = '0;
+      foreach (beats[index]) begin
+        if (beats[index].write)
+          writes++;
+        else
+          reads++;
+      end
+      if (beats.size() == 1 && kind != STOP_NO_ACCESS && beats[0].write == write && beats[0].edge_number <= 0) begin
+        answered = 1'b1;
+        response = beats[0].response;
+        read_data = beats[0].data;
+      end
+      outcome = beats_text(reads, writes);
+      if (beats.size() != 0 && !answered)
+        note($sformatf("%s: %s, expected none after the start", label, outcome));
+      beats.delete();
+    end else begin
+      take_response(label, write, answered, response, read_data, outcome);
+    end
     copy = copy_after(edge_number);
     if (kind == STOP_STATUS) begin
       allowed = response === OKAY && read_data[31:2] === '0 && (copy == 2 || read_data[1] === copy[0]);
       expected = copy == 2 ? "OKAY" : $sformatf("OKAY with PHY_RESET %0d", copy);
       if (response === OKAY)
         outcome = {outcome, $sformatf(", PHY_RESET %b", read_data[1])};
-    end else if (kind == STOP_COUNTER || kind == STOP_STICKY || kind == STOP_IN_FLIGHT_COUNTER) begin
+    end else if (kind == STOP_IN_FLIGHT_STATUS) begin
+      // Answered from the state before the edge that launches it, where
+      // INIT_COMPLETE may still show the time before the stop
+      copy = answer_edge <= 0 ? 0 : copy_after(answer_edge - 1);
+      allowed = response === OKAY && read_data[31:2] === '0 && (copy == 2 || read_data[1] === copy[0])
+                && (answer_edge > 0 || read_data[0] === 1'b1);
+      expected = copy == 2 ? "OKAY" : $sformatf("OKAY with PHY_RESET %0d", copy);
+      if (answer_edge <= 0)
+        expected = "OKAY with 00000001";
+      if (response === OKAY)
+        outcome = {outcome, $sformatf(", PHY_RESET %b", read_data[1])};
+    end else if (kind == STOP_COUNTER || kind == STOP_STICKY || kind == STOP_IN_FLIGHT_COUNTER
+                 || kind == STOP_IN_FLIGHT_STICKY || kind == STOP_IN_FLIGHT_CLEAR) begin
       logic before_copy = in_flight || edge_number == 1;
       logic [31:0] count = before_copy ? EVENT_PULSES : 0;
       logic okay = response === OKAY && (write || read_data === count);
@@ -865,6 +1007,9 @@ module gbx_reset_race_tb;
       end
       if (!before_copy && copy == 1 && response === SLVERR && answer_edge > edge_number + 4)
         note($sformatf("%s: SLVERR launched at aclk edge %0d", label, answer_edge));
+    end else if (kind == STOP_AFTER_AXI_RESET) begin
+      allowed = response === OKAY && answer_edge <= edge_number + 16;
+      expected = $sformatf("OKAY by aclk edge %0d", edge_number + 16);
     end else begin
       allowed = response === OKAY;
       expected = "OKAY";
@@ -877,30 +1022,49 @@ module gbx_reset_race_tb;
       outcome = {outcome, ", SLVERR"};
     else if (answered)
       outcome = {outcome, $sformatf(", response %b", response)};
-    stop_outcome[$sformatf("%s: %s", label, outcome)]++;
+    if (answered && in_flight && answer_edge <= 0)
+      outcome = {outcome, " before the stop"};
+    if (answered && kind == STOP_AFTER_AXI_RESET)
+      outcome = {outcome, $sformatf(" at aclk edge %0d", answer_edge)};
+    stop_outcome[$sformatf("%s: %s", point, outcome)]++;
 
-    // Configuration sent again
-    if (kind == STOP_LATENCY)
+    // Configuration sent again, the register file's own values after axi_rst_n
+    if (form == AXI_RESET)
+      expected_config1.derr_latency = CONFIG_RESET.derr_latency;
+    if (form == AXI_RESET && kind != STOP_AFTER_AXI_RESET)
+      expected_config0.rd_latency = CONFIG_RESET.rd_latency;
+    else if (kind == STOP_LATENCY || kind == STOP_IN_FLIGHT_LATENCY || kind == STOP_AFTER_AXI_RESET)
       expected_config0.rd_latency = data[RD_LATENCY_BITS-1:0];
-    if (kind == STOP_IN_FLIGHT_CTRL)
+    if (kind == STOP_IN_FLIGHT_CTRL && !cut)
       {expected_config0.replay_enable, expected_config0.enable} = data[1:0];
-    while (!dfi_init_complete[1] && $realtime - start < INIT_LIMIT)
+    while (!dfi_init_complete[1] && $realtime - last_release < INIT_LIMIT)
       @(posedge clk_phy);
-    if (!dfi_init_complete[1] || init_rise - start > INIT_LIMIT)
-      note($sformatf("dfi_init_complete low %0.0f ns after the start of aclk", INIT_LIMIT));
-    else if (init_rise - start > latest_init)
-      latest_init = init_rise - start;
+    if (!dfi_init_complete[1] || init_rise - last_release > INIT_LIMIT)
+      note($sformatf("dfi_init_complete low %0.0f ns after the %s", INIT_LIMIT,
+                     form == AXI_RESET ? "release of axi_rst_n" : "start of aclk"));
+    else if (form == AXI_RESET && init_rise - last_release > latest_axi_init)
+      latest_axi_init = init_rise - last_release;
+    else if (form != AXI_RESET && init_rise - last_release > latest_init)
+      latest_init = init_rise - last_release;
     repeat (8) @(posedge aclk);
+    if (feed && !events_fed)
+      note("no events fed after the release of rst_phy_n");
+    disable fork;
     access(1'b0, STATUS, '0, OKAY, 1'b1, 32'h1);
-    access(1'b0, COUNT_0, '0, OKAY, 1'b1, 32'h0);
+    access(1'b0, COUNT_0, '0, OKAY, 1'b1, feed ? FED_PULSES : 0);
+    if (feed)
+      access(1'b0, STICKY, '0, OKAY, 1'b1, 32'h1);
+    check_config();
     if (cfg0[1] !== expected_config0)
       note($sformatf("PC0 configuration in the datapath %h, expected %h", cfg0[1], expected_config0));
     if (cfg1[1] !== expected_config1)
       note($sformatf("PC1 configuration in the datapath %h, expected %h", cfg1[1], expected_config1));
     if (axi_rvalid[1] || axi_bvalid[1] || !axi_arready[1] || !axi_awready[1] || !axi_wready[1])
       note("slave not idle after the reset");
-    if (axi_irq[1] !== 1'b0)
-      note("axi_irq high after the reset, with every sticky flag clear");
+    expected_irq = feed && form != AXI_RESET;
+    if (axi_irq[1] !== expected_irq)
+      note(expected_irq ? "axi_irq low after the reset, with sticky flag 0 set and unmasked"
+                        : "axi_irq high after the reset, with every sticky flag clear or masked");
 
     // Internal probe of the copy, u_regs datapath_ready high when released
     if (release_edges < 0)
@@ -921,19 +1085,24 @@ module gbx_reset_race_tb;
     if (miss != "") begin
       failed_trials++;
       stop_failed++;
-      stop_failed_at[label]++;
+      stop_failed_at[point]++;
       if (failed_trials <= PRINT_LIMIT)
-        $display("ERROR stop trial %0d, %s, %s: %s", stop_trials, label, setting, miss);
+        $display("ERROR stop trial %0d, %s, %s: %s", stop_trials, point, setting, miss);
     end
   endtask
 
-  task automatic stop_trials_of(input int kind, input int edge_number);
+  task automatic stop_trials_of(input int form, input int kind, input int edge_number);
     for (int level = 0; level < 2; level++) begin
       for (int delay_index = 0; delay_index < STOP_DELAYS; delay_index++) begin
         for (int phase_index = 0; phase_index < PHASES; phase_index++)
-          stop_trial(kind, edge_number, level[0], delay_index, phase_index);
+          stop_trial(form, kind, edge_number, level[0], delay_index, phase_index);
       end
     end
+  endtask
+
+  task automatic in_flight_trials(input int form, input int kind);
+    for (int edge_number = 1; edge_number <= STOP_LAST_EDGE[kind]; edge_number++)
+      stop_trials_of(form, kind, edge_number);
   endtask
 
   // RUN
@@ -957,16 +1126,25 @@ module gbx_reset_race_tb;
 
     // Stopped aclk: accesses taken at the second to last edge after the
     // start, then those presented during the stop, then those in flight
-    for (int kind = 0; kind < STOP_KINDS; kind++) begin
-      if (kind < STOP_IN_FLIGHT_COUNTER) begin
-        for (int edge_number = 2; edge_number <= STOP_LAST_EDGE[kind]; edge_number++)
-          stop_trials_of(kind, edge_number);
-        stop_trials_of(kind, 1);
-      end else begin
-        for (int edge_number = 1; edge_number <= STOP_LAST_EDGE[kind]; edge_number++)
-          stop_trials_of(kind, edge_number);
-      end
+    for (int kind = 0; kind < STOP_IN_FLIGHT_COUNTER; kind++) begin
+      for (int edge_number = 2; edge_number <= STOP_LAST_EDGE[kind]; edge_number++)
+        stop_trials_of(ONE_RESET, kind, edge_number);
+      stop_trials_of(ONE_RESET, kind, 1);
     end
+    for (int kind = STOP_IN_FLIGHT_COUNTER; kind <= STOP_IN_FLIGHT_STATUS; kind++)
+      in_flight_trials(ONE_RESET, kind);
+
+    // The other forms of the stop, with a clear of the sticky flags
+    // presented during the stop or in flight, and with axi_rst_n also the
+    // reset configuration and a configuration write
+    for (int form = LATE_RESET; form <= TWO_RESETS_RELEASED; form++) begin
+      stop_trials_of(form, STOP_STICKY, 1);
+      in_flight_trials(form, STOP_IN_FLIGHT_STICKY);
+    end
+    stop_trials_of(AXI_RESET, STOP_NO_ACCESS, 1);
+    stop_trials_of(AXI_RESET, STOP_AFTER_AXI_RESET, STOP_LAST_EDGE[STOP_AFTER_AXI_RESET]);
+    in_flight_trials(AXI_RESET, STOP_IN_FLIGHT_STICKY);
+    in_flight_trials(AXI_RESET, STOP_IN_FLIGHT_LATENCY);
 
     foreach (outcome_count[outcome])
       $display("- %s: %0d trials", outcome, outcome_count[outcome]);
@@ -982,6 +1160,7 @@ module gbx_reset_race_tb;
       $display("- aclk stopped, copy released at aclk edge %0d after the logic release: %0d trials", number,
                copy_release[number]);
     $display("- aclk stopped, dfi_init_complete %0.1f ns after the start of aclk at most", latest_init);
+    $display("- aclk stopped, dfi_init_complete %0.1f ns after the release of axi_rst_n at most", latest_axi_init);
     $display("%0d counter reads answered OKAY from a result taken after the fall", late_results);
     if (late_results == 0)
       $display("ERROR no counter read was answered OKAY from a result taken after the fall");
