@@ -570,7 +570,15 @@ Beyond the bench:
   probe of the copy must show it asserted at the second aclk edge and
   released at the fourth or fifth after the logic release, the
   configuration must be sent again, and ``dfi_init_complete`` must rise
-  within 100 ns of the start of aclk.
+  within 100 ns of the start of aclk. The runs also hold clears of a
+  counter and of the sticky flags, a configuration write and a STATUS read
+  in flight at the stop, move the fall 40 ns after the stop, give two PHY
+  resets in one stop, and hold ``axi_rst_n`` low from the stop to the
+  sixteenth aclk edge after the start. Events counted after the last
+  release must survive every clear taken before the copy is asserted, the
+  datapath must hold the register file's configuration (the reset one after
+  ``axi_rst_n``), and ``dfi_init_complete`` must rise within 100 ns of the
+  last release.
 * Two Murphi models of the replay protocol (``make model``, outside CI): a
   message model with the buffer wrap, and a cycle-by-cycle pipeline model.
   Each counterexample becomes a bench test.

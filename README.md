@@ -68,10 +68,11 @@ counter handshake's gate on the clk_d2 reset guards a case that no bench
 reaches, since clk_d2 stops within two clk_phy edges of the reset. The
 stopped-aclk trials of the reset race runs restart aclk at eight phases
 against clk_phy, 1 to 300 ns after the release, at 2.0 and 2.6 ns. They
-give one minimum PHY reset a stop with no `axi_rst_n` or `dfi_rst_n`, hold
-only counter reads and CTRL writes in flight at the stop, and, with no
-delays in the simulation, never see the copy released at the fifth aclk
-edge. The full bench's reset_phy run restarts aclk at one phase and at 2.0
+give no `dfi_rst_n` during the stop, hold no IRQ_MASK or DERR_LATENCY write
+in flight, release `axi_rst_n` only at the sixteenth aclk edge after the
+start, space two PHY resets only 6 ns apart or past the logic release, and,
+with no delays in the simulation, never see the copy released at the fifth
+aclk edge. The full bench's reset_phy run restarts aclk at one phase and at 2.0
 ns only. The
 hand-off Liberty's functional arcs read the SPEF once per session, which
 leaves up to 6.9 ps at 40 fF (integration notes), and the hand-off shift SDC
