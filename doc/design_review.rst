@@ -7,7 +7,8 @@ Rows R1 to R12 are the findings of the design review, and rows S1 to S3 those
 of a second review of the plan. Rows C1 to C8 are findings from closing the
 layout, rows G1 to G6 from the first job after release 1.2, each from
 the run records named, rows D1 to D3 defects found in release 1.2, row D4
-a defect found in release 1.3 and row D5 one found in release 1.4. Bench runs and scripts are named as in the
+a defect found in release 1.3, and rows D5 and D6 defects found in release
+1.4, of which D6 is still open. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -383,3 +384,20 @@ Shannon-GBX specification, section Verification.
        the reset or SLVERR, as the interface states.
      - reset_race, reset_race_aclk385 (aclk stopped through the reset),
        bench-bad counter-refire and aclk-stop-race
+   * - D6
+     - With aclk stopped through a PHY reset and the clk_d2 logic released
+       before aclk starts, a clear of a counter or of the sticky flags
+       taken at the last aclk edge before the stop, or presented during the
+       stop, starts its handshake at the first or second aclk edge, before
+       the copy is asserted. The clk_d2 side serves it, and the clear wipes
+       the events counted since the release, while the access is answered
+       SLVERR (or not at all under ``axi_rst_n``).
+     - low
+     - Open. The aclk side cannot see the reset before the copy without
+       taking the record's asynchronous clear into its data paths, and a
+       clk_d2 side that waits for the aclk side to pass through the reset
+       must still serve a request raised just after it, so the repair
+       needs a proof over the synchronizers' timing. The reset race runs
+       count these trials as listed miss D6 (288 of 10,368 stopped-aclk
+       trials in each run).
+     - reset_race, reset_race_aclk385 (listed miss D6)

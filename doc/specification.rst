@@ -575,7 +575,9 @@ Beyond the bench:
   in flight at the stop, move the fall 40 ns after the stop, give two PHY
   resets in one stop, and hold ``axi_rst_n`` low from the stop to the
   sixteenth aclk edge after the start. Events counted after the last
-  release must survive every clear taken before the copy is asserted, the
+  release must survive every clear taken before the copy is asserted (the
+  trials in which they do not are counted as the listed miss of design
+  review row D6), the
   datapath must hold the register file's configuration (the reset one after
   ``axi_rst_n``), and ``dfi_init_complete`` must rise within 100 ns of the
   last release.

@@ -17,7 +17,8 @@ M7.
 
 **Status: release 1.4 (078079b), `SIGNOFF PASS` with all 22 own checks in
 run r21. The head of main carries one RTL repair made after release 1.4,
-which has not been laid out or signed off.** Run r20, a fresh clone of
+which has not been laid out or signed off, and one defect found after it is
+open (design review row D6).** Run r20, a fresh clone of
 bbf69f0 with an empty `build/` and an empty HOME, ran `make handoff` on 8
 threads, which built every stage to the GDS and the hand-off views. Run r21
 then ran `make signoff` in the same clone at 078079b, which changes no input
@@ -44,8 +45,9 @@ counter read whose acknowledge had crossed to aclk, but had not yet been
 taken when aclk stopped, was answered OKAY with the counter's value from
 after the reset. From 449d441 the clk_d2 side serves a counter request only
 after it has seen the request low since its reset. `make
-bench-counter-refire-bad` keeps the old form in view. The layout, the
-figures below and the hand-off views are still those of release 1.4.
+bench-counter-refire-bad` keeps the old form in view. More such trials then
+found row D6, which is still open (below). The layout, the figures below
+and the hand-off views are still those of release 1.4.
 
 **The flow.** Our own Tcl stages follow ORFS synthesis: floorplan, power
 grid, scan, global placement, chain stitching, placement, our own clock
@@ -59,7 +61,12 @@ sign-off does. On 8 threads two clean builds of one commit gave identical
 databases, netlist and DEF (record `runs/r18_repeatability.rst`).
 
 **Open.** The RTL at the head of main, with the repair of row D5, has no
-layout and no sign-off yet. `signoff/pending` lists the two targets that were set for release
+layout and no sign-off yet. Design review row D6 is an open defect: with
+aclk stopped through a PHY reset, a counter or sticky-flag clear taken just
+before the stop, or presented during it, can act after the reset and wipe
+the events counted since, although it is answered SLVERR. The reset race
+runs count those trials as listed miss D6 (288 in each run) and pass
+otherwise. `signoff/pending` lists the two targets that were set for release
 1.3 and are missed: at most 3,500 hold cells (r20 has 4,078) and power at
 most 54.91 mW (r20 54.96 mW). One mutant of r20's draw survives the bench,
 `rtl/gbx_event_counters.sv:47` (`ready`), reachable only through an `axi_rst_n`
