@@ -32,7 +32,10 @@ module gbx_event_counters (
   logic                                      acknowledge_q;
   logic                                      acknowledge_sync;
   logic                                      fire;
-  logic                                      armed_q;        // request seen low since d2_rst
+  logic [3:0]                                settle_q;       // datapath_ready over the last four aclk edges
+  logic                                      ready_d2;       // datapath_ready on clk_d2
+  logic                                      reset_seen_q;   // aclk copy seen asserted since d2_rst rose
+  logic                                      armed_q;
   logic [15:0]                               result_q;
   logic [4*EVENTS-1:0]                       event_count;
   logic [2*EVENTS*COUNTER_BITS-1:0]          count;          // counter EVENTS*p + i
@@ -44,8 +47,14 @@ module gbx_event_counters (
   // The request is dropped while the datapath is in reset, and the result of a
   // handshake that an axi_rst_n cut short is simply not used. An acknowledge
   // raised after rst_phy_n falls passes one flop more than the aclk copy of
-  // the reset on its way to done, so its access ends with SLVERR.
-  assign ready = ~request_q & ~acknowledge_sync;
+  // the reset on its way to done, so its access ends with SLVERR. No
+  // operation starts in the first four aclk cycles after the copy is
+  // released, so that clk_d2 sees the release before the next request.
+  assign ready = ~request_q & ~acknowledge_sync & settle_q[3];
+
+  always_ff @(posedge aclk) begin
+    settle_q <= datapath_ready ? {settle_q[2:0], 1'b1} : 4'b0000;
+  end
 
   always_ff @(posedge aclk) begin
     if (!datapath_ready) begin
@@ -82,6 +91,13 @@ module gbx_event_counters (
     .q       (request_sync)
   );
 
+  gbx_sync u_ready_sync (
+    .clk     (clk_d2),
+    .clear_n (1'b1),
+    .d       (datapath_ready),
+    .q       (ready_d2)
+  );
+
   gbx_sync u_acknowledge_sync (
     .clk     (aclk),
     .clear_n (1'b1),
@@ -105,17 +121,30 @@ module gbx_event_counters (
   // CLK_D2 SIDE
   // Nothing fires in reset. The aclk copy of the reset falls a few aclk
   // cycles after d2_rst rises, and until then a result acknowledged before
-  // the reset may still be taken, so it must not change. A request that is
-  // still raised when d2_rst ends was made before the reset, with aclk
-  // stopped through it, and the aclk side answers it from the old result or
-  // with SLVERR. It must not fire again, so a request fires only once the
-  // request has been seen low after the reset.
+  // the reset may still be taken, so it must not change.
+  //
+  // With aclk stopped through the reset, the aclk side learns of it only at
+  // the second aclk edge after aclk starts. A request raised before then was
+  // made before the reset, and the aclk side answers it from the old result
+  // or with SLVERR, so it must not fire. clk_d2 therefore serves requests
+  // again only after it has seen the aclk copy asserted and then released,
+  // and the request low with the copy released. Until the copy falls the aclk
+  // side drops every request, and after the release it waits four aclk
+  // cycles before a new one, so that low request is always seen.
   assign fire = request_sync & armed_q & ~acknowledge_q & ~d2_rst;
 
   always_ff @(posedge clk_d2) begin
     if (d2_rst) begin
+      reset_seen_q <= ~ready_d2;
+    end else if (!ready_d2) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    if (d2_rst || !ready_d2) begin
       armed_q <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (reset_seen_q && !request_sync) begin
       armed_q <= 1'b1;
     end
   end

@@ -113,12 +113,13 @@ bench: $(BENCH_BIN)
 # reset that begins and ends while aclk is stopped, in the full bench and in
 # the reset race bench. The counter refire patch lets the clk_d2 side serve
 # a counter request again when it is still raised at the end of a PHY reset
-# that aclk was stopped through. The ECC column patch
-# holds a surviving decoder mutant: syndrome bit 2 is inverted in the
+# that aclk was stopped through, and the late clear patch lets it serve a
+# request raised before the aclk side has seen such a reset. The ECC column
+# patch holds a surviving decoder mutant: syndrome bit 2 is inverted in the
 # comparison for data bit 17. The source has no lane or pseudo-channel to
 # single out, so every codeword of both pseudo-channels takes it.
 BENCH_BAD_DIR := $(BENCH_DIR)-bad
-BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop aclk-stop-race counter-refire ecc-column
+BENCH_BAD     := config-edge bound-config-edge bound-counter-start reset-race late-owed aclk-stop aclk-stop-race counter-refire late-clear ecc-column
 
 config-edge_patch   := tests/cases/config_edge_bad.patch
 config-edge_bound   :=
@@ -159,6 +160,11 @@ counter-refire_patch   := tests/cases/counter_refire_bad.patch
 counter-refire_bound   :=
 counter-refire_run     := reset_race
 counter-refire_message := response 00, data 00000000, expected SLVERR or OKAY with 00000003
+
+late-clear_patch   := tests/cases/late_clear_bad.patch
+late-clear_bound   :=
+late-clear_run     := reset_race
+late-clear_message := read of 110: data 00000000, expected 00000001
 
 ecc-column_patch   := tests/cases/ecc_column_bad.patch
 ecc-column_bound   :=
