@@ -432,25 +432,6 @@ module gbx_reset_race_tb;
       note($sformatf("%s: data %h, expected %h", name, read_data, expected_data));
   endtask
 
-  task automatic read_back(input logic [11:0] address, output logic [31:0] read_data);
-    string      name = $sformatf("read of %h", address);
-    string      outcome;
-    logic       answered;
-    logic [1:0] response;
-    int         waited = 0;
-    send_read(address);
-    while (beats.size() == 0 && waited < WINDOW) begin
-      @(posedge aclk);
-      waited++;
-    end
-    repeat (4) @(posedge aclk);
-    take_response(name, 1'b0, answered, response, read_data, outcome);
-    if (answered && response !== OKAY)
-      note($sformatf("%s: response %b, expected %b", name, response, OKAY));
-    if (!answered || response !== OKAY)
-      read_data = 'x;
-  endtask
-
   // RESETS
   task automatic wait_init();
     realtime start = $realtime;
@@ -730,8 +711,6 @@ module gbx_reset_race_tb;
   int      stop_failed = 0;
   int      stop_outcome [string];
   int      stop_failed_at [string];
-  int      listed_misses = 0;             // clears that acted after the reset, design review row D6
-  int      listed_miss_at [string];
   int      release_edges = -1;            // aclk edges from the start to the clk_d2 logic release
   realtime init_rise = -1.0;
   real     latest_init = 0.0;             // ns from the start of aclk to dfi_init_complete
@@ -842,9 +821,6 @@ module gbx_reset_race_tb;
     channel_config_t expected_config0 = CONFIG_RESET;
     channel_config_t expected_config1 = CONFIG_RESET;
     logic            expected_irq;
-    logic [31:0]     count_after;
-    logic [31:0]     sticky_after;
-    logic            late_clear;
     realtime         release_time;
     realtime         earliest;
     realtime         first_rise;
@@ -1075,19 +1051,9 @@ module gbx_reset_race_tb;
       note("no events fed after the release of rst_phy_n");
     disable fork;
     access(1'b0, STATUS, '0, OKAY, 1'b1, 32'h1);
-    // A clear taken before the copy is asserted can still act after the
-    // last release and wipe the events fed since (design review row D6).
-    // Such a trial is counted as a listed miss instead of a failure.
-    read_back(COUNT_0, count_after);
-    sticky_after = 32'h0;
+    access(1'b0, COUNT_0, '0, OKAY, 1'b1, feed ? FED_PULSES : 0);
     if (feed)
-      read_back(STICKY, sticky_after);
-    late_clear = feed && ((kind == STOP_IN_FLIGHT_CLEAR && count_after === 32'h0)
-                          || ((kind == STOP_STICKY || kind == STOP_IN_FLIGHT_STICKY) && sticky_after === 32'h0));
-    if (!late_clear && count_after !== (feed ? FED_PULSES : 0))
-      note($sformatf("read of %h: data %h, expected %h", COUNT_0, count_after, feed ? FED_PULSES : 0));
-    if (!late_clear && feed && sticky_after !== 32'h1)
-      note($sformatf("read of %h: data %h, expected %h", STICKY, sticky_after, 32'h1));
+      access(1'b0, STICKY, '0, OKAY, 1'b1, 32'h1);
     check_config();
     if (cfg0[1] !== expected_config0)
       note($sformatf("PC0 configuration in the datapath %h, expected %h", cfg0[1], expected_config0));
@@ -1095,7 +1061,7 @@ module gbx_reset_race_tb;
       note($sformatf("PC1 configuration in the datapath %h, expected %h", cfg1[1], expected_config1));
     if (axi_rvalid[1] || axi_bvalid[1] || !axi_arready[1] || !axi_awready[1] || !axi_wready[1])
       note("slave not idle after the reset");
-    expected_irq = feed && form != AXI_RESET && sticky_after === 32'h1;
+    expected_irq = feed && form != AXI_RESET;
     if (axi_irq[1] !== expected_irq)
       note(expected_irq ? "axi_irq low after the reset, with sticky flag 0 set and unmasked"
                         : "axi_irq high after the reset, with every sticky flag clear or masked");
@@ -1116,13 +1082,6 @@ module gbx_reset_race_tb;
     start_edges = -1;
     release_edges = -1;
 
-    if (late_clear && miss == "") begin
-      listed_misses++;
-      listed_miss_at[point]++;
-      if (listed_misses <= PRINT_LIMIT)
-        $display("MISS stop trial %0d, %s, %s: listed miss D6, the clear acted after the reset (COUNT_0 %h, STICKY %h)",
-                 stop_trials, point, setting, count_after, sticky_after);
-    end
     if (miss != "") begin
       failed_trials++;
       stop_failed++;
@@ -1202,11 +1161,6 @@ module gbx_reset_race_tb;
                copy_release[number]);
     $display("- aclk stopped, dfi_init_complete %0.1f ns after the start of aclk at most", latest_init);
     $display("- aclk stopped, dfi_init_complete %0.1f ns after the release of axi_rst_n at most", latest_axi_init);
-    foreach (listed_miss_at[point])
-      $display("- aclk stopped, %s: listed miss D6 in %0d of %0d trials", point, listed_miss_at[point],
-               2 * STOP_DELAYS * PHASES);
-    $display("%0d trials with aclk stopped are the listed miss D6: a clear answered SLVERR or cut by axi_rst_n acted after the reset",
-             listed_misses);
     $display("%0d counter reads answered OKAY from a result taken after the fall", late_results);
     if (late_results == 0)
       $display("ERROR no counter read was answered OKAY from a result taken after the fall");
