@@ -321,6 +321,10 @@ are:
    * - ``d2_ready``, ``init_complete``
      - clk_d2 to aclk, clk_phy to aclk
      - two-flop synchronizer
+   * - aclk copy of the PHY reset (``datapath_ready``), which the counter
+       handshake waits for after a reset
+     - aclk to clk_d2
+     - two-flop synchronizer
    * - scan chain links between domains (SI pins)
      - both ways
      - not used in func, where ``scan_en`` is 0

@@ -106,8 +106,9 @@ from = ["u_regs.u_config_sender0.acknowledge_q_reg", "u_regs.u_config_sender0.re
         "u_regs.u_config_sender1.acknowledge_q_reg", "u_regs.u_config_sender1.request_q_reg",
         "u_regs.u_event_counters.acknowledge_q_reg", "u_regs.u_event_counters.request_q_reg",
         "u_regs.u_event_counters.g_channel[*].g_event[*].flag_q_reg",
-        "u_reset_ctrl.d2_ready_reg", "u_reset_ctrl.init_complete_reg"]
-reason = "handshake request and acknowledge, sticky event flags read over AXI, and the reset controller's ready and init_complete levels"
+        "u_reset_ctrl.d2_ready_reg", "u_reset_ctrl.init_complete_reg",
+        "u_regs.datapath_ready_reg"]
+reason = "handshake request and acknowledge, sticky event flags read over AXI, the reset controller's ready and init_complete levels, and the aclk copy of the PHY reset that the counter handshake waits for"
 
 [[crossing]]
 scheme = "qualified"
