@@ -270,7 +270,9 @@ read in the RTL:
   configuration or counter acknowledge raised after the fall passes one aclk
   flop more than the copy before it can end an access, so it cannot complete
   an access that the reset cuts short. The counter result does not change
-  while ``d2_rst`` is high. ``init_complete`` and the sticky flags are levels
+  while ``d2_rst`` is high, and after it the clk_d2 side serves no counter
+  request until it has seen the copy asserted and released through
+  ``u_regs.u_event_counters.u_ready_sync``. ``init_complete`` and the sticky flags are levels
   that cross through their own synchronizers.
 
 The sign-off crossing check confirms the structure of the reset crossings

@@ -8,7 +8,7 @@ of a second review of the plan. Rows C1 to C8 are findings from closing the
 layout, rows G1 to G6 from the first job after release 1.2, each from
 the run records named, rows D1 to D3 defects found in release 1.2, row D4
 a defect found in release 1.3, and rows D5 and D6 defects found in release
-1.4, of which D6 is still open. Bench runs and scripts are named as in the
+1.4. Bench runs and scripts are named as in the
 Shannon-GBX specification, section Verification.
 
 .. list-table::
@@ -388,16 +388,17 @@ Shannon-GBX specification, section Verification.
      - With aclk stopped through a PHY reset and the clk_d2 logic released
        before aclk starts, a clear of a counter or of the sticky flags
        taken at the last aclk edge before the stop, or presented during the
-       stop, starts its handshake at the first or second aclk edge, before
-       the copy is asserted. The clk_d2 side serves it, and the clear wipes
-       the events counted since the release, while the access is answered
+       stop, started its handshake at the first or second aclk edge, before
+       the copy was asserted. The clk_d2 side served it, and the clear wiped
+       the events counted since the release, while the access was answered
        SLVERR (or not at all under ``axi_rst_n``).
      - low
-     - Open. The aclk side cannot see the reset before the copy without
-       taking the record's asynchronous clear into its data paths, and a
-       clk_d2 side that waits for the aclk side to pass through the reset
-       must still serve a request raised just after it, so the repair
-       needs a proof over the synchronizers' timing. The reset race runs
-       count these trials as listed miss D6 (288 of 10,368 stopped-aclk
-       trials in each run).
-     - reset_race, reset_race_aclk385 (listed miss D6)
+     - The copy crosses to clk_d2 as well. After its reset the clk_d2 side
+       serves requests again only once it has seen the copy asserted, then
+       released, and the request low with the copy released. The aclk side
+       drops every request while the copy is asserted and starts none in
+       the four aclk cycles after its release, so that low request is seen
+       before the next one arrives. The repair of D5 is part of this.
+     - reset_race, reset_race_aclk385 (aclk stopped through the reset, clears
+       in flight and presented during the stop), bench-bad late-clear and
+       counter-refire

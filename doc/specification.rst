@@ -307,10 +307,13 @@ one edge, two or three aclk edges after it, or at the second edge after aclk
 starts if aclk was stopped through the reset. An access that waits on a
 handshake at that moment ends once. A handshake with clk_d2 or clk_phy takes
 no new step in reset, and an acknowledge raised after the assertion reaches
-the aclk logic one flop behind the copy. A counter request that is still
-raised when the clk_d2 reset ends was made before a reset that aclk was
-stopped through, so the clk_d2 side serves it only after it has been seen
-low. While the copy is low, the aclk side answers an access that needs a
+the aclk logic one flop behind the copy. The copy also crosses to clk_d2. After its
+reset the clk_d2 side serves counter requests again only once it has seen
+the copy asserted and released, and the request low with the copy
+released, so a request that aclk raised before it learned of a reset that
+aclk was stopped through is never served. The aclk side starts no counter
+operation in the four aclk cycles after the copy is released, so that the
+low request is seen first. While the copy is low, the aclk side answers an access that needs a
 handshake with a domain in reset with SLVERR at once, so the bus never waits
 on a stopped clock.
 
@@ -575,9 +578,7 @@ Beyond the bench:
   in flight at the stop, move the fall 40 ns after the stop, give two PHY
   resets in one stop, and hold ``axi_rst_n`` low from the stop to the
   sixteenth aclk edge after the start. Events counted after the last
-  release must survive every clear taken before the copy is asserted (the
-  trials in which they do not are counted as the listed miss of design
-  review row D6), the
+  release must survive every clear taken before the copy is asserted, the
   datapath must hold the register file's configuration (the reset one after
   ``axi_rst_n``), and ``dfi_init_complete`` must rise within 100 ns of the
   last release.

@@ -16,9 +16,9 @@ pins on the north edge and PHY pins on the south edge, signal wires on M2 to
 M7.
 
 **Status: release 1.4 (078079b), `SIGNOFF PASS` with all 22 own checks in
-run r21. The head of main carries one RTL repair made after release 1.4,
-which has not been laid out or signed off, and one defect found after it is
-open (design review row D6).** Run r20, a fresh clone of
+run r21. The head of main carries RTL repairs of two defects found after
+release 1.4 (design review rows D5 and D6), which have not been laid out or
+signed off.** Run r20, a fresh clone of
 bbf69f0 with an empty `build/` and an empty HOME, ran `make handoff` on 8
 threads, which built every stage to the GDS and the hand-off views. Run r21
 then ran `make signoff` in the same clone at 078079b, which changes no input
@@ -40,14 +40,21 @@ every flop that takes the fall without a clock take the old or the new
 value.
 
 After release 1.4 the reset race runs gained trials that stop aclk through
-a PHY reset, and they found one more fault (design review row D5). A
-counter read whose acknowledge had crossed to aclk, but had not yet been
-taken when aclk stopped, was answered OKAY with the counter's value from
-after the reset. From 449d441 the clk_d2 side serves a counter request only
-after it has seen the request low since its reset. `make
-bench-counter-refire-bad` keeps the old form in view. More such trials then
-found row D6, which is still open (below). The layout, the figures below
-and the hand-off views are still those of release 1.4.
+a PHY reset, with accesses taken at the first aclk edges after the start,
+presented during the stop or in flight at it, and they found two more
+faults (design review rows D5 and D6). A counter read whose acknowledge had
+crossed to aclk, but had not yet been taken when aclk stopped, was answered
+OKAY with the counter's value from after the reset. A counter or sticky
+clear taken just before the stop, or presented during it, could act after
+the reset and wipe the events counted since, while it was answered SLVERR.
+In the RTL at the head of main the aclk copy of the reset also crosses to
+clk_d2, and after its reset the clk_d2 side serves counter requests again
+only once it has seen the copy asserted and released and the request low.
+The aclk side starts no counter operation in the four aclk cycles after the
+copy is released, so that the low request is always seen first. `make
+bench-counter-refire-bad` and `make bench-late-clear-bad` keep the old forms
+in view. The layout, the figures below and the hand-off views are still
+those of release 1.4.
 
 **The flow.** Our own Tcl stages follow ORFS synthesis: floorplan, power
 grid, scan, global placement, chain stitching, placement, our own clock
@@ -60,13 +67,10 @@ left 5.4 ps of hold. Shift sessions pick the port reference register as
 sign-off does. On 8 threads two clean builds of one commit gave identical
 databases, netlist and DEF (record `runs/r18_repeatability.rst`).
 
-**Open.** The RTL at the head of main, with the repair of row D5, has no
-layout and no sign-off yet. Design review row D6 is an open defect: with
-aclk stopped through a PHY reset, a counter or sticky-flag clear taken just
-before the stop, or presented during it, can act after the reset and wipe
-the events counted since, although it is answered SLVERR. The reset race
-runs count those trials as listed miss D6 (288 in each run) and pass
-otherwise. `signoff/pending` lists the two targets that were set for release
+**Open.** The RTL at the head of main, with the repairs of rows D5 and D6,
+has no layout and no sign-off yet. The four-cycle wait that the repair of
+D6 needs rests on reasoning over the synchronizers' latencies, which the
+reset race runs, having no delays, do not exercise. `signoff/pending` lists the two targets that were set for release
 1.3 and are missed: at most 3,500 hold cells (r20 has 4,078) and power at
 most 54.91 mW (r20 54.96 mW). One mutant of r20's draw survives the bench,
 `rtl/gbx_event_counters.sv:47` (`ready`), reachable only through an `axi_rst_n`
@@ -91,8 +95,9 @@ figure at their pins is an estimate.
 **RTL:** frozen at 3648e80, with five changes since: b2b516a loads the
 configuration word at odd clk_phy edges only, release 1.3 changes the owed
 count and the aclk copy of the datapath reset, release 1.4 adds the aclk
-record of the PHY reset, and 449d441, after release 1.4, makes the counter
-handshake wait for its request to fall after a reset. The outline is the
+record of the PHY reset, and after release 1.4 the counter handshake waits,
+after a reset, until clk_d2 has seen the aclk copy of it and the request
+low. The outline is the
 frozen one: a die of 400.14 x 66.69 um (26,685 um2) and a core of 395.82 x
 62.37 um (24,687 um2).
 
