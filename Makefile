@@ -13,6 +13,7 @@ all: place
 -include models/model.mk
 -include scripts/checks.mk
 -include flow/flow.mk
+-include formal/formal.mk
 
 # DOCUMENTS
 docs:
