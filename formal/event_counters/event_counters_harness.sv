@@ -26,7 +26,8 @@ module event_counters_harness #(
   logic clk_d2_age;
   logic clk_d2_q;
   logic d2_rst;
-  logic [2:0] reset_edges; // clk_d2 edges sampled in reset
+  logic d2_rst_q;
+  logic [2:0] reset_edges; // clk_d2 edges that sampled d2_rst
   logic rst_phy_n_q;
   logic [5:0] reset_ticks;
   logic [4:0] power_up_edges;  // aclk edges since power-up, up to 16
@@ -47,6 +48,7 @@ module event_counters_harness #(
 
   initial begin
     d2_rst = 1'b1;
+    d2_rst_q = 1'b1;
     reset_edges = 3'd0;
     clk_d2_q = 1'b1;
     aclk_q = 1'b1;
@@ -89,20 +91,22 @@ module event_counters_harness #(
   end
 
   // CLK_D2 RESET
-  // Asserted one tick after rst_phy_n falls, and released at a clk_d2 edge
-  // once rst_phy_n is high and four clk_d2 edges have sampled it.
+  // Asserted one tick after rst_phy_n falls. Released at a clk_d2 edge once
+  // rst_phy_n is high, and that edge is the fourth or a later one to sample
+  // it.
   always @($global_clock) begin
     aclk_q <= aclk;
     clk_d2_q <= clk_d2;
+    d2_rst_q <= d2_rst;
     rst_phy_n_q <= rst_phy_n;
     if (!rst_phy_n) begin
       d2_rst <= 1'b1;
-    end else if (clk_d2 && !clk_d2_q && d2_rst && reset_edges >= 3'd3 && !d2_release_hold) begin
+    end else if (clk_d2 && !clk_d2_q && d2_rst_q && reset_edges >= 3'd3 && !d2_release_hold) begin
       d2_rst <= 1'b0;
     end
     if (!d2_rst) begin
       reset_edges <= 3'd0;
-    end else if (clk_d2 && !clk_d2_q && reset_edges != 3'd4) begin
+    end else if (clk_d2 && !clk_d2_q && d2_rst_q && reset_edges != 3'd4) begin
       reset_edges <= reset_edges + 3'd1;
     end
   end
