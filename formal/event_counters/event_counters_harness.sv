@@ -113,6 +113,7 @@ module event_counters_harness #(
 
   assign phy_reset_start = !rst_phy_n && rst_phy_n_q;
 
+  // RST_PHY_N LENGTH
   always @($global_clock) begin
     if (rst_phy_n) begin
       reset_ticks <= 6'd0;
