@@ -279,7 +279,9 @@ The sign-off crossing check confirms the structure of the reset crossings
 (r20, with the 10 endpoints above). The bench runs
 ``reset_phy`` and ``reset_random`` assert and release ``rst_phy_n`` at a
 fraction of a cycle, and the divider phase simulation repeats it over 485
-restarts. No assertion or formal proof covers these paths.
+restarts. No assertion or formal proof covers these paths, except the
+counter handshake, whose proof (``make formal-counters``) lets the first
+stage of each of its synchronizers take the old or the new value.
 A zero-delay simulation shows neither metastability nor a flop that misses
 the fall. In the aclk logic the reset race runs let each flop that takes the
 fall without a clock take the old or the new value at that edge; in the

@@ -401,4 +401,4 @@ Shannon-GBX specification, section Verification.
        before the next one arrives. The repair of D5 is part of this.
      - reset_race, reset_race_aclk385 (aclk stopped through the reset, clears
        in flight and presented during the stop), bench-bad late-clear and
-       counter-refire
+       counter-refire, formal-counters and formal-counters-bad

@@ -582,6 +582,14 @@ Beyond the bench:
   datapath must hold the register file's configuration (the reset one after
   ``axi_rst_n``), and ``dfi_init_complete`` must rise within 100 ns of the
   last release.
+* A formal proof of the counter handshake across resets
+  (``make formal-counters``, in CI and the own checks). With aclk free to
+  stop at either level, any clk_d2 phase and the first stage of every
+  synchronizer free to take the old or the new value, ``abc pdr`` proves
+  that clk_d2 never serves a request raised before the aclk copy of the
+  latest reset fell, never serves one request twice, and serves a request
+  raised with the copy released by the fourth clk_d2 edge.
+  ``make formal-counters-bad`` must see each old form fail its property.
 * Two Murphi models of the replay protocol (``make model``, outside CI): a
   message model with the buffer wrap, and a cycle-by-cycle pipeline model.
   Each counterexample becomes a bench test.

@@ -36,6 +36,8 @@ step divider-phase make --no-print-directory divider-phase
 step divider-phase-bad make --no-print-directory divider-phase-bad
 step slvt-share-bad make --no-print-directory slvt-share-bad
 step reset-race make --no-print-directory bench-reset_race bench-reset_race_aclk385
+step formal-counters make --no-print-directory formal-counters
+step formal-counters-bad make --no-print-directory formal-counters-bad
 
 # FLOW THROUGH PLACEMENT
 step place make --no-print-directory place

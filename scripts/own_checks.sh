@@ -33,6 +33,8 @@ check latency latency
 check latency-bad latency-bad
 check bench bench
 check bench-bad bench-bad
+check formal-counters formal-counters
+check formal-counters-bad formal-counters-bad
 
 # FINAL LAYOUT
 check slvt-share slvt-share NETLIST=$final_db

@@ -68,9 +68,12 @@ sign-off does. On 8 threads two clean builds of one commit gave identical
 databases, netlist and DEF (record `runs/r18_repeatability.rst`).
 
 **Open.** The RTL at the head of main, with the repairs of rows D5 and D6,
-has no layout and no sign-off yet. The four-cycle wait that the repair of
-D6 needs rests on reasoning over the synchronizers' latencies, which the
-reset race runs, having no delays, do not exercise. `signoff/pending` lists the two targets that were set for release
+has no layout and no sign-off yet. The proof of the counter handshake
+(`make formal-counters`) models time in 0.5 ns steps, aclk at 2.0 ns or
+slower, clk_d2 at exactly 2.0 ns stopping low only in its reset, a
+metastable first stage within 0.5 ns of an input change and never a
+metastable second one, and the register file by an abstract model. It does
+not check which counter a clear or read acts on. `signoff/pending` lists the two targets that were set for release
 1.3 and are missed: at most 3,500 hold cells (r20 has 4,078) and power at
 most 54.91 mW (r20 54.96 mW). One mutant of r20's draw survives the bench,
 `rtl/gbx_event_counters.sv:47` (`ready`), reachable only through an `axi_rst_n`
@@ -161,7 +164,8 @@ integration notes give what the chip must balance to.
 The project needs the tools installed on this machine: `signoff` (the
 project's sign-off command, configured in `signoff/shannon_gbx.toml`), Yosys
 with read_slang, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
-Icarus Verilog, KLayout, and `rumur` (Debian package, for `make model` only).
+Icarus Verilog, KLayout, SymbiYosys (`sby`, with the abc and yices
+engines, for the formal proof), and `rumur` (Debian package, for `make model` only).
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -170,7 +174,7 @@ The block is flat, so no flat-timing script across levels is needed.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the flow through placement, the floorplan check and `signoff run --early` |
+| `make ci` | documents, sign-off function checks (lock, design, bench, coverage, mutants), own checks, the formal proof, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the twelve bench runs in Verilator, with two bound checks inside the design, and the two reset race runs of the register block, which also stop aclk through a PHY reset (`make bench-reset_race`, `make bench-reset_race_aclk385`) |
 | `make place` | synthesis through detailed placement into `build/flow/` |
 | `make final` | every stage to the GDS and final netlist, 4 h 9 min on 8 threads in r20 (3 h 30 min in r19) |
@@ -179,6 +183,7 @@ The block is flat, so no flat-timing script across levels is needed.
 | `make signoff` | rebuilds everything, runs `signoff run --record` and `scripts/own_checks.sh`; in r20 on 8 threads 4 h 25 min to the hand-off views; in r21, with every stage up to date, 2 h 1 min for the hand-off views, sign-off and our own checks |
 | `make power-groups` | sign-off's power on the bench workload by group: macros, clock network, registers, hold cells and other logic (after `make signoff`) |
 | `make model` | the two Murphi models of the replay protocol |
+| `make formal-counters` | the formal proof of the counter handshake across resets, with `formal-counters-bad` (each old form must fail its property); in CI and the own checks |
 | `make xcheck`, `make divider-phase`, `make divider-phase-netlist`, `make slvt-share`, `make latency`, `make bench`, `make scan-flush`, `make handoff-check`, `make power-groups` | own checks, each with a `-bad` target that must fail (`handoff-check` has a second, `handoff-check-scan-bad`) |
 | `make clock-skew` | insertion delay and skew of clk_phy, clk_d2, clk_d4 and aclk, and skew at the registers of every crossing, at SS and FF in both modes. aclk is asynchronous in func, so its registers are compared with the other trees in shift only. `clock-skew-bad` (a late clk_phy tap) and `clock-skew-aclk-bad` (a late aclk leaf) must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
