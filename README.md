@@ -78,6 +78,8 @@ not check which counter a clear or read acts on. `signoff/pending` lists the two
 most 54.91 mW (r20 54.96 mW). One mutant of r20's draw survives the bench,
 `rtl/gbx_event_counters.sv:47` (`ready`), reachable only through an `axi_rst_n`
 shorter than its 16-cycle minimum (records r04 and r15 mutant tests). The
+same mutant, now at line 53, was drawn and survived again in the sign-off
+function checks of CI at the head of main. The
 counter handshake's gate on the clk_d2 reset guards a case that no bench
 reaches, since clk_d2 stops within two clk_phy edges of the reset. The
 stopped-aclk trials of the reset race runs restart aclk at eight phases
