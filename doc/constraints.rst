@@ -366,9 +366,11 @@ protocol. Only the bench tests the handshakes, in the ``registers``,
 a transfer between clocks.
 
 **scan_out[7] and scan_out[8].** The last flops of chains 7 and 8 are aclk
-registers (``u_regs.access_wdata[6]`` and ``u_regs.access_wdata[10]``), and
-their paths to ``scan_out[7]`` and ``scan_out[8]``, timed against clk_phy,
-fall under the same exception (+1296.5 ps and +1214.1 ps in r17). No
+registers (in r23 ``u_regs.u_axi_slave.write_address_q[9]`` and
+``u_regs.access_wdata[9]``; the chains are stitched by location, so the two
+flops can change with the layout), and their paths to ``scan_out[7]`` and
+``scan_out[8]``, timed against clk_phy, fall under the same exception
+(+1447.4 ps and +1434.9 ps at SS in r23). No
 synchronizer, handshake, assertion or proof backs them. They are safe only
 because ``scan_out`` carries no data in func. The sign-off configuration lists
 the two crossings with that reason, and sign-off reports them as listed and

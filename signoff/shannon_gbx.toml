@@ -134,7 +134,7 @@ reason = "the result is held from the clk_d2 acknowledge until the next request,
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.access_wdata[*]_reg"]
+from = ["u_regs.access_wdata[*]_reg", "u_regs.u_axi_slave.write_address_q[*]_reg"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chains 7 and 8 end on aclk registers, since each chain takes its slice's aclk flops last, and their last flops drive scan_out[7] and scan_out[8], which are read only in shift, where every flop runs on scan_clk"
+reason = "chains 7 and 8 end on aclk registers (a write address and a write data flop), since each chain takes its slice's aclk flops last, and their last flops drive scan_out[7] and scan_out[8], which are read only in shift, where every flop runs on scan_clk"
