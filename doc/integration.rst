@@ -44,7 +44,7 @@ statement are given in the Shannon-GBX constraints.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures are from run r17, our clock skew report on the routed design in
+The figures are from run r23, our clock skew report on the routed design in
 func. Insertion is the
 latest arrival at a register, counted from the ``clk_phy`` pin for the three
 datapath clocks. The mean is taken midway between early and late arrival,
@@ -61,56 +61,54 @@ over every register of the clock.
      - FF mean (ps)
      - target insertion (ps)
    * - clk_phy
-     - 10,429
-     - 326.8
-     - 280.4
-     - 218.4
-     - 182.4
+     - 10,441
+     - 324.9
+     - 279.8
+     - 217.0
+     - 181.9
      - 350
    * - clk_d2
-     - 1,864
-     - 336.8
-     - 293.6
-     - 222.7
-     - 189.9
+     - 1,868
+     - 339.4
+     - 292.5
+     - 220.7
+     - 189.1
      - 420
    * - clk_d4
      - 2,112
-     - 353.8
-     - 311.2
-     - 236.1
-     - 203.6
+     - 351.1
+     - 309.4
+     - 234.2
+     - 202.0
      - 420
    * - dfi_clk, at its output buffer
      - 
-     - 343.9
+     - 343.3
      - 
-     - 209.0
+     - 208.8
      - 
      - 
 
-The skew within each domain is at most 43.0 ps at SS and 34.0 ps at FF
-(clk_d4, r17), against 80 ps. What the chip balances to:
+The skew within each domain is at most 42.7 ps at SS (clk_d2) and 34.4 ps
+at FF (clk_d4) in r23, against 80 ps. What the chip balances to:
 
-* **PHY.** Its registers on our PHY ports must see clk_phy 280.4 ps after our
-  ``clk_phy`` pin at SS and 182.4 ps after it at FF (r17). Our 631 PHY port
-  registers lie within 15.9 ps of that mean at SS and 10.5 ps at FF (r17
-  sign-off report, the latencies of its port registers), which our share of
-  the budget covers. Sign-off's port skew over all 645 clk_phy port
-  registers, the 14 that drive ``scan_out`` included, reads 16.8 ps at SS and
-  17.3 ps at FF.
+* **PHY.** Its registers on our PHY ports must see clk_phy 279.8 ps after our
+  ``clk_phy`` pin at SS and 181.9 ps after it at FF (r23). Sign-off's port
+  skew over all 645 clk_phy port registers, the 14 that drive ``scan_out``
+  included, reads 14.8 ps at SS and 15.9 ps at FF (r23), which our share of
+  the budget covers.
 * **Controller.** It balances to ``dfi_clk`` as it receives it, and to
   nothing inside our block. If the controller's logic behind its DFI
   registers runs on another clock from the same PLL, the crossing between
   the two is the controller's. With 10 fF on the pin and a 5 ps edge at
-  ``clk_phy``, the Liberty views of r17 give the rise of ``dfi_clk`` at its
-  pin 359.1 ps (late) and 311.5 ps (early) after clk_phy at our pin at SS,
-  and 219.9 ps and 191.7 ps at FF.
-* **AXI4-Lite master.** The mean aclk arrival at our registers is 137.6 ps
-  after the ``aclk`` pin at SS and 82.3 ps at FF, with 2.5 ps of skew
-  (``make clock-skew``, r19).
+  ``clk_phy``, the Liberty views of r23 give the rise of ``dfi_clk`` at its
+  pin 358.9 ps (late) and 311.1 ps (early) after clk_phy at our pin at SS,
+  and 219.8 ps and 191.4 ps at FF.
+* **AXI4-Lite master.** The mean aclk arrival at our registers is 144.7 ps
+  after the ``aclk`` pin at SS and 85.7 ps at FF, with 2.9 ps of skew at SS
+  and 3.2 ps at FF (``make clock-skew``, r23).
 * **Tester.** In shift every port counts from the mean scan_clk arrival,
-  292.4 ps at SS and 194.6 ps at FF (r17 sign-off report).
+  295.9 ps at SS and 196.3 ps at FF (r23 sign-off report).
 
 
 Pin order
@@ -265,9 +263,9 @@ installed tools.
 
 With them we hand over the pin order list and the two results that the
 specification names: the clock skew report at the crossings at SS and FF, and
-the divider phase simulation over many resets. In r17 the skew at the
-registers of every crossing is within -60.7 to +34.0 ps over the register
-pairs that the path search found, and within -60.7 to +46.6 ps with the pairs
+the divider phase simulation over many resets. In r23 the skew at the
+registers of every crossing is within -56.9 to +33.8 ps over the register
+pairs that the path search found, and within -56.9 to +42.8 ps with the pairs
 added from the fan-in where the search stopped at its cap, an outer bound,
 both modes at SS and FF, against 80 ps (see the Crossing skew document).
 
@@ -290,7 +288,7 @@ the views. A chip-level shift analysis defines ``scan_clk`` on the chip's
 pin, propagates it, and times the chains between instances and to the
 tester with these arcs. They are measured like the functional arcs, in a
 shift session per corner (the shift constraints without driving cells, on
-the same SPEF). In r17, with a 20 ps edge at every input and 10 fF:
+the same SPEF). In r23, with a 20 ps edge at every input and 10 fF:
 
 .. list-table::
    :header-rows: 1
@@ -299,23 +297,23 @@ the same SPEF). In r17, with a 20 ps edge at every input and 10 fF:
      - SS (ps)
      - FF (ps)
    * - ``scan_in`` setup
-     - -115.5 to +20.3
-     - -94.8 to -27.9
+     - -121.8 to -25.9
+     - -94.0 to -37.8
    * - ``scan_in`` hold
-     - 114.1 to 221.5
-     - 99.5 to 152.2
+     - 135.0 to 225.4
+     - 106.8 to 149.6
    * - ``scan_out`` clock-to-output, late
-     - 484.7 to 674.6
-     - 248.2 to 397.8
+     - 511.6 to 658.3
+     - 293.4 to 393.8
    * - ``scan_out`` clock-to-output, early
-     - 402.3 to 581.0
-     - 209.0 to 341.7
+     - 440.4 to 559.9
+     - 258.5 to 337.0
 
 The hold constraints are large because the first flop of each chain sees
 ``scan_clk`` through the whole clock tree. Our hand-off check times the
 scan ports in shift flat on the SPEF and through the views in a wrapper.
-On r17 the largest difference is 2.0 ps at ``scan_in`` and 2.9 ps at
-``scan_out`` at SS, and 0.9 and 1.1 ps at FF, against its 5 ps tolerance.
+On r23 the largest difference is 2.1 ps at ``scan_in`` and 2.8 ps at
+``scan_out`` at SS, and 0.9 and 1.0 ps at FF, against its 5 ps tolerance.
 Note these limits of the scan arcs:
 
 * Only ``scan_in`` and ``scan_out`` have shift arcs. The other ports also
@@ -342,7 +340,8 @@ controller read optimistic, and with less load the input hold and output
 setup checks do. We measured the late rise of ``dfi_clk`` on r17 at SS in a
 separate OpenSTA session, with a 5 ps edge at ``clk_phy`` and the SPEF read
 again at each load. It moves by -16.5 ps at 2 fF and +54.8 ps at 40 fF
-from its 10 fF value. The DFI arcs therefore hold within 5 ps, the tolerance
+from its 10 fF value. The views of r23 give -16.2 ps and +51.8 ps (the SPEF
+read once), a slightly wider range, so the range below still holds. The DFI arcs therefore hold within 5 ps, the tolerance
 of our hand-off check, for 7.6 to 12.7 fF on ``dfi_clk`` (linear between the
 loads). At FF the arc moves less, and the range from the views is 4.4 to
 16.9 fF. The chip must keep the ``dfi_clk`` load within 7.6 to 12.7 fF, or
@@ -359,9 +358,9 @@ pin. Such a table could not be handed over in the views.
 hold requirements are used as given. Every figure that rests on it is an
 estimate:
 
-* the paths at the macro pins, with +190.8 ps of setup at SS and +5.0 ps of
-  hold at FF in r17 (worst path into the macros; out of them +638.5 ps and
-  +180.8 ps), the hold figure 2.2 ps above the block's worst hold in func
+* the paths at the macro pins, with +203.9 ps of setup at SS and +5.6 ps of
+  hold at FF on the worst paths into the macros in r23 (sign-off's timing
+  tables), the hold figure 0.5 ps above the block's worst hold in func
 * the one-cycle buffer read of the replay loop
 * the macros' power, and so the block's power and the IR drop
 
@@ -376,7 +375,7 @@ Power
   pitch of 10.8 um, running north to south across the block from
   y = 64.539 um to y = 2.151 um. The VSS straps start at x = 3.888 um and
   the VDD straps at x = 4.832 um. They are the block's only supply pins.
-* **Feeding.** The IR analysis of r17 feeds each net over the whole of its
+* **Feeding.** The IR analysis of r23 feeds each net over the whole of its
   37 straps as ideal sources. The chip's grid must therefore join every strap,
   and its own drop down to the straps and along them falls in the chip's
   share. The specification plans the analysis at the points where the chip's
@@ -386,9 +385,9 @@ Power
   drops add. Our 3% per rail covers our grid from the M7 supply pins down to
   the cells and macros. The chip's grid, from its supply down to our M7 pins,
   must fit in the chip's own share.
-* **IR drop in r17.** Static, at the typical supply of 0.70 V, the worst drop
-  is 4.54 mV (0.65%) on VSS at ``clk_phy_trunk_1`` (299.2, 10.8 um) and
-  3.44 mV (0.49%) on VDD at a filler cell at (221.7, 32.7 um), against 3%
+* **IR drop in r23.** Static, at the typical supply of 0.70 V, the worst drop
+  is 7.19 mV (1.03%) on VSS at ``clk_phy_trunk_01`` (151.1, 10.8 um) and
+  3.49 mV (0.50%) on VDD at ``clk_phy_tap_2_2`` (123.9, 32.7 um), against 3%
   (21 mV).
 * **Macro power in the analysis.** The specification takes each active macro
   at 1.5 mW. Sign-off adds that 1.5 mW to each macro's own power on the
@@ -397,7 +396,7 @@ Power
   so the drop at 1.5 mW a macro alone can only be lower. It has not been run
   on its own.
 
-Power on the bench workload in r17 (sustained traffic on both pseudo-channels
+Power on the bench workload in r23 (sustained traffic on both pseudo-channels
 in both directions, 6.9 us of it), at the typical corner (0.70 V, 25 C):
 
 .. list-table::
@@ -412,7 +411,7 @@ in both directions, 6.9 us of it), at the typical corner (0.70 V, 25 C):
    * - combinational logic
      - 6.1
    * - clock network
-     - 5.3
+     - 5.4
    * - total, of which leakage 1.1
      - 54.9
 

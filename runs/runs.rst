@@ -203,6 +203,18 @@ corner. Figures that rest on the macros' typical-only view are estimates.
      - 0 router markers, 0 judged DRC markers
      - 50,781
      - 9,277
+   * - r23 release run: make signoff of the counter handshake repair in a
+       fresh clone, stages from 8d11dff, stopped at the session end in the
+       ECO stage and continued at ecd98b3; sign-off and own checks at
+       21142b9, which lists the new chain-end crossing
+     - GDS, hand-off views; SIGNOFF PASS, own checks 24 of 24
+     - +37.9 (signoff)
+     - 0
+     - +5.1 (signoff)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 50,857
+     - 9,264
 
 Records:
 
@@ -236,3 +248,4 @@ Records:
 * ``r19_release.rst``
 * ``r20_release.rst``
 * ``r21_signoff.rst``
+* ``r23_release.rst``
